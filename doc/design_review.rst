@@ -1,0 +1,224 @@
+==============================================================
+Fergusonite-WSL design review
+==============================================================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the statement of work and the plan. They worked concrete cases
+through it, recomputed its budgets, and reported only faults they could show.
+The plan was then fixed. A later reading of the fixed plan found five more
+cases, and the specification work found six. Every change to the architecture
+gets the same review.
+
+Runs of the testbench are named +test=NAME, flow runs by their make target,
+and sign-off runs by the check of the signoff command.
+
+1. First review
+===============
+
+The findings of the first review are listed in the following table.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - Counted register by register, the first row reached a decoder port 13 to 14 cycles after the window start, against the bound of 12.
+     - Crossbar and window sequencer in the middle of the spine, cutter one stage after the read row register, FIFO fall-through, grant formed from the arriving row. The budget is 7 cycles, 9 without the two bypasses.
+     - +test=workload and +test=unicast report first_row_cycles for every band, held to 12.
+   * - R2
+     - serious
+     - Landing buffers of about 4 entries against a link credit loop of 8 to 9 cycles let a partition send 4 rows every 8 cycles, so a window took about 256 cycles.
+     - Shorter links bring the loop to 4 cycles, equal to LINK_CREDITS. The loop is budgeted register by register in the Specification, section 7.3.
+     - +test=unicast measures window_cycles, held to 128.
+   * - R3
+     - serious
+     - A grant registered on the edge on which the multiplexer read the buffer head either sent the next row and lost the granted one, or halved the port rate.
+     - The grant register holds band and entry index, each port keeps its own read position in every landing buffer, and an entry frees when its last pending port is granted.
+     - +test=unicast with back-to-back rows and +test=golden with multicast, checked row by row against the reference model.
+   * - R4
+     - serious
+     - With the history full and a release of 16 slots, a source sending back to back overwrote slot R+16 of the next window before it was read, because the full flag came back about 8 cycles late.
+     - Slots are allocated on a round's first beat from a free-slot count in ingress that each release raises, so a late release is only conservative.
+     - +test=history_full, and the release model of make model.
+   * - R5
+     - serious
+     - With no ready on the window start and one window register, starts were lost when a port was starved for more than C microseconds or when W = 32 and C = 1 after a stall, and ingress then stopped for good.
+     - Each agen counts pending starts in 9 bits and steps its own base slot by C.
+     - +test=extremes (C = 1, W = 32) and +test=starve.
+   * - R6
+     - serious
+     - With W, C, offsets and masks held both in AXI registers and in the partitions, a live write, a core reset alone or an AXI reset alone left the two copies apart, read unwritten rounds, freed unread slots or stranded a half-taken multicast row.
+     - One operating copy in the core domain, loaded when enable rises with the block idle. Configuration writes while enabled answer SLVERR, rst_n clears the copy and enable, s_axi_aresetn leaves traffic alone, and the mask is stored in the landing entry.
+     - +test=resets (each reset alone in mid-traffic, and an access in the first cycle after each) and +test=live_config.
+   * - R7
+     - serious
+     - After rst_n alone with rows held in a tile, a credit counter reset to the tile depth overflowed when old credits returned, and stale acknowledges freed unread slots as window 0.
+     - Decoder tiles are reset with rst_n, credits load CREDIT when the block starts running, and dec_credit and dec_ack are ignored in reset and while not running.
+     - +test=resets with rst_n alone while ports hold rows, the tile model reset with it.
+   * - R8
+     - serious
+     - An internal divide-by-two aclk needed a reset of its own, and every choice of reset either hid s_axi_aresetn, ran aclk at 1 GHz or made the reset useless.
+     - aclk enters on s_axi_aclk, divided outside and declared as a generated clock of clk, with its tree matched to the core tree.
+     - +test=resets with both resets together from a random start and in each cycle of a transfer between the clocks, and the four-state simulation after reset (make fourstate).
+   * - R9
+     - serious
+     - The SRAM Liberty charges 1.345 pJ on each clock edge, so 32 free-running macro clocks gave 86 mW and a top drop of about 3.0% against its 1.9% share.
+     - Each macro clock is gated by its chip enable, bumps enter the drop analysis as pad footprints on M9, and the power estimate is in the Specification.
+     - signoff ir at both levels, and the project's combined IR maps for both workloads (make ir-maps).
+   * - R10
+     - serious
+     - With a multicast mask a port takes more than four rows a round, so 128 cycles a window could not hold, and with every row to every port the ports fall behind the round rate at C = 1.
+     - Throughput is stated as 128 cycles a window with at most four rows a round at each port and 32R cycles with R rows, and the workload's masks are named.
+     - +test=unicast (window_cycles) and +test=workload on the named masks.
+   * - R11
+     - minor
+     - The row tag had no band, so tile 0 of two bands at one port could not be told apart.
+     - The crossbar adds the band to dec_tag.
+     - +test=golden checks every tag field.
+   * - R12
+     - minor
+     - All top registers shifted on phase 0 beside bands 0 and 6, about three times the flops of any other phase.
+     - Four top shift groups, each band's landing buffer with its band, flop counts balanced.
+     - Chain report of the stitching script, flops per phase.
+   * - R13
+     - minor
+     - A scan input to its first flop was timed in func over up to 750 um against a 500 ps budget.
+     - Scan inputs and outputs pass an AND with test_mode.
+     - signoff slack and sdc in func.
+   * - R14
+     - minor
+     - A mirrored partition leaves the M5 and M7 grids unless its width is a multiple of 0.432 um.
+     - Width of 88.128 um (204 steps of 0.432 um).
+     - Project's floorplan check in CI (make floorplan-check).
+   * - R15
+     - minor
+     - About five hold buffers per SRAM input for the outer bank pair had no room in the unbudgeted channel between the pairs, and only M6 crosses the inner pair.
+     - Channel sized for the buffers, escape on M6.
+     - Placed density map of the partition (make floorplan-check).
+   * - R16
+     - minor
+     - The kit's fakeram_256x128 model ORs each write into the old word, so a reused slot read two rounds ORed together.
+     - The project's own macro model, named under [[macro]], replaces the word.
+     - +test=history_full runs past 256 rounds, and signoff gatesim.
+   * - R17
+     - minor
+     - A registered scan_en at the partition ports would pipeline the scan enable.
+     - clk, scan_en and the scan ports are not registered at the partition boundary.
+     - Scan shift simulation through every chain (make scan-sim).
+   * - R18
+     - minor
+     - An offset above 45 cut past column 63, a mask naming a disabled port blocked its landing buffer, and a port in no mask never acknowledged.
+     - SLVERR for those writes, and the scoreboard waits only on ports named in a mask.
+     - +test=axi.
+   * - R19
+     - minor
+     - The distributor's previous-beat register carried the last bits of one round into band 0's west halo of the next.
+     - The register is cleared at each round start.
+     - +test=golden compares band 0 rows with the reference model.
+   * - R20
+     - minor
+     - A clock multiplexer switched while its clocks run can glitch.
+     - Clocks are stopped while test_mode changes, and both resets follow when it falls.
+     - Specification section 6, and +test=shift changes test_mode with clocks stopped.
+
+2. Later reading of the plan
+============================
+
+The findings of the later reading are listed in the following table.
+
+.. list-table:: Later reading
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - Two bands feed one port and band 0 runs a window ahead. The port spends the decoder's credits on band 0's rows of window n+1, the decoder cannot consume them before window n is complete, and no credit returns.
+     - Window barrier at each port, Specification section 7.6.
+     - +test=barrier, and the release model of make model.
+   * - L2
+     - serious
+     - After rst_n in mid-round the source sends the rest of the round, ingress takes its next beat as beat 0, and every later round is misframed.
+     - syn_first marks beat 0. Beats are discarded until syn_first, and a syn_first in mid-round drops the partial round and sets STATUS.framing_error.
+     - +test=framing and +test=resets.
+   * - L3
+     - serious
+     - Clearing enable during traffic left windows half delivered and pointers in mid-window, so the next enable with a new geometry read stale slots.
+     - A drain finishes started windows and waits for acknowledges and credits before it clears the state, and configuration writes answer SLVERR until idle.
+     - +test=live_config.
+   * - L4
+     - serious
+     - The skew between clk and s_axi_aclk at the pins was unbounded, so no hold or setup figure between the domains could be signed off.
+     - Pin skew limit of +-40 ps in the Specification and the integration notes, timed by a source latency range on aclk.
+     - signoff slack and sdc in func at SS and FF.
+   * - L5
+     - minor
+     - Capture was undefined. With test_mode high the partitions would capture on staggered phases, and paths between partition and top would capture on different edges.
+     - Capture in func mode, with clocks stopped around each change of test_mode and scan_en.
+     - +test=shift and the scan shift simulation (make scan-sim).
+
+3. Findings from the specification
+==================================
+
+The following faults were found while the specification was written.
+
+.. list-table:: Specification findings
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - The agen reserves four FIFO places per read and regains one per row sent. With SLAB_FIFO_DEPTH of 4 a read waits 7 cycles, so a window takes 224 cycles.
+     - One row a cycle needs a depth of at least 7, so the accepted range is 7 to 16 and 8 is planned (Specification section 7.4).
+     - +test=unicast measures window_cycles at the chosen depth.
+   * - D2
+     - serious
+     - One added register on a row link or on row_credit makes the link loop 5 cycles against 4 landing entries, and the partition sends 4 rows in 5 cycles.
+     - The loop is fixed register by register (Specification section 7.3), with row_credit from a register on the edge after the grant.
+     - +test=unicast measures window_cycles.
+   * - D3
+     - minor
+     - CREDIT above a decoder tile's real buffer overflows the tile with no error seen, and CREDIT below the tile's turnaround plus 3 cycles throttles the port.
+     - CREDIT is set by the integrator within both limits (integration notes, section 3).
+     - +test=extremes with CREDIT of 1 and 32 against a tile model of that depth.
+   * - D4
+     - minor
+     - A dec_ack for a window not yet started would let the scoreboard release the slots of rounds still to be read.
+     - An acknowledge beyond the windows started at that port is ignored, and the decoder acknowledges only after a window's last row.
+     - +test=extremes.
+   * - D5
+     - minor
+     - A one-cycle status event in the core domain can fall between two aclk edges and be lost.
+     - Events that the AXI side must see are held for two clk cycles.
+     - +test=framing reads STATUS.framing_error.
+   * - D6
+     - minor
+     - After s_axi_aresetn alone while running, GEOMETRY, OFFSETS and the masks read their reset values while the operating copy runs with the old ones, and the next enable loads the reset values.
+     - Documented as the behaviour of that reset. Software writes the configuration again before the next enable.
+     - +test=resets.
+
+4. Cases checked without a fault
+================================
+
+The pending-window count of 9 bits cannot overflow. A window starts only when
+its last round is written into a released slot, so at most (256-W)/C+1
+windows, 256 at W = C = 1, are started and not released, and W and C change
+only while the block is idle with every count cleared. The same bound sets the
+acknowledge counters at 9 bits. A bank read and a write never meet on one slot,
+because a round is written only into a released slot and a window reads only
+unreleased ones.

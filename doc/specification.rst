@@ -1,0 +1,669 @@
+==============================================================
+Fergusonite-WSL window slicer and tile distributor
+==============================================================
+
+The Fergusonite-WSL block cuts sliding decoding windows out of a stream of
+surface-code detection rounds and delivers them as tile rows to eight decoder
+tiles. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one top level,
+``wsl_top``, which holds eight copies of one hardened partition, ``wsl_band``,
+and 32 SRAM macros. Ports, formats and registers are specified in the Interface
+Specification. This document gives the structure, the timing derived from it,
+the floorplan, clocks, resets, power and scan.
+
+1. Data geometry
+================
+
+A round holds 3,840 detector bits and arrives once per microsecond as 15 beats
+of 256 bits. It is taken as 480 columns of 8 bits, and column c is round bits
+8c to 8c+7. Beat j carries columns 32j to 32j+31.
+
+Band b (0 to 7) owns columns 60b to 60b+59. Its band row is 64 columns (512
+bits), and band-row column i is global column 60b-2+i, so two halo columns are
+duplicated from each neighbour. A band-row column outside columns 0 to 479 is
+zero, which happens at the outer edges of bands 0 and 7. Bank k (0 to 3) of a
+band holds band-row columns 16k to 16k+15 as one 128-bit word.
+
+A tile row is 19 columns (152 bits) cut from the band row at a column offset
+of 0 to 45, set for each tile t. Four tiles cover a band with overlap, and the
+default offsets are 0, 15, 30 and 45.
+
+A window is W rounds (1 to 32, default 32). The first C rounds (1 to W,
+default 16) form the commit slab and the rest the buffer slab. Window n covers
+rounds nC to nC+W-1. Rounds are numbered from 0 when the block starts running,
+and round r is kept in history slot r mod 256.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units and their planned sizes are listed in the following table. The
+partition's sizes are for one copy.
+
+=========  ==========================  ==========================================================  =======
+level      unit                        function                                                    cells
+=========  ==========================  ==========================================================  =======
+wsl_band   wsl_band_agen               pending windows, slab sequencing, bank read scheduling       2,500
+wsl_band   wsl_band_history            four banks, write holding register, read row register        2,000
+wsl_band   wsl_band_cutter             512 to 152 bit column shifter in 8-bit steps                 3,000
+wsl_band   wsl_band_slab_fifo          output slab FIFO of SLAB_FIFO_DEPTH rows with tags           4,000
+wsl_band   wsl_band_link               row output register, link credit counter                       500
+wsl_band   wsl_band_config             operating copy of W, C and tile offsets                        500
+wsl_top    wsl_ingress                 beat capture, skid buffer, round framing, free-slot count    1,000
+wsl_top    wsl_distributor             round to 32 bank words with halos, write bus                 2,500
+wsl_top    wsl_axi_regs                AXI4-Lite slave and registers on ``aclk``                    1,500
+wsl_top    wsl_config_sync             operating copy in the ``clk`` domain, configuration bus      1,000
+wsl_top    wsl_window_seq              write and release pointers, window start                       500
+wsl_top    wsl_release_scoreboard      acknowledge counts, slot release                               500
+wsl_top    wsl_crossbar                landing buffers, credits, arbiters, multicast multiplexers  19,000
+wsl_top    wsl_spine_pipe              register stages on the write and configuration buses           800
+wsl_top    wsl_clock_reset             clock multiplexers, reset pipelines                            100
+=========  ==========================  ==========================================================  =======
+
+Each SRAM is a ``fakeram_256x128`` behind the ``wsl_sram_256x128`` wrapper,
+which gates the macro clock with the chip enable. Clock gates are
+``wsl_clock_gate`` and clock multiplexers are ``wsl_clock_mux``.
+
+2.2 Write path
+--------------
+
+``wsl_ingress`` accepts a beat on each handshake of ``syn_valid`` and
+``syn_ready``. On the first beat of a round (``syn_first`` high) it allocates a
+history slot from a free-slot count, which starts at 256, falls by one for each
+round started and rises by C for each window released. A late release only
+makes the count conservative, so no slot is ever reused before it is released.
+
+``wsl_distributor`` keeps the previous beat, which is cleared at each round
+start, so any bank word (at most two beats) is emitted as soon as its last beat
+has arrived. The 32 words of a round go out one a cycle on a shared 128-bit
+write bus with a one-hot band valid, through the register stages of
+``wsl_spine_pipe``. Every band sees the same number of stages. Ingress is
+throttled to the bus, so a round takes about 34 cycles against its period of
+1,000 cycles. Each partition writes a word into bank k at slot r mod 256. A round counts as
+written only when all 32 of its words have been sent, so a partial round that
+is dropped (Interface Specification, section 4.1) starts no window. Its slot
+is written again in full by the next round.
+
+2.3 Read path
+-------------
+
+``wsl_window_seq`` starts window n when round nC+W-1 has been written in every
+partition. The start (``win_valid``) trails the last write-bus word of that
+round at the partition pins by at least 2 cycles, so the word has left the
+holding register. Each ``wsl_band_agen`` counts pending starts in 9 bits and
+steps its own base slot by C (mod 256) at the end of each window, so a start is
+never lost when a partition falls behind.
+
+For round i of a window the agen reads all four banks at slot base+i into the
+read row register, and the cutter forms tile rows 0 to 3 over the next four
+cycles. The banks are read at most one cycle in four and writes take the other
+cycles. A write that meets a read waits in the holding register and is
+committed within 2 cycles of its arrival. A read is issued only when the slab
+FIFO has room for all four of its rows. The FIFO falls through when empty.
+
+The number of pending windows cannot exceed 9 bits. A window starts only when
+its last round is written, and rounds are written only into released slots, so
+at most (256-W)/C+1 windows (256 at W = C = 1) are started and not released. W
+and C change only while the block is idle, with every count cleared, so no two
+geometries mix.
+
+2.4 Delivery
+------------
+
+Each partition sends one row a cycle while it holds link credits. The link
+credit counter starts at LINK_CREDITS (4), falls by one for each row sent and
+rises by one for each ``row_credit`` pulse. A credit that returns in a cycle
+can be spent in that cycle.
+
+The row link runs straight to a landing buffer of LINK_CREDITS entries for its
+band in ``wsl_crossbar``, which sits in the middle of the spine. At landing the
+crossbar looks up the 8-bit port mask of the row's band and tile and stores it
+with the row as pending-port bits. Each port grants, round robin among bands,
+the oldest entry of a band's buffer with its pending bit set. It does so only
+while it holds a decoder credit and its window barrier (section 7) allows. The
+grant can be formed from a row arriving in that cycle. The grant register holds
+the band and entry index, and the row multiplexer reads that entry into the
+decoder output register under the pin. An entry is freed, and ``row_credit``
+pulsed to its band, when its last pending port has been granted.
+
+2.5 Commit and release
+----------------------
+
+A decoder tile acknowledges each window with one pulse on ``dec_ack``. The
+active set is the ports named in some mask. ``wsl_release_scoreboard``
+releases the oldest unreleased window when every active port has acknowledged
+it, at most one release a cycle, and each release raises the free-slot count by
+C. ``syn_ready`` falls when no slot is free at a round's first beat.
+
+3. Floorplan
+============
+
+3.1 Partition
+-------------
+
+The partition is a rectangle twice as tall as it is wide, about 88 x 176 um.
+Its outline is the larger of the bank stack (two banks of 84 um with their
+halos) and 54% utilization on the first synthesis. Its width is a multiple of
+0.432 um (88.128 um is 204 steps) so that a mirrored copy stays on the routing
+grids.
+
+The four banks (16.72 x 84 um, pins on M4 along one long side) stand as a 2 x 2
+group along the outer long edge, pins towards the spine edge. The outer pair's
+pins escape through a channel between the pairs, which also holds their input
+hold buffers (about five per input), and cross the inner pair on M6. Every
+port is on the long edge that faces the spine. The partition uses M1 to M6.
+
+3.2 Top
+-------
+
+The top places the partitions in two columns of four beside a central spine.
+The following table gives the placement of each copy.
+
+=========  ======  ====  =============  ==============================
+instance   column  row   orientation    neighbours across the spine
+=========  ======  ====  =============  ==============================
+u_band0    west    0     MY             u_band4
+u_band1    west    1     MY             u_band5
+u_band2    west    2     MY             u_band6
+u_band3    west    3     MY             u_band7
+u_band4    east    0     R0             u_band0
+u_band5    east    1     R0             u_band1
+u_band6    east    2     R0             u_band2
+u_band7    east    3     R0             u_band3
+=========  ======  ====  =============  ==============================
+
+Row 0 is the northern row. The west copies are mirrored about the vertical
+axis, so the banks of every copy face the die edge and every port faces the
+spine. The plain channels between partitions are at most 12 um wide.
+
+The spine is about 70 um wide. A north strip holds ingress, distributor, AXI
+slave and configuration logic, with the syndrome and AXI ports on the north
+edge. The crossbar, landing buffers, window sequencer and scoreboard sit in
+the spine between partition rows 1 and 2, so every row link and the window
+start span at most about 350 um in one cycle. A thin south strip holds the
+decoder output registers and the credit and acknowledge capture flops under
+their pins on the south edge. The write and configuration buses run down the
+spine with register stages as the distance needs.
+
+The first estimate of the die follows from these sizes. The width is two
+partitions and the spine (88 + 70 + 88 = 246 um). The height is four
+partitions and three channels (704 + 36 = 740 um) with about 42 um for the
+north and south strips, so the die is about 246 x 782 um (0.19 mm2).
+
+The lower half of the spine carries the four southern row links (163 wires
+each) and the 1,296 decoder output bits, about 1,950 wires north to south. The
+vertical layers M3, M5 and M7 give about 4,500 tracks across 70 um, so the
+spine is below half full before hold buffers.
+
+3.3 Layers
+----------
+
+Partitions use M1 to M6, with their grids and supply pins on M6. The top
+routes signals on M1 to M7, over partitions on M7 only, and has its power
+straps on M7. M8 and M9 carry the power mesh alone, with the bumps on M9.
+
+4. Clocks
+=========
+
+4.1 Clock list
+--------------
+
+The clocks of the block are listed in the following table.
+
+================  ==================================  ======  ==========================================
+clock             source                              period  used by
+================  ==================================  ======  ==========================================
+``clk``           port ``clk``                        1.0 ns  core logic at both levels
+``aclk``          port ``s_axi_aclk``                 2.0 ns  AXI4-Lite slave and its registers
+``shift_p0``      port ``scan_clk_p0``, edge 0 ns     10 ns   phase 0 partitions and top group 0
+``shift_p1``      port ``scan_clk_p1``, edge 2.5 ns   10 ns   phase 1 partitions and top group 1
+``shift_p2``      port ``scan_clk_p2``, edge 5.0 ns   10 ns   phase 2 partitions and top group 2
+``shift_p3``      port ``scan_clk_p3``, edge 7.5 ns   10 ns   phase 3 partitions and top group 3
+partition clock   port ``clk`` of ``wsl_band``        1.0 ns  one partition (10 ns in shift)
+================  ==================================  ======  ==========================================
+
+``aclk`` is the core clock divided by two outside the block. It rises with
+every second rising edge of ``clk``, so it is declared as a generated clock of
+``clk`` at ``s_axi_aclk``. The rising edge of ``s_axi_aclk`` must lie within
++-40 ps of the matching edge of ``clk`` at the pins. The constraints model this
+limit as a source latency range on ``aclk``, so setup and hold between the two
+domains cover it. The ``aclk`` tree's insertion delay is matched to the core
+tree's. Paths between ``aclk`` and ``clk`` are ordinary synchronous paths and
+no synchronizer is used.
+
+A path from ``aclk`` to ``clk`` has one ``clk`` period. A path from ``clk`` to
+``aclk`` can also be launched on the ``clk`` edge between two ``aclk`` edges,
+so it is timed at one ``clk`` period as well. A one-cycle event in the core
+domain that the AXI side must see (a status bit set) is held for two ``clk``
+cycles. A write from the AXI side is held for one ``aclk`` cycle and can be
+captured on either ``clk`` edge within it, so the core registers it writes
+take it as a level.
+
+4.2 Clock multiplexers
+----------------------
+
+``wsl_clock_reset`` holds one ``wsl_clock_mux`` for each partition, one for
+each top shift group and one for the AXI registers, selected by ``test_mode``.
+The following table gives the clock that each selects.
+
+======================  ==================  ================================
+clock net               ``test_mode`` = 0   ``test_mode`` = 1
+======================  ==================  ================================
+u_band0, u_band6 clk    ``clk``             ``scan_clk_p0``
+u_band1, u_band7 clk    ``clk``             ``scan_clk_p1``
+u_band2, u_band4 clk    ``clk``             ``scan_clk_p2``
+u_band3, u_band5 clk    ``clk``             ``scan_clk_p3``
+top group g             ``clk``             ``scan_clk_p<g>``
+AXI registers           ``s_axi_aclk``      ``scan_clk_p3``
+======================  ==================  ================================
+
+The kit has no multiplexer cell, so ``wsl_clock_mux`` is built from an AO22
+cell with an inverter on the select. It can glitch if the select changes while
+its inputs run, so every clock is stopped while ``test_mode`` changes.
+
+4.3 Top shift groups
+--------------------
+
+The top's registers form four shift groups, one per phase. Each band's landing
+buffer is in the group of that band's phase, and each port's credit counter,
+arbiter, grant register, output register and pin capture flops are in group
+p/2. The other units are placed as the following table shows, to balance the
+flop counts. The chain report gives the final count of each group.
+
+=====  =================  ==============  =========================================================
+group  landing buffers    decoder ports   other units
+=====  =================  ==============  =========================================================
+0      bands 0 and 6      0 and 1         ``wsl_ingress``
+1      bands 1 and 7      2 and 3         ``wsl_distributor``, ``wsl_window_seq``
+2      bands 2 and 4      4 and 5         ``wsl_spine_pipe``, ``wsl_release_scoreboard``
+3      bands 3 and 5      6 and 7         ``wsl_axi_regs``, ``wsl_config_sync``, ``wsl_clock_reset``
+=====  =================  ==============  =========================================================
+
+5. Resets
+=========
+
+Both resets are synchronous and active low, and the clocks run during reset.
+``rst_n`` serves the core domain. It is registered in the top, piped to each
+partition's ``rst_n`` pin and registered again inside the partition.
+``s_axi_aresetn`` serves the AXI slave and the configuration registers.
+
+The following table gives each reset's minimum length and what it does alone.
+
+=================  =============  ================================================================
+reset              minimum        effect when asserted alone
+=================  =============  ================================================================
+``rst_n``          16 ``clk``     Clears the operating copy, CTRL.enable, history pointers,
+                   cycles         free-slot count, credits, scoreboard, pending windows, FIFOs and
+                                  landing buffers, and sets STATUS.core_reset_seen and idle.
+                                  ``syn_ready`` and ``dec_valid`` stay low, and ``dec_credit``
+                                  and ``dec_ack`` are ignored. The AXI slave still answers.
+``s_axi_aresetn``  4 ``aclk``     Returns the AXI slave and the configuration registers to their
+                   cycles         reset values and holds ``s_axi_awready``, ``s_axi_wready`` and
+                                  ``s_axi_arready`` low. CTRL.enable, the operating copy and
+                                  traffic are left alone.
+=================  =============  ================================================================
+
+``rst_n`` must first reach every flop through its pipeline, which has at most
+four stages in the top and one in the partition. It must then stay low while
+the write bus, configuration bus and row link stages in flight are cleared, so
+16 cycles define every flop from any start with margin. ``s_axi_aresetn``
+covers its pin register and one outstanding read and write of the slave.
+
+The release order is free. Each reset works alone, and the block starts only
+when software sets CTRL.enable, which is refused (SLVERR) while the core is in
+reset. A request in the first cycle after a release is never lost. The AXI
+slave keeps its ready signals low until its reset pipeline has cleared, and
+``syn_ready`` stays low until every partition and the crossbar are out of
+reset and the block runs.
+
+The decoder tiles are reset with ``rst_n``. After ``rst_n`` the port credit
+counters load CREDIT only when the block starts running, so credits of rows
+sent before the reset cannot overflow them.
+
+In shift and capture both resets are held inactive. Both resets are asserted
+after ``test_mode`` falls and before functional traffic resumes.
+
+6. Modes
+========
+
+The block has two modes, set by pins, and a capture procedure between shifts.
+
+=======  ===============  ===========  =================================================
+mode     ``test_mode``    ``scan_en``  clocks
+=======  ===============  ===========  =================================================
+func     0                0            ``clk`` and ``s_axi_aclk``
+shift    1                1            ``scan_clk_p0`` to ``scan_clk_p3``, 100 MHz
+=======  ===============  ===========  =================================================
+
+Shift is entered with every clock stopped. ``test_mode`` and then ``scan_en``
+are raised, and the four shift clocks are started with their 2.5 ns offsets.
+While ``scan_en`` is high every clock gate is open through its test enable and
+every SRAM chip enable is held low, so no macro is clocked.
+
+Capture is done in func mode. The shift clocks are stopped, ``test_mode`` and
+``scan_en`` are set to 0, and ``clk`` (with ``s_axi_aclk``) is pulsed for the
+capture cycles with both resets held inactive. The clocks are then stopped,
+and shift is entered again as above. Scan inputs and outputs pass an AND with
+``test_mode``, so they are constant in func mode.
+
+Hold and setup are closed at SS and FF in both modes, with 5% OCV, 30 ps setup
+and 8 ps hold uncertainty.
+
+7. Throughput, latency and order
+================================
+
+7.1 First-row latency
+---------------------
+
+The following table counts every register from the window start to the
+decoder pin, with no contention and credits held. Edge 0 is the edge on which
+``wsl_window_seq`` issues ``win_valid``.
+
+====  ===========================================  =================================
+edge  register                                     place
+====  ===========================================  =================================
+0     window start register                        spine, crossbar level
+1     partition window register (pin)              partition
+2     bank address captured by the SRAM            partition
+3     read row register                            partition
+4     cutter output register, tile 0               partition
+5     row output register (FIFO falls through)     partition
+6     landing entry and grant register             spine
+7     decoder output register                      south strip, under the pin
+====  ===========================================  =================================
+
+Read data is valid 240 ps after edge 2, which includes the 10% derate of the
+macro's typical-only view. The total is 7 cycles against the bound of 12, and
+9 cycles without the FIFO fall-through and the grant from the arriving row.
+
+The window start itself follows the last beat of round nC+W-1. The latency
+from that beat's handshake to edge 0 is the constant WIN_START_LATENCY (K) of
+``wsl_pkg``, taken with the default geometry and a source that holds
+``syn_valid`` high. It is derived from the following terms.
+
+===========  ====================================================================
+term         cycles
+===========  ====================================================================
+t_ingress    from the handshake to the distributor's output register, for the
+             first word that the last beat completes
+t_queue      words still ahead of the round's last word on the write bus
+t_pipe       write-bus stages to the partition pin register, which is counted
+t_trail      2, the margin of the start after the last word at the pins
+===========  ====================================================================
+
+The window start needs one stage from its register to the partition pin
+register, so K = t_ingress + t_queue + t_pipe + t_trail - 1.
+
+The value of K is taken from the RTL. The testbench reports
+``first_row_cycles`` as the first ``dec_valid`` of the window at the worst
+band's port, less the last beat's handshake, less K, and holds it to 12. It
+prints K+7 as the end-to-end figure too.
+
+7.2 Credit latency
+------------------
+
+A returned decoder credit passes three registers. ``dec_credit`` is captured
+by a flop at the pin (edge 1). The count update and the eight-way grant meet
+the grant register at the crossbar (edge 2), about 350 um away. The row
+reaches the decoder output register (edge 3). That is 3 cycles against the
+bound of 4.
+
+7.3 Link credit loop
+--------------------
+
+The partition streams one row a cycle only if its link credit loop is no
+longer than LINK_CREDITS cycles. The loop is counted from the edge e on which a
+row enters the row output register.
+
+====  ============================================================
+edge  register
+====  ============================================================
+e     row output register, credit spent
+e+1   landing entry and grant register
+e+2   ``row_credit`` register at the crossbar
+e+3   partition credit pin register
+e+4   next row output register on that credit
+====  ============================================================
+
+The loop is 4 cycles and equals LINK_CREDITS. Any added stage on the link or
+on ``row_credit`` costs one row in every five.
+
+7.4 Slab FIFO depth
+-------------------
+
+The agen reserves four FIFO places at each read and gets one back as each row
+enters the row output register. A read at edge 2 yields rows at edges 5 to 8,
+and the next read is due at edge 6. The room needed at that read is four
+places, and the count then holds D-4 plus the one row sent at edge 5, so one
+row a cycle needs SLAB_FIFO_DEPTH (D) of at least 7. The following table gives
+the rate at smaller depths.
+
+=====  ================================  =====================
+D      read period                       cycles per window
+=====  ================================  =====================
+4      7 cycles                          224
+5      6 cycles                          192
+6      5 cycles                          160
+7-16   4 cycles                          128
+=====  ================================  =====================
+
+The accepted range for trial synthesis is therefore 7 to 16, and 8 is
+planned. Depths 4 to 6 are kept out because they miss the rate.
+
+7.5 Window rate
+---------------
+
+A partition emits one row a cycle, so a window of W rounds takes 4W cycles
+(128 at W = 32). A port that receives R rows a round takes RW cycles a window,
+and the partitions that feed it slow to match. With at most four rows a round
+at every port a 32-round window takes 128 cycles, and with R rows it takes 32R.
+Windows start every C microseconds, so the ports keep up when RW is at most
+1,000C. With every row sent to every port (R = 32) and C = 1 they do not, and
+the history then fills and ``syn_ready`` falls. The functional-peak workload
+of section 9.1 gives R = 5 and 160 cycles a window.
+
+The port credit loop also bounds the rate. A port streams one row a cycle only
+if CREDIT is at least d+3, where d is the decoder tile's cycles from a row at
+its input to the credit pulse at its output.
+
+7.6 Window barrier
+------------------
+
+Rows of one window may reach a port in any band order, but windows reach each
+port in order. For a band b mapped to port p, the last row of a window at p is
+the row with ``last`` set and the highest tile of b whose mask names p. Once
+band b has delivered that row at p, port p grants no further row of b until
+every band mapped to p has delivered its last row of that window. The barrier
+then opens for the next window. Without it a band running a window ahead
+spends the port's decoder credits on rows that the tile cannot consume before
+the earlier window is complete, and no credit returns.
+
+8. Enable, drain and idle
+=========================
+
+Setting CTRL.enable with the block idle copies the configuration registers
+into the operating copy in ``wsl_config_sync``. The geometry and offsets are
+pushed to every partition on the configuration bus, the port credit counters
+load CREDIT, and the round and window counters clear. STATUS.running is then
+set and ``syn_ready`` may rise.
+
+Clearing CTRL.enable starts a drain. Ingress finishes the round in progress
+and then holds ``syn_ready`` low. Windows already started complete and are
+delivered. The block waits for their acknowledgements and for every decoder
+credit to return. It then drops the rounds that no window has started, clears
+the history pointers, free-slot count and scoreboard, sends a clear on the
+configuration bus to every partition, and sets STATUS.idle.
+
+A partition clear drops the pending window starts, resets the base slot to 0,
+empties the slab FIFO and returns the link credits to LINK_CREDITS.
+
+9. Power
+========
+
+9.1 Estimate at the functional peak
+-----------------------------------
+
+In the functional peak all partitions read windows, all ports stream with
+multicast and a round is being written. The masks of the workload send each
+band's four tiles to its own port and tile 3 also to port (b+1) mod 8, so every
+port takes five rows a round. The estimate at TT follows.
+
+=================================================  =========
+part                                                power
+=================================================  =========
+32 SRAM macros, one access in four cycles           22 mW
+flop clocks                                         35 mW
+logic and long wires                                40 mW
+leakage                                              6 mW
+total                                              about 100 mW
+=================================================  =========
+
+Each SRAM's clock is gated by its chip enable, so its power is 2.5 mW times its
+access rate in the workload. At one read in four cycles a macro draws 0.63 mW,
+20 mW for all 32, and the writes (four words a band each microsecond) add
+0.3 mW. At R = 5 the reads come one in five cycles, so the figure is an
+upper bound and carries the rest as margin. The total is about
+0.55 W/mm2 over the die.
+
+Full shift at 50% toggle runs at a tenth of the clock rate with every SRAM
+off, so the functional peak is expected to be the worse workload. The drop
+analysis runs both.
+
+9.2 Static drop
+---------------
+
+The limit is 3% of each rail at 1.25 times the worse workload. The drops of the
+two levels add, so the limit is shared between them at the workload's own
+power as follows.
+
+=========  =====================  =====================
+level      at workload power      at 1.25 times
+=========  =====================  =====================
+top        1.9%                   2.4%
+partition  0.5%                   0.6%
+together   2.4%                   3.0%
+=========  =====================  =====================
+
+Bumps at 50 um pitch cover the die, alternating VDD and VSS, and feed the M9
+and M8 mesh. Each bump is given to the analysis as its pad footprint on the M9
+straps. M7 straps feed the partitions' grids, whose supply pins are on M6.
+
+10. Scan
+========
+
+10.1 Architecture
+-----------------
+
+Both levels are full scan. Synthesis maps flops to ``DFFHQx4`` cells, and the
+project's own OpenDB script swaps them to ``SDFHx1`` scan flops after
+synthesis and stitches the chains by location. ``SDFHx1`` has only QN, so data
+inverts at each stage, and the chain order file gives each chain's parity.
+
+Each partition has 4 chains. The top has four shift groups of 4 chains each,
+48 scan ports in all. No chain crosses between a partition and the top or
+between two groups. Each chain runs from a top scan input through the AND with
+``test_mode`` to the registers of one partition or group and back to a scan
+output, so the phase offsets meet only port paths and no lockup latch is
+needed.
+
+Clock gates are ``ICGx1`` cells in ``wsl_clock_gate`` with their test enable on
+``scan_en``. SRAM chip enables, and so their clocks, are held off while
+``scan_en`` is high. ``clk``, ``scan_en`` and the scan ports are not
+registered at the partition boundary.
+
+10.2 Phase assignment
+---------------------
+
+The following table gives the phase, clock and chains of each partition and
+group. Chain n uses ``scan_in[n]`` and ``scan_out[n]``.
+
+================  =====  ==============  ========
+scan domain       phase  clock           chains
+================  =====  ==============  ========
+u_band0           0      scan_clk_p0     0-3
+u_band1           1      scan_clk_p1     4-7
+u_band2           2      scan_clk_p2     8-11
+u_band3           3      scan_clk_p3     12-15
+u_band4           2      scan_clk_p2     16-19
+u_band5           3      scan_clk_p3     20-23
+u_band6           0      scan_clk_p0     24-27
+u_band7           1      scan_clk_p1     28-31
+top group 0       0      scan_clk_p0     32-35
+top group 1       1      scan_clk_p1     36-39
+top group 2       2      scan_clk_p2     40-43
+top group 3       3      scan_clk_p3     44-47
+================  =====  ==============  ========
+
+Every pair of partitions that share an edge or face each other across the
+spine is on different phases. The chain order with each flop's instance name is
+written out by the stitching script for the test engineers.
+
+11. Port budgets
+================
+
+11.1 Top
+--------
+
+The top's budgets are those of the statement of work and are listed in the
+Interface Specification, section 1.
+
+11.2 Partition
+--------------
+
+The partition's budgets follow from the top floorplan. A row link or window
+start runs up to about 350 um from the spine to the far end of a partition's
+port edge, and it is registered at both ends, in the crossbar and at the
+partition pin. The period is therefore split in half between the two levels.
+Every partition input and output gets an external delay of half the period
+(500 ps in func, 5 ns in shift) against the partition clock's mean arrival at
+its port registers. The write and configuration buses reach the partition from
+the last spine stage beside it and take the same budget.
+
+12. Sizes
+=========
+
+The planned sizes are 21,000 cells per partition, placed eight times, and
+17,000 at the top, 185,000 in all, with 32 SRAM macros. The unit estimates of
+section 2.1 sum to about 12,500 per partition and 27,000 at the top, mostly
+because the landing buffers (about 5,500 flops) and the crossbar are counted
+at the top. SRAM input hold buffers add up to 2,800 placed cells per
+partition. SLAB_FIFO_DEPTH moves the partition most (section 7.4), and a
+planned size that it cannot reach is corrected, never padded.
+
+The sizes at first synthesis are entered in the following table.
+
+==========================  ==============  =================
+figure                      plan            first synthesis
+==========================  ==============  =================
+wsl_band cells              21,000          to be measured
+wsl_band SLAB_FIFO_DEPTH    8               to be measured
+wsl_band outline (um)       88.128 x 176    to be measured
+wsl_top own cells           17,000          to be measured
+all cells                   185,000         to be measured
+die (um)                    246 x 782       to be measured
+==========================  ==============  =================
+
+13. Protocol models
+===================
+
+The release and delivery protocols are model-checked in Murphi by ``make
+model`` at the smallest size at which requests collide. Each counterexample
+becomes a testbench run, and what the models find is added to this section.
+
+=====================  ================================================================
+model                  scope
+=====================  ================================================================
+``wsl_release.m``      two bands of two tiles into two ports, a four-slot history,
+                       W = 2, C = 1, two link and two decoder credits, window barrier,
+                       slot release, checked for slot ownership, order and deadlock
+``wsl_crossbar.m``     the landing buffers and grant pipeline cycle by cycle, two
+                       bands into two ports with two link and two decoder credits,
+                       checked for rows lost, repeated or reordered
+=====================  ================================================================
+
+The release model leaves out tiles 2 and 3, ports 2 to 7 and the slab FIFO,
+which only repeat the patterns of tile 1, port 1 and the link credit loop. The
+crossbar model leaves out the window barrier, which only withholds grants and
+is checked in the release model, and replaces row data by a sequence number
+for each band.
