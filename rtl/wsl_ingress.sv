@@ -1,0 +1,143 @@
+// ----------------------------------------------------------------------------
+// wsl_ingress.sv: beat handshake, round framing and free slots
+// ----------------------------------------------------------------------------
+
+module wsl_ingress
+  import wsl_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+  input  logic                    start,
+  input  logic                    accept_rounds,
+  input  logic [5:0]              commit_rounds,
+  input  logic                    release_window,
+
+  // Syndrome port
+  input  logic                    syn_valid,
+  input  logic                    syn_first,
+  output logic                    syn_ready,
+
+  // Distributor
+  input  logic                    distributor_ready_next,
+  input  logic                    distributor_idle,
+  output logic                    beat_load,
+  output logic                    beat_first,
+  output logic [SLOT_BITS-1:0]    round_slot,
+
+  output logic                    framing_error,
+  output logic                    idle,
+  output logic [COUNTER_BITS-1:0] rounds_accepted
+);
+
+  localparam int FREE_BITS = SLOT_BITS + 1;
+
+  logic                 take;
+  logic                 new_round;
+  logic                 restart;
+  logic                 round_done;
+  logic                 in_round;
+  logic                 in_round_next;
+  logic [3:0]           beat_count;
+  logic [FREE_BITS-1:0] free_slots;
+  logic [FREE_BITS-1:0] free_slots_next;
+  logic                 release_pending;
+  logic [1:0]           framing_stretch;
+
+  // ==========================================================================
+  // Beat classification
+  // ==========================================================================
+
+  assign take       = syn_valid & syn_ready;
+  assign new_round  = take & syn_first & ~in_round;
+  assign restart    = take & syn_first & in_round;
+  assign round_done = take & ~syn_first & in_round & (beat_count == 4'(BEATS_PER_ROUND - 1));
+
+  // Beats with syn_first low between rounds are taken and dropped
+  assign beat_load  = take & (syn_first | in_round);
+  assign beat_first = syn_first;
+
+  always_comb begin
+    in_round_next = in_round;
+    if (new_round || restart) begin
+      in_round_next = 1'b1;
+    end else if (round_done) begin
+      in_round_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || start) begin
+      in_round   <= 1'b0;
+      beat_count <= '0;
+    end else begin
+      in_round <= in_round_next;
+      if (take && syn_first) begin
+        beat_count <= 4'd1;
+      end else if (take && in_round) begin
+        beat_count <= beat_count + 4'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slots and round count
+  // ==========================================================================
+
+  // Releases come from the middle of the spine, so they are registered once
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_pending <= 1'b0;
+    end else begin
+      release_pending <= release_window;
+    end
+  end
+
+  assign free_slots_next = free_slots
+                         - FREE_BITS'(new_round)
+                         + (release_pending ? FREE_BITS'(commit_rounds) : '0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || start) begin
+      free_slots      <= FREE_BITS'(SLOTS);
+      round_slot      <= '0;
+      rounds_accepted <= '0;
+    end else begin
+      free_slots <= free_slots_next;
+      if (round_done) begin
+        round_slot      <= round_slot + 1'b1;
+        rounds_accepted <= rounds_accepted + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || start) begin
+      syn_ready <= 1'b0;
+    end else begin
+      syn_ready <= distributor_ready_next
+                 & (in_round_next | (accept_rounds & (free_slots_next != '0)));
+    end
+  end
+
+  assign idle = ~in_round & distributor_idle;
+
+  // ==========================================================================
+  // Framing error
+  // ==========================================================================
+
+  // Two cycles wide so that the AXI clock samples it once
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      framing_stretch <= '0;
+    end else begin
+      framing_stretch <= {framing_stretch[0], restart};
+    end
+  end
+
+  assign framing_error = |framing_stretch;
+
+endmodule
