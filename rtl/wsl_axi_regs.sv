@@ -203,10 +203,14 @@ module wsl_axi_regs
     end
   end
 
+  logic [BANDS*TILES*PORTS-1:0] mask_bits;
+
+  assign mask_bits = mask_table;
+
   always_comb begin
     named_ports = '0;
-    for (int band = 0; band < BANDS; band++) begin
-      named_ports = named_ports | mask_table[band][0] | mask_table[band][1] | mask_table[band][2] | mask_table[band][3];
+    for (int entry = 0; entry < BANDS * TILES; entry++) begin
+      named_ports = named_ports | mask_bits[PORTS*entry +: PORTS];
     end
   end
 

@@ -27,7 +27,7 @@ module wsl_clock_reset
     wsl_clock_mux u_band_clock_mux (
       .test_select (test_mode),
       .func_clock  (clk),
-      .test_clock  (scan_clock[BAND_PHASE[band]]),
+      .test_clock  (scan_clock[band_phase(band)]),
       .clock_out   (band_clock[band])
     );
   end
@@ -59,7 +59,7 @@ module wsl_clock_reset
   for (genvar band = 0; band < BANDS; band++) begin : g_band_reset
     logic stage_reset_n;
 
-    always_ff @(posedge group_clock[BAND_PHASE[band]]) begin
+    always_ff @(posedge group_clock[band_phase(band)]) begin
       stage_reset_n <= pin_reset_n;
     end
 

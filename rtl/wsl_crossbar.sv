@@ -81,8 +81,8 @@ module wsl_crossbar
 
   for (genvar band = 0; band < BANDS; band++) begin : g_landing
     wsl_crossbar_landing u_landing (
-      .clk             (group_clock[BAND_PHASE[band]]),
-      .reset_n         (group_reset_n[BAND_PHASE[band]]),
+      .clk             (group_clock[band_phase(band)]),
+      .reset_n         (group_reset_n[band_phase(band)]),
       .scan_en         (scan_en),
       .flush           (flush),
       .row_valid       (row_valid[band]),

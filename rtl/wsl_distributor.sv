@@ -36,7 +36,7 @@ module wsl_distributor
   // ==========================================================================
 
   // Word w is bank w % 4 of band w / 4; its first column is 60b + 16k - 2
-  function automatic logic [WORDS_PER_ROUND-1:0][3:0] word_beat_table();
+  function automatic logic [WORDS_PER_ROUND*4-1:0] word_beat_table();
     int first_column;
     int last_column;
     for (int word = 0; word < WORDS_PER_ROUND; word++) begin
@@ -45,22 +45,22 @@ module wsl_distributor
       if (last_column > BEATS_PER_ROUND * BEAT_COLUMNS - 1) begin
         last_column = BEATS_PER_ROUND * BEAT_COLUMNS - 1;
       end
-      word_beat_table[word] = 4'(last_column / BEAT_COLUMNS);
+      word_beat_table[4*word +: 4] = 4'(last_column / BEAT_COLUMNS);
     end
   endfunction
 
-  function automatic logic [WORDS_PER_ROUND-1:0][5:0] word_offset_table();
-    logic [WORDS_PER_ROUND-1:0][3:0] beat_table;
+  function automatic logic [WORDS_PER_ROUND*6-1:0] word_offset_table();
+    logic [WORDS_PER_ROUND*4-1:0] beat_table;
     int first_column;
     beat_table = word_beat_table();
     for (int word = 0; word < WORDS_PER_ROUND; word++) begin
       first_column = 60 * (word / BANKS) + 16 * (word % BANKS) - 2;
-      word_offset_table[word] = 6'(first_column + BEAT_COLUMNS - BEAT_COLUMNS * int'(beat_table[word]) - FIRST_OFFSET);
+      word_offset_table[6*word +: 6] = 6'(first_column + BEAT_COLUMNS - BEAT_COLUMNS * int'(beat_table[4*word +: 4]) - FIRST_OFFSET);
     end
   endfunction
 
-  localparam logic [WORDS_PER_ROUND-1:0][3:0] WORD_BEAT   = word_beat_table();
-  localparam logic [WORDS_PER_ROUND-1:0][5:0] WORD_OFFSET = word_offset_table();
+  localparam logic [WORDS_PER_ROUND*4-1:0] WORD_BEAT   = word_beat_table();
+  localparam logic [WORDS_PER_ROUND*6-1:0] WORD_OFFSET = word_offset_table();
 
   logic [BEAT_BITS-1:0]       current_beat;
   logic [BEAT_BITS-1:FIRST_OFFSET*COLUMN_BITS] previous_beat;
@@ -78,7 +78,7 @@ module wsl_distributor
   // ==========================================================================
 
   function automatic logic word_in_beat(logic [WORD_INDEX_BITS:0] index, logic [3:0] beat);
-    return !index[WORD_INDEX_BITS] && (WORD_BEAT[index[WORD_INDEX_BITS-1:0]] == beat);
+    return !index[WORD_INDEX_BITS] && (WORD_BEAT[4*index[WORD_INDEX_BITS-1:0] +: 4] == beat);
   endfunction
 
   assign pending       = word_in_beat(word, beat_index);
@@ -136,7 +136,7 @@ module wsl_distributor
 
   // Columns past the east edge of the round read as zero
   assign shift_window = {{(2 * COLUMN_BITS){1'b0}}, current_beat, previous_beat};
-  assign offset       = WORD_OFFSET[word[WORD_INDEX_BITS-1:0]];
+  assign offset       = WORD_OFFSET[6*word[WORD_INDEX_BITS-1:0] +: 6];
   assign word_data    = WORD_BITS'(shift_window >> {offset, 3'b000});
 
   // ==========================================================================

@@ -50,6 +50,13 @@ package wsl_pkg;
   localparam int SCAN_CHAINS      = BANDS * BAND_CHAINS + TOP_GROUPS * GROUP_CHAINS;
 
   // Shift phase of each band
-  localparam logic [BANDS-1:0][1:0] BAND_PHASE = {2'd1, 2'd0, 2'd3, 2'd2, 2'd3, 2'd2, 2'd1, 2'd0};
+  function automatic int band_phase(input int band);
+    case (band)
+      0, 6:    return 0;
+      1, 7:    return 1;
+      2, 4:    return 2;
+      default: return 3;
+    endcase
+  endfunction
 
 endpackage
