@@ -1,0 +1,76 @@
+{
+  "top": "wsl_band",
+  "files": [
+    "rtl/wsl_pkg.sv",
+    "rtl/wsl_band.sv",
+    "rtl/wsl_band_agen.sv",
+    "rtl/wsl_band_config.sv",
+    "rtl/wsl_band_cutter.sv",
+    "rtl/wsl_band_history.sv",
+    "rtl/wsl_band_link.sv",
+    "rtl/wsl_band_slab_fifo.sv",
+    "rtl/wsl_clock_gate.sv",
+    "rtl/wsl_sram_256x128.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wsl_tb",
+    "files": [
+      "rtl/wsl_axi_regs.sv",
+      "rtl/wsl_clock_mux.sv",
+      "rtl/wsl_clock_reset.sv",
+      "rtl/wsl_config_sync.sv",
+      "rtl/wsl_crossbar.sv",
+      "rtl/wsl_crossbar_landing.sv",
+      "rtl/wsl_crossbar_port.sv",
+      "rtl/wsl_distributor.sv",
+      "rtl/wsl_ingress.sv",
+      "rtl/wsl_release_scoreboard.sv",
+      "rtl/wsl_spine_pipe.sv",
+      "rtl/wsl_top.sv",
+      "rtl/wsl_window_seq.sv",
+      "tb/wsl_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_band0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wsl_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/wsl_band_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
