@@ -60,7 +60,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/wsl_band/config.mk",
     "sdc": [
       "constraints/wsl_band_func.sdc"
     ]

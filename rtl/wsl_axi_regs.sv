@@ -279,9 +279,7 @@ module wsl_axi_regs
       credit_depth  <= CREDIT_BITS'(8);
       port_enable   <= '1;
       for (int band = 0; band < BANDS; band++) begin
-        for (int tile = 0; tile < TILES; tile++) begin
-          mask_table[band][tile] <= PORTS'(1) << band;
-        end
+        mask_table[band] <= {TILES{PORTS'(1) << band}};
       end
     end else if (write_now && !write_error) begin
       case (address)

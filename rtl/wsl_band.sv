@@ -5,7 +5,7 @@
 module wsl_band
   import wsl_pkg::*;
 #(
-  parameter int SLAB_FIFO_DEPTH = 8
+  parameter int SLAB_FIFO_DEPTH = 16
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

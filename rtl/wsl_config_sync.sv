@@ -119,9 +119,7 @@ module wsl_config_sync
       tile_offset   <= {6'd45, 6'd30, 6'd15, 6'd0};
       credit_depth  <= CREDIT_BITS'(8);
       for (int band = 0; band < BANDS; band++) begin
-        for (int tile = 0; tile < TILES; tile++) begin
-          mask_table[band][tile] <= PORTS'(1) << band;
-        end
+        mask_table[band] <= {TILES{PORTS'(1) << band}};
       end
     end else if (state == STATE_LOAD) begin
       window_rounds <= register_window;
@@ -132,12 +130,14 @@ module wsl_config_sync
     end
   end
 
+  logic [BANDS*TILES*PORTS-1:0] mask_bits;
+
+  assign mask_bits = mask_table;
+
   always_comb begin
     active_ports = '0;
-    for (int band = 0; band < BANDS; band++) begin
-      for (int tile = 0; tile < TILES; tile++) begin
-        active_ports = active_ports | mask_table[band][tile];
-      end
+    for (int entry = 0; entry < BANDS * TILES; entry++) begin
+      active_ports = active_ports | mask_bits[PORTS*entry +: PORTS];
     end
   end
 

@@ -35,24 +35,26 @@ module wsl_crossbar
   // Two decoder ports per shift group
   localparam int PORTS_PER_GROUP = PORTS / TOP_GROUPS;
 
-  logic [BANDS-1:0][PORTS-1:0]                   candidate_valid;
-  logic [BANDS-1:0][PORTS-1:0][1:0]              candidate_entry;
-  logic [BANDS-1:0][PORTS-1:0]                   candidate_last;
-  logic [BANDS-1:0][PORTS-1:0][1:0]              candidate_tile;
+  logic [BANDS*TILES*PORTS-1:0]                  mask_bits;
+
+  logic [PORTS-1:0]                              candidate_valid      [BANDS];
+  logic [PORTS-1:0][1:0]                         candidate_entry      [BANDS];
+  logic [PORTS-1:0]                              candidate_last       [BANDS];
+  logic [PORTS-1:0][1:0]                         candidate_tile       [BANDS];
   logic [BANDS-1:0][LINK_CREDITS-1:0][ENTRY_BITS-1:0] landing_data;
   logic [BANDS-1:0]                              landing_empty;
 
-  logic [PORTS-1:0][BANDS-1:0]                   port_grant_band;
+  logic [BANDS-1:0]                              port_grant_band      [PORTS];
   logic [PORTS-1:0][1:0]                         port_grant_entry;
-  logic [BANDS-1:0][PORTS-1:0]                   band_grant_valid;
-  logic [BANDS-1:0][PORTS-1:0][1:0]              band_grant_entry;
+  logic [PORTS-1:0]                              band_grant_valid     [BANDS];
+  logic [PORTS-1:0][1:0]                         band_grant_entry     [BANDS];
 
-  logic [PORTS-1:0][BANDS-1:0]                   port_candidate_valid;
-  logic [PORTS-1:0][BANDS-1:0][1:0]              port_candidate_entry;
-  logic [PORTS-1:0][BANDS-1:0]                   port_candidate_last;
-  logic [PORTS-1:0][BANDS-1:0][1:0]              port_candidate_tile;
-  logic [PORTS-1:0][BANDS-1:0]                   band_mapped;
-  logic [PORTS-1:0][BANDS-1:0][1:0]              band_last_tile;
+  logic [BANDS-1:0]                              port_candidate_valid [PORTS];
+  logic [BANDS-1:0][1:0]                         port_candidate_entry [PORTS];
+  logic [BANDS-1:0]                              port_candidate_last  [PORTS];
+  logic [BANDS-1:0][1:0]                         port_candidate_tile  [PORTS];
+  logic [BANDS-1:0]                              band_mapped          [PORTS];
+  logic [BANDS-1:0][1:0]                         band_last_tile       [PORTS];
   logic [PORTS-1:0]                              port_credits_full;
   logic [PORTS-1:0]                              port_busy;
 
@@ -60,13 +62,15 @@ module wsl_crossbar
   // Mapping derived from the mask table
   // ==========================================================================
 
+  assign mask_bits = mask_table;
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       for (int band = 0; band < BANDS; band++) begin
         band_mapped[port][band]    = 1'b0;
         band_last_tile[port][band] = '0;
         for (int tile = 0; tile < TILES; tile++) begin
-          if (mask_table[band][tile][port]) begin
+          if (mask_bits[PORTS*(TILES*band + tile) + port]) begin
             band_mapped[port][band]    = 1'b1;
             band_last_tile[port][band] = 2'(tile);
           end

@@ -40,6 +40,9 @@ module wsl_crossbar_landing
   logic [ENTRIES-1:0][PORTS-1:0]   pending;
   logic [ENTRIES-1:0][PORTS-1:0]   pending_next;
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
+  logic [ENTRIES*PORTS-1:0]        pending_bits;
+  logic [ENTRIES*ENTRIES-1:0]      older_bits;
+  logic [BAND_TAG_BITS-1:0]        entry_tag [ENTRIES];
   logic [ENTRIES-1:0]              allocate;
   logic [1:0]                      allocate_index;
   logic                            arrival;
@@ -72,6 +75,9 @@ module wsl_crossbar_landing
   // Oldest pending entry per port
   // ==========================================================================
 
+  assign pending_bits = pending;
+  assign older_bits   = older;
+
   always_comb begin
     logic [ENTRIES-1:0] select;
     logic [1:0]         select_index;
@@ -85,9 +91,9 @@ module wsl_crossbar_landing
       existing     = 1'b0;
 
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        select[entry] = pending[entry][port];
+        select[entry] = pending_bits[PORTS*entry + port];
         for (int other = 0; other < ENTRIES; other++) begin
-          if (other != entry && pending[other][port] && older[other][entry]) begin
+          if (other != entry && pending_bits[PORTS*other + port] && older_bits[ENTRIES*other + entry]) begin
             select[entry] = 1'b0;
           end
         end
@@ -97,8 +103,8 @@ module wsl_crossbar_landing
         if (select[entry]) begin
           select_index = 2'(entry);
         end
-        select_tag = select_tag | ({BAND_TAG_BITS{select[entry]}} & entry_data[entry][ENTRY_BITS-1:ROW_BITS]);
-        existing   = existing | pending[entry][port];
+        select_tag = select_tag | ({BAND_TAG_BITS{select[entry]}} & entry_tag[entry]);
+        existing   = existing | pending_bits[PORTS*entry + port];
       end
 
       // The arriving row is younger than any stored row
@@ -189,6 +195,7 @@ module wsl_crossbar_landing
     end
 
     assign entry_data[entry] = entry_row;
+    assign entry_tag[entry]  = entry_row[ENTRY_BITS-1:ROW_BITS];
   end
 
   // ==========================================================================

@@ -40,7 +40,8 @@ module wsl_crossbar_port
   output logic                                   busy
 );
 
-  localparam int BAND_BITS = 3;
+  localparam int BAND_BITS  = 3;
+  localparam int ENTRY_BITS = ROW_BITS + BAND_TAG_BITS;
 
   logic                   credit_return;
   logic [CREDIT_BITS-1:0] credits;
@@ -176,15 +177,18 @@ module wsl_crossbar_port
   // Row multiplexer and output register
   // ==========================================================================
 
-  logic                                   output_clock;
-  logic [ROW_BITS+BAND_TAG_BITS-1:0]      selected_row;
+  logic                                     output_clock;
+  logic [BANDS*LINK_CREDITS*ENTRY_BITS-1:0] landing_bits;
+  logic [ENTRY_BITS-1:0]                    selected_row;
+
+  assign landing_bits = landing_data;
 
   always_comb begin
     selected_row = '0;
     for (int band = 0; band < BANDS; band++) begin
       for (int entry = 0; entry < LINK_CREDITS; entry++) begin
         if (granted_band == BAND_BITS'(band) && granted_entry == 2'(entry)) begin
-          selected_row = selected_row | landing_data[band][entry];
+          selected_row = selected_row | landing_bits[ENTRY_BITS*(LINK_CREDITS*band + entry) +: ENTRY_BITS];
         end
       end
     end
@@ -199,7 +203,7 @@ module wsl_crossbar_port
 
   always_ff @(posedge output_clock) begin
     dec_data <= selected_row[ROW_BITS-1:0];
-    dec_tag  <= {granted_band, selected_row[ROW_BITS+BAND_TAG_BITS-1:ROW_BITS]};
+    dec_tag  <= {granted_band, selected_row[ENTRY_BITS-1:ROW_BITS]};
   end
 
   always_ff @(posedge clk) begin
