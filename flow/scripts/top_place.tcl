@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# top_place.tcl: top global placement, repair and legalization
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(STAGE_INPUT)
+source flow/scripts/libraries.tcl
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+utl::teeStringBegin
+read_sdc $::env(FLOW_SDC)
+set sdc_log [utl::teeStringEnd]
+
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE)
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# ============================================================================
+# Reports and checks
+# ============================================================================
+
+# Figures are for functional mode
+set_case_analysis 0 [get_ports test_mode]
+source flow/scripts/reports.tcl
+report_checks -path_delay max -corner slow -group_path_count 20 -format end \
+  > [file join $report_dir ${stage}_setup_endpoints.txt]
+unset_case_analysis [get_ports test_mode]
+
+source flow/scripts/top_checks.tcl
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# place.mk: wsl_top placement and repair
+# ----------------------------------------------------------------------------
+
+# Placement and repair time the partitions by their views
+TOP_PLACE_SLOW_LIBS   := $(TOP_KIT_SLOW_LIBS) $(TOP_BAND_LIB_SLOW)
+TOP_PLACE_FAST_LIBS   := $(TOP_KIT_FAST_LIBS) $(TOP_BAND_LIB_FAST)
+
+TOP_PLACE_DENSITY     := 0.55
+TOP_SETUP_MARGIN_NS   := 0.0
+TOP_WNS_TARGET_NS     := -0.050
+TOP_SLVT_SHARE_MAX    := 0.32
+
+# Signals up to M7, and only M7 over the partitions, whose abstracts block
+# M1 to M6
+TOP_MIN_ROUTING_LAYER := M2
+TOP_MAX_ROUTING_LAYER := M7

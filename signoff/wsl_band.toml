@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# wsl_band.toml: sign-off configuration of the band partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/wsl_band.limits.toml"
+design  = "designs/wsl_band.json"
+patience = 2
+
+[files]
+synth = "build/wsl_band/1_synth.v"
+odb   = "build/wsl_band/6_final.odb"
+gds   = "build/wsl_band/6_final.gds"
+
+# History banks
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# Port budgets from the top's floorplan: every link is registered at both
+# ends, so each side owns half the period of its clock
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/wsl_band_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wsl_band_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched on the placed database; the RTL ties scan_out low"

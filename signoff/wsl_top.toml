@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# wsl_top.toml: sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include  = "signoff/wsl_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/wsl_top/1_synth.v"
+odb   = "build/wsl_top/6_final.odb"
+gds   = "build/wsl_top/6_final.gds"
+
+# History banks inside each partition
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# Hardened partition
+[[macro]]
+name = "wsl_band"
+lef  = "build/wsl_band/views/wsl_band.lef"
+gds  = "build/wsl_band/6_final.gds"
+lib  = { slow = "build/wsl_band/views/wsl_band_ss.lib", typical = "build/wsl_band/views/wsl_band_tt.lib", fast = "build/wsl_band/views/wsl_band_ff.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/wsl_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wsl_top_shift.sdc"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched on the placed database; the RTL ties the chain ends low"
