@@ -6,30 +6,66 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -eu -o pipefail -c
 PYTHON       ?= /usr/bin/python3
 SIGNOFF      ?= signoff
-THREADS      ?= 4
+SIGNOFF_JOBS ?= 8
 
 .DEFAULT_GOAL := test
 
-include $(wildcard mk/*.mk)
+PYMODEL_PYTHON := $(PYTHON)
 
-# ----------------------------------------------------------------------------
-# Sign-off runs
-# ----------------------------------------------------------------------------
+include mk/pymodel.mk
+include mk/model.mk
+include mk/sim.mk
+include mk/flow.mk
+include mk/flow_top.mk
 
-.PHONY: signoff-bench signoff-bench-band signoff-bench-top
+# ============================================================================
+# Sign-off runs while the design is open
+# ============================================================================
 
-signoff-bench: signoff-bench-band signoff-bench-top
+.PHONY: signoff-bench signoff-mutants signoff-early signoff-early-band signoff-early-top
 
-signoff-bench-band:
-	$(SIGNOFF) run signoff/wsl_band.toml --only lock,design,bench
+signoff-bench:
+	$(SIGNOFF) run signoff/wsl_band.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/wsl_band.bench
+	$(SIGNOFF) run signoff/wsl_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/wsl_top.bench
 
-signoff-bench-top:
-	$(SIGNOFF) run signoff/wsl_top.toml --only lock,design,bench
+# The partition is tested where it stands, so the top's mutants cover both
+signoff-mutants:
+	$(SIGNOFF) run signoff/wsl_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/wsl_top.mutants
 
-# ----------------------------------------------------------------------------
+signoff-early: signoff-early-band signoff-early-top
+
+signoff-early-band: build/wsl_band/5_place.odb
+	$(SIGNOFF) run signoff/wsl_band.toml --early $< -j $(SIGNOFF_JOBS)
+
+signoff-early-top: build/wsl_top/1_synth.v
+	$(SIGNOFF) run signoff/wsl_top.toml --early $< -j $(SIGNOFF_JOBS)
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+
+.PHONY: checks checks-band checks-selftest
+
+targets_run = openroad -python -exit tests/checks/targets.py --
+
+checks: checks-band checks-selftest
+
+checks-band: build/wsl_band/5_place.odb
+	$(targets_run) tests/checks/wsl_band.targets.toml $< 2>&1 | grep -E "^(PASS|FAIL|INFO|targets:)|Error"
+
+# A wrong target file must fail the checker
+checks-selftest: build/wsl_band/5_place.odb
+	@if $(targets_run) tests/checks/wsl_band.bad.toml $< > build/checks_selftest.log 2>&1; then \
+	  echo "FAIL  targets.py passed a wrong target file"; exit 1; \
+	else \
+	  echo "PASS  targets.py fails on a wrong target file ($$(grep -c '^FAIL' build/checks_selftest.log) failures)"; \
+	fi
+
+# ============================================================================
 # Continuous integration
-# ----------------------------------------------------------------------------
+# ============================================================================
 
 .PHONY: test
 
-test: model-test signoff-bench
+test: model-test vectors signoff-bench signoff-mutants fourstate band-place band-check checks signoff-early
+	@echo "make test: every step passed"

@@ -6,11 +6,13 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and had only the statement of work and the plan. They worked concrete cases
 through it, recomputed its budgets, and reported only faults they could show.
 The plan was then fixed. A later reading of the fixed plan found five more
-cases, and the specification work found six. Every change to the architecture
-gets the same review.
+cases, the specification work found six, and the protocol models found two
+that the RTL then had to handle. Every change to the architecture gets the
+same review.
 
 Runs of the testbench are named +test=NAME, flow runs by their make target,
-and sign-off runs by the check of the signoff command.
+and sign-off runs by the check of the signoff command. A check that has no
+run yet is marked as not yet run.
 
 1. First review
 ===============
@@ -30,7 +32,7 @@ The findings of the first review are listed in the following table.
      - serious
      - Counted register by register, the first row reached a decoder port 13 to 14 cycles after the window start, against the bound of 12.
      - Crossbar and window sequencer in the middle of the spine, cutter one stage after the read row register, FIFO fall-through, grant formed from the arriving row. The budget is 7 cycles, 9 without the two bypasses.
-     - +test=workload and +test=unicast report first_row_cycles for every band, held to 12.
+     - +test=unicast reports first_row_cycles, the worst over the eight ports, held to 12.
    * - R2
      - serious
      - Landing buffers of about 4 entries against a link credit loop of 8 to 9 cycles let a partition send 4 rows every 8 cycles, so a window took about 256 cycles.
@@ -70,7 +72,7 @@ The findings of the first review are listed in the following table.
      - serious
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so 32 free-running macro clocks gave 86 mW and a top drop of about 3.0% against its 1.9% share.
      - Each macro clock is gated by its chip enable, bumps enter the drop analysis as pad footprints on M9, and the power estimate is in the Specification.
-     - signoff ir at both levels, and the project's combined IR maps for both workloads (make ir-maps).
+     - signoff ir at both levels. The project's combined IR maps for both workloads are not yet run.
    * - R10
      - serious
      - With a multicast mask a port takes more than four rows a round, so 128 cycles a window could not hold, and with every row to every port the ports fall behind the round rate at C = 1.
@@ -95,12 +97,12 @@ The findings of the first review are listed in the following table.
      - minor
      - A mirrored partition leaves the M5 and M7 grids unless its width is a multiple of 0.432 um.
      - Width of 88.128 um (204 steps of 0.432 um).
-     - Project's floorplan check in CI (make floorplan-check).
+     - Project's floorplan and scan-target check in CI (make checks).
    * - R15
      - minor
      - About five hold buffers per SRAM input for the outer bank pair had no room in the unbudgeted channel between the pairs, and only M6 crosses the inner pair.
      - Channel sized for the buffers, escape on M6.
-     - Placed density map of the partition (make floorplan-check).
+     - Placed density map of the partition, not yet run. make checks holds the channel widths to their limit.
    * - R16
      - minor
      - The kit's fakeram_256x128 model ORs each write into the old word, so a reused slot read two rounds ORed together.
@@ -110,7 +112,7 @@ The findings of the first review are listed in the following table.
      - minor
      - A registered scan_en at the partition ports would pipeline the scan enable.
      - clk, scan_en and the scan ports are not registered at the partition boundary.
-     - Scan shift simulation through every chain (make scan-sim).
+     - Scan shift simulation through every chain, not yet run.
    * - R18
      - minor
      - An offset above 45 cut past column 63, a mask naming a disabled port blocked its landing buffer, and a port in no mask never acknowledged.
@@ -165,7 +167,7 @@ The findings of the later reading are listed in the following table.
      - minor
      - Capture was undefined. With test_mode high the partitions would capture on staggered phases, and paths between partition and top would capture on different edges.
      - Capture in func mode, with clocks stopped around each change of test_mode and scan_en.
-     - +test=shift and the scan shift simulation (make scan-sim).
+     - +test=shift. The scan shift simulation is not yet run.
 
 3. Findings from the specification
 ==================================
@@ -184,12 +186,12 @@ The following faults were found while the specification was written.
    * - D1
      - serious
      - The agen reserves four FIFO places per read and regains one per row sent. With SLAB_FIFO_DEPTH of 4 a read waits 7 cycles, so a window takes 224 cycles.
-     - One row a cycle needs a depth of at least 7, so the accepted range is 7 to 16 and 8 is planned (Specification section 7.4).
+     - One row a cycle needs a depth of at least 7, so the accepted range is 7 to 16, and 16 is used (Specification, section 7.4).
      - +test=unicast measures window_cycles at the chosen depth.
    * - D2
      - serious
      - One added register on a row link or on row_credit makes the link loop 5 cycles against 4 landing entries, and the partition sends 4 rows in 5 cycles.
-     - The loop is fixed register by register (Specification section 7.3), with row_credit from a register on the edge after the grant.
+     - The loop is fixed register by register (Specification, section 7.3). As built it is 3 cycles, one less than LINK_CREDITS.
      - +test=unicast measures window_cycles.
    * - D3
      - minor
@@ -200,7 +202,7 @@ The following faults were found while the specification was written.
      - minor
      - A dec_ack for a window not yet started would let the scoreboard release the slots of rounds still to be read.
      - An acknowledge beyond the windows started at that port is ignored, and the decoder acknowledges only after a window's last row.
-     - +test=extremes.
+     - Not yet covered. No run sends an acknowledge ahead of its window, and wsl_release_scoreboard as built counts such an acknowledge against the next window instead of ignoring it.
    * - D5
      - minor
      - A one-cycle status event in the core domain can fall between two aclk edges and be lost.
@@ -212,7 +214,45 @@ The following faults were found while the specification was written.
      - Documented as the behaviour of that reset. Software writes the configuration again before the next enable.
      - +test=resets.
 
-4. Cases checked without a fault
+4. Findings from the protocol models
+====================================
+
+The models of the release protocol and of the crossbar pipeline found three
+counterexamples (Specification, section 13.3). The first, a deadlock without
+the window barrier, is case L1. The other two are listed in the following
+table.
+
+.. list-table:: Protocol model findings
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CE-2
+     - serious
+     - Two ports each make the last grant of a different entry of one band in the same cycle. Two entries free, row_credit carries one pulse, and the band loses a link credit for good.
+     - A per-band owed-credit counter in wsl_crossbar_landing keeps the extra credits and returns one row_credit pulse a cycle until it is empty.
+     - +test=barrier, the only run in which it occurs (25 cycles, in bands 4 to 7, counted once with a probe outside the testbench). The testbench does not count link credits, so a lost credit shows only when a band has lost all four and stalls, which the run's delivery check reports. The model variant without the counter fails in make model.
+   * - CE-3
+     - serious
+     - A multicast row waits in entry 1 for its slower port, entry 0 frees and takes the next row. A port that picks the lowest index sends the younger row first.
+     - An age matrix in each landing buffer, by which each port picks the oldest pending entry.
+     - Every run in which rows queue in a landing buffer. A younger row stands at a lower index than an older one in +test=workload, barrier, starve, unicast, golden and live_config (same probe), and the tile model checks the order of each band's rows at every port. The model variant without the matrix fails in make model.
+
+The runs named above do the following. +test=barrier runs W = 8, C = 4 and
+CREDIT 4 with the workload masks, which send tile 3 of each band to the next
+band's port as well. Port 0's tile stops consuming at window 2, and port 1
+must not pass window 2 while port 0 holds it. The tile then resumes and every
+window must be delivered and acknowledged. +test=starve runs W = 8, C = 4 with
+the default masks, one port per band, so it has no multicast. Every tile
+consumes on a random 60% of cycles, and port 3's tile stops after one window
+while 36 rounds arrive. Port 3 must stay at window 1, and every window must
+be delivered once it resumes.
+
+5. Cases checked without a fault
 ================================
 
 The pending-window count of 9 bits cannot overflow. A window starts only when

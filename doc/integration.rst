@@ -45,10 +45,15 @@ s_axi_aresetn      4 ``aclk`` cycles   AXI slave and configuration registers
 =================  ==================  ===============================================
 
 The release order is free. The decoder tiles must be reset with ``rst_n``.
-After ``rst_n`` the block is idle and not running, and STATUS.core_reset_seen
-is set. ``s_axi_aresetn`` alone leaves traffic running but returns the
-configuration registers to their reset values, so software writes them again
-before the next enable.
+``rst_n`` passes two register stages to the top's logic and three to the
+partitions, so ``syn_ready`` and ``dec_valid`` can stay active for two cycles
+after the edge that first samples it low (Interface Specification, section
+4.4). The source and the decoder tiles must treat a beat or row in those
+cycles as lost with the reset. After ``rst_n`` the block is idle and not
+running, and STATUS.core_reset_seen is set. ``s_axi_aresetn`` alone leaves
+traffic running but returns the configuration registers to their reset values
+and clears both STATUS flags, so software writes the configuration again
+before the next enable. STATUS.framing_error survives ``rst_n``.
 
 Software starts the block as follows:
 
@@ -96,7 +101,8 @@ The block has 48 scan chains (``scan_in[n]`` to ``scan_out[n]``), four for each
 partition and four for each of the top's four shift groups. Chain n shifts on
 ``scan_clk_p<phase>`` as given in the chain order file, which also lists each
 chain's flops and its inversion parity. Shift runs at 100 MHz with the four
-phases 2.5 ns apart. The tester drives ``scan_in[n]`` and samples
+phases 2.5 ns apart. The AXI registers shift with top group 1 on
+``scan_clk_p1``. The tester drives ``scan_in[n]`` and samples
 ``scan_out[n]`` against the phase clock of chain n, with half the period as the
 budget on each side.
 
@@ -118,20 +124,20 @@ for their minimum lengths. While ``scan_en`` is high every SRAM is disabled.
 5. Floorplan and orientation
 ============================
 
-The block is a rectangle of about 246 x 782 um (first estimate), with the
-syndrome, AXI, clock, reset and test pins on the north edge and the decoder,
-credit and acknowledge pins on the south edge. It may be placed in R0 or MY,
-which keep those edges. The decoder tiles sit across the die from its south
-edge.
+The block is a rectangle of 248.400 x 787.050 um at its first floorplan, with
+the syndrome, AXI, clock, reset and test pins on the north edge and the
+decoder, credit and acknowledge pins on the south edge. It may be placed in R0
+or MY, which keep those edges. The decoder tiles sit across the die from its
+south edge.
 
-Inside, the eight partitions stand in two columns of four beside a 70 um
-spine, with channels of at most 12 um between them. The west copies
-(``u_band0`` to ``u_band3``) are mirrored about the vertical axis and the east
-copies (``u_band4`` to ``u_band7``) are unmirrored, so every partition's banks
-face the block's outer edge and its ports face the spine. The partition's
-width is a multiple of 0.432 um, so a mirrored copy stays on the routing
-grids. The hand-off views are GDS, LEF, Liberty, netlist, SPEF and SDC of
-``wsl_top``, with ``wsl_band`` inside.
+Inside, the eight partitions stand in two columns of four beside a spine of
+70.416 um, with channels of 10.800 um between them (12 um at most). The west
+copies (``u_band0`` to ``u_band3``) are mirrored about the vertical axis and
+the east copies (``u_band4`` to ``u_band7``) are unmirrored, so every
+partition's banks face the block's outer edge and its ports face the spine.
+The partition's width is a multiple of 0.432 um, so a mirrored copy stays on
+the routing grids. The hand-off views are GDS, LEF, Liberty, netlist, SPEF and
+SDC of ``wsl_top``, with ``wsl_band`` inside.
 
 6. Supplies and bumps
 =====================

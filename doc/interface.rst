@@ -130,8 +130,9 @@ A beat is taken on each rising ``clk`` edge with ``syn_valid`` and
 beat 0. After ``rst_n``, and whenever a beat arrives with ``syn_first`` low
 where beat 0 is expected, the beat is taken and discarded.
 
-``syn_ready`` is low in reset, until every partition and the crossbar are out
-of reset, while the block is not running, while the distributor is busy and
+``syn_ready`` is low in reset (from the second edge after ``rst_n`` is
+sampled low, section 4.4), until every partition and the crossbar are out of
+reset, while the block is not running, while the distributor is busy and
 when no history slot is free at a round's first beat.
 
 4.2 Decoder ports
@@ -143,6 +144,9 @@ starts running, falls by one for each row sent and rises by one for each
 ``dec_credit[p]`` pulse, and the port sends only while the count is above
 zero. The decoder must return one credit for each row it consumes, and never
 more than it received.
+
+A row whose tile has an empty mask is sent to no port. The crossbar drops it
+on arrival and returns its link credit at once.
 
 Rows of one window can arrive in any band order, but the windows reach each
 port in order. The decoder pulses ``dec_ack[p]`` once for each window, in
@@ -170,6 +174,38 @@ A clear drops the pending window starts, resets the base slot to 0, empties
 the slab FIFO and returns the link credits to LINK_CREDITS (4). Addresses 3 to
 7 are ignored.
 
+4.4 Resets
+----------
+
+Both resets are synchronous and active low, and their clocks must run while
+they are asserted. The following table gives their minimum lengths.
+
+=================  ==================  ====================================================
+reset              minimum length      pipeline
+=================  ==================  ====================================================
+``rst_n``          16 ``clk`` cycles   a pin register, one stage for each top group and
+                                       partition, and the partition's own pin register
+``s_axi_aresetn``  4 ``aclk`` cycles   none, it acts on the slave's flops directly
+=================  ==================  ====================================================
+
+``rst_n`` reaches the top's logic through two registers and a partition's
+logic through three. After the edge on which ``rst_n`` is first sampled low,
+``syn_ready`` and ``dec_valid`` can stay active for two more cycles, and are
+low from the second following edge on. A beat taken in those two cycles is
+discarded with its partial round, and a row sent in them is lost with the
+decoder tile, which is reset with ``rst_n``. The 16-cycle minimum rests on
+this pipeline. Every partition flop is cleared within three cycles of that
+edge, the AXI registers take the core reset on the next ``aclk`` edge within
+the same three cycles, and the rest is margin.
+
+After ``rst_n`` the block is idle and not running, ``syn_ready`` stays low and
+``dec_credit`` and ``dec_ack`` are ignored until software sets CTRL.enable and
+STATUS.running rises. The first beats are discarded until one with
+``syn_first`` high (section 4.1). While ``s_axi_aresetn`` is low the slave
+holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. The
+effect of each reset alone is given in the Fergusonite-WSL Specification,
+section 5.
+
 5. AXI registers
 ================
 
@@ -183,7 +219,7 @@ Address bits [1:0] are ignored.
 address       name          access  reset                               fields
 ============  ============  ======  ==================================  ============================================
 0x000         CTRL          RW      0                                   [0] enable
-0x004         STATUS        RO/W1C  idle 1, others 0                    [0] idle, [1] running,
+0x004         STATUS        RO/W1C  0x5 (idle, core_reset_seen)         [0] idle, [1] running,
                                                                         [2] core_reset_seen (W1C),
                                                                         [3] framing_error (W1C)
 0x008         GEOMETRY      RW      W 32, C 16                          [5:0] W, [13:8] C
@@ -198,13 +234,18 @@ address       name          access  reset                               fields
 ============  ============  ======  ==================================  ============================================
 
 Unnamed bits read 0 and are ignored on write. The reset value of MASKb has
-bit b set in each byte (MASK1 is 0x02020202). CTRL.enable is held in the core
-domain and is cleared only by ``rst_n`` and by a write of 0. STATUS.idle and
-STATUS.running reflect the core. STATUS.core_reset_seen is set while
-``rst_n`` is low and STATUS.framing_error when a round is dropped (section
-4.1). Both are cleared by a write of 1 and by ``s_axi_aresetn``, and a set
-wins over a clear in the same cycle. ROUNDS and WINDOWS count in the core domain, wrap at 2^32, and clear
-at ``rst_n`` and when the block starts running.
+bit b set in each byte (MASK1 is 0x02020202). The STATUS reset value is the
+value after both resets. CTRL.enable is cleared only by ``rst_n`` and by
+a write of 0, and ``s_axi_aresetn`` leaves it as it is. STATUS.idle and
+STATUS.running reflect the core.
+
+STATUS.core_reset_seen is set while ``rst_n`` is low, and STATUS.framing_error
+when a round is dropped (section 4.1). Each is cleared by a write of 1 to its
+bit (byte strobe 0 set) and by ``s_axi_aresetn``. ``rst_n`` does not clear
+STATUS.framing_error. A set wins over a clear by a write in the same cycle,
+and ``rst_n`` wins over ``s_axi_aresetn`` for STATUS.core_reset_seen. ROUNDS
+and WINDOWS count in the core domain, wrap at 2^32, and clear at ``rst_n`` and
+when the block starts running.
 
 5.2 Responses
 -------------
@@ -223,16 +264,23 @@ writes answer SLVERR and leave the register unchanged:
 - setting CTRL.enable while STATUS.idle is low or the core is in reset.
 
 With byte strobes the checks apply to the register's value after the write.
+Writing 1 to CTRL.enable while it is already 1 answers OKAY and changes
+nothing. Writes to STATUS answer OKAY.
 
 5.3 Handshakes
 --------------
 
-The slave takes a write when both AW and W are valid, so the manager may
-present them in either order, and gives the response in the next ``aclk``
-cycle. It takes a read when no read response is waiting and gives the data in
-the next cycle. It holds one write and one read at a time. While
-``s_axi_aresetn`` is low, and until its reset pipeline clears, the slave
-holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
+The slave serves one transfer at a time. When idle it looks at the valids,
+and raises a ready only in the ``aclk`` cycle after it has seen the matching
+valid, never before. A read is taken when ``s_axi_arvalid`` is high. A write is
+taken when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, so the
+manager may present them in either order, and ``s_axi_awready`` and
+``s_axi_wready`` rise together. When a read and a write are both waiting, the
+read is served first. The response (``s_axi_rvalid`` or ``s_axi_bvalid``)
+follows in the cycle after the handshake and is held until its ready. While
+``s_axi_aresetn`` is low the slave holds ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready`` low, and a request presented in the first cycle after
+it rises is taken one cycle later.
 
 6. Simultaneous requests
 ========================
@@ -252,6 +300,9 @@ decoder credit returned and a grant on that port    both count, net change zero
 link credit returned and a row sent                 both count, the returned credit can carry that row
 dec_ack and a window release                        both count
 dec_ack of a port outside the active set            ignored
+``s_axi_aresetn`` as the core sets a status bit     STATUS.framing_error is cleared, and
+                                                    STATUS.core_reset_seen stays set while ``rst_n`` is low
+CTRL.enable written to 1 while already 1            OKAY, no change
 configuration register write while enabled          SLVERR, register unchanged
 CTRL.enable set while draining                      SLVERR, the drain goes on
 ``syn_first`` high in mid-round                     the partial round is dropped, its slot and round number
@@ -262,6 +313,8 @@ release and slot allocation                         both count, and ``syn_ready`
 while not running
 two ports granting one multicast entry              both served, and the entry is freed and ``row_credit``
                                                     pulsed when its last pending port is granted
+two entries of one band freed in one cycle          one ``row_credit`` pulse in that cycle, and the other
+                                                    credit in a following cycle, one pulse a cycle
 row landing and a grant of that row                 the grant is formed from the arriving row
 grants of several bands at one port                 round robin among bands with a pending row
 window start while the partition still reads        counted as pending (9 bits) and read after the

@@ -77,10 +77,14 @@ makes the count conservative, so no slot is ever reused before it is released.
 ``wsl_distributor`` keeps the previous beat, which is cleared at each round
 start, so any bank word (at most two beats) is emitted as soon as its last beat
 has arrived. The 32 words of a round go out one a cycle on a shared 128-bit
-write bus with a one-hot band valid, through the register stages of
-``wsl_spine_pipe``. Every band sees the same number of stages. Ingress is
-throttled to the bus, so a round takes about 34 cycles against its period of
-1,000 cycles. Each partition writes a word into bank k at slot r mod 256. A round counts as
+write bus with a one-hot band valid, through the two register stages of
+``wsl_spine_pipe``. Every band sees the same number of stages. The first stage
+is shared. The second stage of the bank, slot, data and configuration fields
+is built twice, one copy for partition rows 0 and 1 in the north half of the
+spine and one for rows 2 and 3 in the south half, so each copy drives half the
+spine. Ingress is throttled to the bus, so a round takes about 34 cycles
+against its period of 1,000 cycles. Each partition writes a word into bank k
+at slot r mod 256. A round counts as
 written only when all 32 of its words have been sent, so a partial round that
 is dropped (Interface Specification, section 4.1) starts no window. Its slot
 is written again in full by the next round.
@@ -121,11 +125,24 @@ band in ``wsl_crossbar``, which sits in the middle of the spine. At landing the
 crossbar looks up the 8-bit port mask of the row's band and tile and stores it
 with the row as pending-port bits. Each port grants, round robin among bands,
 the oldest entry of a band's buffer with its pending bit set. It does so only
-while it holds a decoder credit and its window barrier (section 7) allows. The
-grant can be formed from a row arriving in that cycle. The grant register holds
-the band and entry index, and the row multiplexer reads that entry into the
-decoder output register under the pin. An entry is freed, and ``row_credit``
-pulsed to its band, when its last pending port has been granted.
+while it holds a decoder credit and its window barrier (section 7.6) allows.
+The grant can be formed from a row arriving in that cycle. The grant register
+holds the band and entry index, and the row multiplexer reads that entry into
+the decoder output register under the pin. An entry is freed when its last
+pending port has been granted.
+
+A multicast row waits in its entry until its slowest port takes it, so entries
+free out of order. An arriving row takes the lowest free entry, so entry index
+is not age order. Each landing buffer therefore keeps an age matrix, one bit
+for each pair of entries, set when an entry is written. Each port picks the
+entry that no other pending entry of the band is older than (section 13,
+CE-3). A row whose mask is empty is dropped on arrival, and its entry and
+link credit are freed at once.
+
+Two ports can each free an entry of one band in the same cycle. ``row_credit``
+carries one pulse a cycle, so each landing buffer counts the credits it still
+owes in a 3-bit counter and returns them one a cycle in the following cycles
+(section 13, CE-2).
 
 2.5 Commit and release
 ----------------------
@@ -134,7 +151,9 @@ A decoder tile acknowledges each window with one pulse on ``dec_ack``. The
 active set is the ports named in some mask. ``wsl_release_scoreboard``
 releases the oldest unreleased window when every active port has acknowledged
 it, at most one release a cycle, and each release raises the free-slot count by
-C. ``syn_ready`` falls when no slot is free at a round's first beat.
+C. When no port is named in any mask the active set is empty, and each window
+is released as soon as it starts. ``syn_ready`` falls when no slot is free at
+a round's first beat.
 
 3. Floorplan
 ============
@@ -255,7 +274,7 @@ u_band1, u_band7 clk    ``clk``             ``scan_clk_p1``
 u_band2, u_band4 clk    ``clk``             ``scan_clk_p2``
 u_band3, u_band5 clk    ``clk``             ``scan_clk_p3``
 top group g             ``clk``             ``scan_clk_p<g>``
-AXI registers           ``s_axi_aclk``      ``scan_clk_p3``
+AXI registers           ``s_axi_aclk``      ``scan_clk_p1``
 ======================  ==================  ================================
 
 The kit has no multiplexer cell, so ``wsl_clock_mux`` is built from an AO22
@@ -268,25 +287,50 @@ its inputs run, so every clock is stopped while ``test_mode`` changes.
 The top's registers form four shift groups, one per phase. Each band's landing
 buffer is in the group of that band's phase, and each port's credit counter,
 arbiter, grant register, output register and pin capture flops are in group
-p/2. The other units are placed as the following table shows, to balance the
-flop counts. The chain report gives the final count of each group.
+p/2. The other units are assigned as the following table shows, as built in
+``wsl_top`` and ``wsl_clock_reset``. The chain report gives the flop count of
+each group.
 
-=====  =================  ==============  =========================================================
+=====  =================  ==============  ==============================================================
 group  landing buffers    decoder ports   other units
-=====  =================  ==============  =========================================================
-0      bands 0 and 6      0 and 1         ``wsl_ingress``
-1      bands 1 and 7      2 and 3         ``wsl_distributor``, ``wsl_window_seq``
-2      bands 2 and 4      4 and 5         ``wsl_spine_pipe``, ``wsl_release_scoreboard``
-3      bands 3 and 5      6 and 7         ``wsl_axi_regs``, ``wsl_config_sync``, ``wsl_clock_reset``
-=====  =================  ==============  =========================================================
+=====  =================  ==============  ==============================================================
+0      bands 0 and 6      0 and 1         ``wsl_ingress``, ``wsl_distributor``, ``rst_n`` pin register
+1      bands 1 and 7      2 and 3         ``wsl_window_seq``, ``wsl_release_scoreboard``,
+                                          ``wsl_axi_regs``
+2      bands 2 and 4      4 and 5         ``wsl_spine_pipe``
+3      bands 3 and 5      6 and 7         ``wsl_config_sync``
+=====  =================  ==============  ==============================================================
+
+The reset stage of each top group is in that group, and the reset stage
+that feeds a partition is in the group of the partition's phase. The AXI
+registers shift on ``scan_clk_p1`` (phase 1, 2.5 ns), so their clock
+multiplexer selects that clock when ``test_mode`` is high.
 
 5. Resets
 =========
 
 Both resets are synchronous and active low, and the clocks run during reset.
-``rst_n`` serves the core domain. It is registered in the top, piped to each
-partition's ``rst_n`` pin and registered again inside the partition.
-``s_axi_aresetn`` serves the AXI slave and the configuration registers.
+``rst_n`` serves the core domain. ``s_axi_aresetn`` serves the AXI slave and
+the configuration registers.
+
+``rst_n`` passes three registers before it reaches a partition's logic. The
+following table lists them.
+
+=====  ====================================  ==========================================
+stage  register                              clock
+=====  ====================================  ==========================================
+1      pin register in ``wsl_clock_reset``   top group 0
+2      one stage for each top group and      that group, or the group of the
+       one for each partition                partition's phase
+3      pin register inside ``wsl_band``      partition clock
+=====  ====================================  ==========================================
+
+The top's units take their reset from stage 2 and the partitions' logic from
+stage 3. After the edge on which stage 1 samples ``rst_n`` low, a top flop is
+cleared on the second following edge and a partition flop on the third. Top
+outputs such as ``syn_ready`` and ``dec_valid`` can therefore stay active for
+two cycles after that edge. Release follows the same stages, so the top's
+units leave reset one cycle before the partitions.
 
 The following table gives each reset's minimum length and what it does alone.
 
@@ -294,28 +338,38 @@ The following table gives each reset's minimum length and what it does alone.
 reset              minimum        effect when asserted alone
 =================  =============  ================================================================
 ``rst_n``          16 ``clk``     Clears the operating copy, CTRL.enable, history pointers,
-                   cycles         free-slot count, credits, scoreboard, pending windows, FIFOs and
-                                  landing buffers, and sets STATUS.core_reset_seen and idle.
-                                  ``syn_ready`` and ``dec_valid`` stay low, and ``dec_credit``
+                   cycles         free-slot count, credits, scoreboard, pending windows, FIFOs,
+                                  landing buffers, ROUNDS and WINDOWS, and sets
+                                  STATUS.core_reset_seen and idle. STATUS.framing_error is
+                                  left as it is. ``syn_ready`` and ``dec_valid`` are low from
+                                  the second edge after ``rst_n`` is sampled, and ``dec_credit``
                                   and ``dec_ack`` are ignored. The AXI slave still answers.
 ``s_axi_aresetn``  4 ``aclk``     Returns the AXI slave and the configuration registers to their
-                   cycles         reset values and holds ``s_axi_awready``, ``s_axi_wready`` and
-                                  ``s_axi_arready`` low. CTRL.enable, the operating copy and
-                                  traffic are left alone.
+                   cycles         reset values, clears STATUS.core_reset_seen and
+                                  STATUS.framing_error, and holds ``s_axi_awready``,
+                                  ``s_axi_wready`` and ``s_axi_arready`` low. CTRL.enable, the
+                                  operating copy and traffic are left alone.
 =================  =============  ================================================================
 
-``rst_n`` must first reach every flop through its pipeline, which has at most
-four stages in the top and one in the partition. It must then stay low while
-the write bus, configuration bus and row link stages in flight are cleared, so
-16 cycles define every flop from any start with margin. ``s_axi_aresetn``
-covers its pin register and one outstanding read and write of the slave.
+The length of ``rst_n`` rests on this pipeline. A partition flop is cleared
+on the third edge after the pin register samples the reset. The AXI
+registers, which hold CTRL.enable and STATUS.core_reset_seen, take the core
+reset from stage 2 on the next ``aclk`` edge, which also comes within three
+edges. Every valid flag on the write bus, configuration bus, window start and
+row links has a reset, so nothing in flight survives those three cycles, and
+16 cycles cover them with margin. ``s_axi_aresetn`` has no pipeline and clears
+the slave on one ``aclk`` edge, and its 4 cycles are margin over that edge.
 
 The release order is free. Each reset works alone, and the block starts only
 when software sets CTRL.enable, which is refused (SLVERR) while the core is in
 reset. A request in the first cycle after a release is never lost. The AXI
-slave keeps its ready signals low until its reset pipeline has cleared, and
-``syn_ready`` stays low until every partition and the crossbar are out of
-reset and the block runs.
+slave raises a ready only in the cycle after it sees the matching valid, so a
+request presented in the first ``aclk`` cycle after ``s_axi_aresetn`` rises is
+taken one cycle later. ``syn_ready`` stays low until every partition and the
+crossbar are out of reset and the block runs.
+
+While both resets are asserted, STATUS.core_reset_seen is set, because the
+core reset takes priority over the AXI reset for that bit.
 
 The decoder tiles are reset with ``rst_n``. After ``rst_n`` the port credit
 counters load CREDIT only when the block starts running, so credits of rows
@@ -358,12 +412,13 @@ and 8 ps hold uncertainty.
 
 The following table counts every register from the window start to the
 decoder pin, with no contention and credits held. Edge 0 is the edge on which
-``wsl_window_seq`` issues ``win_valid``.
+the window stage of ``wsl_spine_pipe`` drives ``win_valid`` onto the partition
+pins.
 
 ====  ===========================================  =================================
 edge  register                                     place
 ====  ===========================================  =================================
-0     window start register                        spine, crossbar level
+0     window stage driving ``win_valid``           spine, crossbar level
 1     partition window register (pin)              partition
 2     bank address captured by the SRAM            partition
 3     read row register                            partition
@@ -378,27 +433,37 @@ macro's typical-only view. The total is 7 cycles against the bound of 12, and
 9 cycles without the FIFO fall-through and the grant from the arriving row.
 
 The window start itself follows the last beat of round nC+W-1. The latency
-from that beat's handshake to edge 0 is the constant WIN_START_LATENCY (K) of
-``wsl_pkg``, taken with the default geometry and a source that holds
-``syn_valid`` high. It is derived from the following terms.
+from that beat's handshake to edge 0 is WIN_START_LATENCY in ``wsl_pkg``,
+which is 7. It holds for every geometry, with no contention on the write bus.
+The following table derives it register by register from edge h, on which the
+last beat (beat 14) is taken.
 
-===========  ====================================================================
-term         cycles
-===========  ====================================================================
-t_ingress    from the handshake to the distributor's output register, for the
-             first word that the last beat completes
-t_queue      words still ahead of the round's last word on the write bus
-t_pipe       write-bus stages to the partition pin register, which is counted
-t_trail      2, the margin of the start after the last word at the pins
-===========  ====================================================================
+======  ==========================================================  ============================
+edge    register                                                    unit
+======  ==========================================================  ============================
+h       beat register loads beat 14                                 ``wsl_distributor``
+h+1     write-bus register holds word 29, the first word that       ``wsl_distributor``
+        beat 14 completes
+h+2     write-bus register holds word 30                            ``wsl_distributor``
+h+3     write-bus register holds word 31 and the round-written      ``wsl_distributor``
+        flag
+h+4     first spine stage                                           ``wsl_spine_pipe``
+h+5     second spine stage, word 31 on the partition pins           ``wsl_spine_pipe``
+h+6     window start register                                       ``wsl_window_seq``
+h+7     window stage, ``win_valid`` on the partition pins (edge 0)  ``wsl_spine_pipe``
+======  ==========================================================  ============================
 
-The window start needs one stage from its register to the partition pin
-register, so K = t_ingress + t_queue + t_pipe + t_trail - 1.
+Words 29 to 31 are banks 1 to 3 of band 7, which take their columns from
+beat 14. Word 31 leaves the distributor 3 cycles after the handshake, reaches
+the partition pins 2 cycles later, and ``win_valid`` follows 2 cycles after
+that, which is the margin that section 2.3 asks for. The first row of the
+window therefore reaches the decoder pin 14 cycles after the last beat's
+handshake.
 
-The value of K is taken from the RTL. The testbench reports
-``first_row_cycles`` as the first ``dec_valid`` of the window at the worst
-band's port, less the last beat's handshake, less K, and holds it to 12. It
-prints K+7 as the end-to-end figure too.
+The testbench reports ``first_row_cycles`` as the first ``dec_valid`` of the
+window at the worst band's port, less the last beat's handshake, less
+WIN_START_LATENCY, and holds it to 12. It reports the end-to-end figure as
+``ingress_to_row_cycles``. The measured figures are in section 7.7.
 
 7.2 Credit latency
 ------------------
@@ -414,20 +479,22 @@ bound of 4.
 
 The partition streams one row a cycle only if its link credit loop is no
 longer than LINK_CREDITS cycles. The loop is counted from the edge e on which a
-row enters the row output register.
+row enters the row output register, with the row granted as it arrives.
 
 ====  ============================================================
 edge  register
 ====  ============================================================
 e     row output register, credit spent
-e+1   landing entry and grant register
-e+2   ``row_credit`` register at the crossbar
-e+3   partition credit pin register
-e+4   next row output register on that credit
+e+1   landing entry and grant register, and the ``row_credit`` stage
+      of ``wsl_spine_pipe`` (the entry frees as the arriving row is
+      granted)
+e+2   partition credit pin register
+e+3   next row output register on that credit
 ====  ============================================================
 
-The loop is 4 cycles and equals LINK_CREDITS. Any added stage on the link or
-on ``row_credit`` costs one row in every five.
+The loop is 3 cycles against LINK_CREDITS of 4, so one added stage on the
+link or on ``row_credit`` still keeps one row a cycle, and a second costs one
+row in every five.
 
 7.4 Slab FIFO depth
 -------------------
@@ -437,19 +504,27 @@ enters the row output register. A read at edge 2 yields rows at edges 5 to 8,
 and the next read is due at edge 6. The room needed at that read is four
 places, and the count then holds D-4 plus the one row sent at edge 5, so one
 row a cycle needs SLAB_FIFO_DEPTH (D) of at least 7. The following table gives
-the rate at smaller depths.
+the rate at each depth, as computed and as measured in a simulation of the
+partition alone from the first to the last row of a window.
 
-=====  ================================  =====================
-D      read period                       cycles per window
-=====  ================================  =====================
-4      7 cycles                          224
-5      6 cycles                          192
-6      5 cycles                          160
-7-16   4 cycles                          128
-=====  ================================  =====================
+=====  ================  ==================  ==================
+D      read period       cycles per window   measured
+=====  ================  ==================  ==================
+4      7 cycles          224                 221
+5      6 cycles          192                 190
+6      5 cycles          160                 159
+7-16   4 cycles          128                 128 (at 7 and 16)
+=====  ================  ==================  ==================
 
-The accepted range for trial synthesis is therefore 7 to 16, and 8 is
-planned. Depths 4 to 6 are kept out because they miss the rate.
+The measured span runs from the first row to the last, which is 31 read
+periods and the last read's four rows, so it falls short of the computed
+figure by the read period less 4. Depths 4 to 6 miss the rate, so the range
+that keeps one row a cycle is 7 to 16.
+
+SLAB_FIFO_DEPTH is 16 in ``wsl_band``. The depth was to be chosen within 4 to
+16 to bring the partition nearest 21,000 cells. Every depth in the range gives
+fewer cells than that (section 12), so the largest depth is nearest and is
+also within the full-rate range.
 
 7.5 Window rate
 ---------------
@@ -479,24 +554,70 @@ then opens for the next window. Without it a band running a window ahead
 spends the port's decoder credits on rows that the tile cannot consume before
 the earlier window is complete, and no credit returns.
 
+7.7 Measured figures
+--------------------
+
+The testbench measures the figures of this section at SLAB_FIFO_DEPTH 16, on
+the RTL of commit (to be entered when the figures are committed). The
+following table gives them against their bounds.
+
+=========================  ==============  ==============  ===========
+figure                     run             bound           measured
+=========================  ==============  ==============  ===========
+``first_row_cycles``       unicast         12              7
+``ingress_to_row_cycles``  unicast         none            14
+``window_cycles``          unicast         128             128
+``credit_row_cycles``      unicast         4               3
+cycles a window, R = 5     workload        160             160
+=========================  ==============  ==============  ===========
+
 8. Enable, drain and idle
 =========================
 
-Setting CTRL.enable with the block idle copies the configuration registers
-into the operating copy in ``wsl_config_sync``. The geometry and offsets are
-pushed to every partition on the configuration bus, the port credit counters
-load CREDIT, and the round and window counters clear. STATUS.running is then
-set and ``syn_ready`` may rise.
+``wsl_config_sync`` sequences the start and the drain. The following table
+gives its steps in order.
 
-Clearing CTRL.enable starts a drain. Ingress finishes the round in progress
-and then holds ``syn_ready`` low. Windows already started complete and are
-delivered. The block waits for their acknowledgements and for every decoder
-credit to return. It then drops the rounds that no window has started, clears
-the history pointers, free-slot count and scoreboard, sends a clear on the
-configuration bus to every partition, and sets STATUS.idle.
+=================  ===========================================================  ==============
+step               action                                                       length
+=================  ===========================================================  ==============
+load               the configuration registers are copied into the operating    1 cycle
+                   copy
+push geometry      W and C go out on the configuration bus, and a start pulse   1 cycle
+                   loads the port credit counters with CREDIT, sets the
+                   free-slot count to 256, and clears the slot pointer, round
+                   and window counters, sequencer and scoreboard
+push offsets       the tile offsets go out on the configuration bus             1 cycle
+settle             the configuration writes pass the spine stages and the       8 cycles
+                   partition pin registers
+run                STATUS.running is set and ``syn_ready`` may rise             until enable
+                                                                                clears
+drain input        no new round is accepted, and the round in progress          until ingress
+                   completes                                                    is idle
+drain settle       the last round's words reach the partitions and its window   16 cycles
+                   start forms
+drain wait         every started window is delivered and released, every port   until all hold
+                   has all its credits back, and the landing buffers and grant
+                   registers are empty
+clear hold         flush is asserted                                            16 cycles
+clear push         a clear goes out on the configuration bus, flush held        1 cycle
+clear wait         flush held while the clear passes the stages                 16 cycles
+idle               STATUS.idle is set                                           until enable
+                                                                                sets
+=================  ===========================================================  ==============
+
+``dec_credit`` and ``dec_ack`` are taken from run to drain wait and ignored
+in every other step. While flush is asserted the landing buffers drop
+arriving rows and empty their entries and owed credits, and the ports make no
+grant and reopen their window barriers. Rounds that no window has started are
+dropped, because the next start clears the pointers and free-slot count.
+ROUNDS and WINDOWS keep their values until that start.
 
 A partition clear drops the pending window starts, resets the base slot to 0,
 empties the slab FIFO and returns the link credits to LINK_CREDITS.
+
+Setting CTRL.enable while it is already set answers OKAY and changes nothing.
+Setting it while STATUS.idle is low, during a drain, answers SLVERR, and the
+drain goes on.
 
 9. Power
 ========
@@ -623,47 +744,125 @@ the last spine stage beside it and take the same budget.
 12. Sizes
 =========
 
-The planned sizes are 21,000 cells per partition, placed eight times, and
-17,000 at the top, 185,000 in all, with 32 SRAM macros. The unit estimates of
-section 2.1 sum to about 12,500 per partition and 27,000 at the top, mostly
-because the landing buffers (about 5,500 flops) and the crossbar are counted
-at the top. SRAM input hold buffers add up to 2,800 placed cells per
-partition. SLAB_FIFO_DEPTH moves the partition most (section 7.4), and a
-planned size that it cannot reach is corrected, never padded.
+The plan gave 21,000 cells per partition, placed eight times, and 17,000 at
+the top, 185,000 in all, with 32 SRAM macros. The unit estimates of section
+2.1 sum to about 12,500 per partition and 27,000 at the top, mostly because the
+landing buffers (about 5,500 flops) and the crossbar are counted at the top.
+SRAM input hold buffers add up to 2,800 placed cells per partition.
 
-The sizes at first synthesis are entered in the following table.
+The sizes at first synthesis (Yosys, ASAP7) are given in the following table.
+The partition counts exclude the four macros. The top's count is its own
+logic from the Yosys statistics, without the eight partitions.
 
-==========================  ==============  =================
-figure                      plan            first synthesis
-==========================  ==============  =================
-wsl_band cells              21,000          to be measured
-wsl_band SLAB_FIFO_DEPTH    8               to be measured
-wsl_band outline (um)       88.128 x 176    to be measured
-wsl_top own cells           17,000          to be measured
-all cells                   185,000         to be measured
-die (um)                    246 x 782       to be measured
-==========================  ==============  =================
+==========================  ==============  =====================================
+figure                      plan            first synthesis and floorplan
+==========================  ==============  =====================================
+wsl_band cells, D = 8       21,000          7,869 (2,571 flops)
+wsl_band cells, D = 16      21,000          9,962 (3,884 flops)
+wsl_band SLAB_FIFO_DEPTH    8               16
+wsl_band outline (um)       88.128 x 176    88.128 x 176.040
+wsl_top own cells           17,000          50,558 (8,932 flops)
+all cells                   185,000         130,254 (8 x 9,962 + 50,558)
+die (um)                    246 x 782       248.400 x 787.050
+==========================  ==============  =====================================
+
+No depth within 4 to 16 brings the partition near 21,000 cells, since the
+largest depth gives 9,962. The planned partition size cannot be reached by
+the parameter, so it is corrected here to the synthesized figure, and no
+logic is added to reach the plan. The top's own logic is three times its
+plan, and the crossbar accounts for about 41,300 of its cells (eight landing
+buffers of 1,917 cells and eight ports of 3,208). Its planned size is
+corrected in the same way. Placed counts, with hold and port buffers, follow
+from the placement runs.
 
 13. Protocol models
 ===================
 
-The release and delivery protocols are model-checked in Murphi by ``make
-model`` at the smallest size at which requests collide. Each counterexample
-becomes a testbench run, and what the models find is added to this section.
+13.1 Models and results
+-----------------------
 
-=====================  ================================================================
-model                  scope
-=====================  ================================================================
-``wsl_release.m``      two bands of two tiles into two ports, a four-slot history,
-                       W = 2, C = 1, two link and two decoder credits, window barrier,
-                       slot release, checked for slot ownership, order and deadlock
-``wsl_crossbar.m``     the landing buffers and grant pipeline cycle by cycle, two
-                       bands into two ports with two link and two decoder credits,
-                       checked for rows lost, repeated or reordered
-=====================  ================================================================
+The release and delivery protocols are model-checked in Murphi (rumur) by
+``make model``, at the smallest size at which requests collide. The following
+table gives what each model holds and what it checks.
+
+=====================  ================================================  ==========================================
+model                  scope                                             checks
+=====================  ================================================  ==========================================
+``wsl_release.m``      two bands of two tiles into two ports, band 0     slot ownership (no slot read before it is
+                       tile 1 to both ports, a four-slot history,        written or after it is reused), order of
+                       W = 2, C = 1, two link and two decoder credits,   rows at each port, conservation of link
+                       window barrier, slot release, a bounded run of    and decoder credits, acknowledges and
+                       four windows, one message a step                  releases only of started windows,
+                                                                         deadlock, and that every window is
+                                                                         released
+``wsl_crossbar.m``     the landing buffers, grant, grant register and    rows lost, repeated or out of order at
+                       output register cycle by cycle, two bands of two  each port, entries freed only after every
+                       tiles into two ports with tile 1 to both, two     port of the mask, conservation of link and
+                       link credits and one decoder credit               decoder credits, and that the crossbar can
+                                                                         always drain
+=====================  ================================================  ==========================================
+
+The following table gives the result of each run.
+
+=====================  ==========  ===========  ============
+model                  states      rules fired  time
+=====================  ==========  ===========  ============
+``wsl_release.m``      676,769     3,599,962    37 s
+``wsl_crossbar.m``     1,425,488   6,167,940    149 s
+=====================  ==========  ===========  ============
+
+Both end with no error. ``make model`` also builds three variants, each with
+one rule switched off (the window barrier in the release model, the age
+matrix and the owed-credit counter in the crossbar model), and requires each
+to fail with its counterexample below, so a checker that stopped finding
+errors would show.
+
+13.2 What the models leave out
+------------------------------
 
 The release model leaves out tiles 2 and 3, ports 2 to 7 and the slab FIFO,
-which only repeat the patterns of tile 1, port 1 and the link credit loop. The
-crossbar model leaves out the window barrier, which only withholds grants and
-is checked in the release model, and replaces row data by a sequence number
-for each band.
+which only repeat the patterns of tile 1, port 1 and the link credit loop.
+Every message is taken in one step, and a delayed message is the same as a
+later step of its receiver.
+
+The crossbar model leaves out the window barrier, which only withholds grants
+and is checked in the release model, and replaces row data by a sequence
+number for each band (modulo 4, more than the rows of one band that can be in
+the crossbar at once). It runs with one decoder credit, because two take about
+ten minutes (they pass too). It has one register on the link credit return
+where the RTL has two (the ``row_credit`` stage of ``wsl_spine_pipe`` and the
+partition pin register). It keeps the lowest-free allocation, the age matrix
+and the owed-credit counter of ``wsl_crossbar_landing``.
+
+13.3 Counterexamples
+--------------------
+
+The models found three counterexamples. Each gave a rule that the RTL keeps.
+The Fergusonite-WSL Design Review, section 4, names the testbench runs that
+cover them.
+
+CE-1, deadlock without the per-port window barrier. One band runs a window
+ahead at the shared port 1 and spends the port's decoder credits on rows the
+decoder cannot consume before the other band completes the earlier window, so
+no credit returns. The rule is the window barrier of section 7.6, kept in
+``wsl_crossbar_port``. The release model without it stops in a deadlock.
+
+CE-2, a lost link credit. Two ports each make the last grant of a different
+entry of one band in the same cycle, so two entries free, but
+``row_credit`` carries one pulse a cycle and the band loses a credit. The rule
+is a per-band owed-credit counter in ``wsl_crossbar_landing`` that keeps the
+extra credits and returns one ``row_credit`` pulse a cycle until it is empty.
+The crossbar model without it breaks link credit conservation.
+
+CE-3, index order is not age order. A multicast row waits in entry 1 for its
+slower port, entry 0 frees, and the next row lands in entry 0. A port that
+picks the lowest index then sends the younger row first. The rule is the age
+matrix of section 2.4, by which each port picks the oldest pending entry. The
+crossbar model without it delivers rows out of order.
+
+The writer of the models had to decide three points that the plan left
+open, and the RTL follows them. A decoder works on one window at a time and
+holds rows of a later window with their credits. A port takes the arriving
+row only when no stored entry of that band is pending for it, because the
+arriving row is the youngest. A credit captured in a pin register can be spent
+in the cycle it is held there, before it reaches the count.

@@ -521,6 +521,17 @@ def test_status_and_resets():
     assert registers.read(0x004) == (0b0101, model.OKAY)
 
 
+def test_framing_error_kept_through_core_reset():
+    registers = model.AxiRegisters()
+    registers.framing_error = True
+    registers.core_reset()
+    assert registers.read(0x004) == (0b1101, model.OKAY)
+
+    # AXI reset alone clears both flags
+    registers.axi_reset()
+    assert registers.read(0x004) == (0b0001, model.OKAY)
+
+
 def test_operating_copy():
     registers = model.AxiRegisters()
     registers.write(0x008, 2 << 8 | 4)

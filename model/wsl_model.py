@@ -429,13 +429,16 @@ class AxiRegisters:
     # read returns the old value.
 
     def __init__(self):
-        self.framing_error = False
-        self.core_reset()
         self.axi_reset()
+        self.core_reset()
 
     # resets
+    # Both status flags clear at the AXI reset. A core reset at the same time
+    # sets core_reset_seen again, and rst_n leaves framing_error as it is.
     def axi_reset(self):
         self.values = reset_values()
+        self.core_reset_seen = False
+        self.framing_error = False
 
     def core_reset(self):
         self.enable = False
@@ -443,7 +446,6 @@ class AxiRegisters:
         self.running = False
         self.core_in_reset = False
         self.core_reset_seen = True
-        self.framing_error = False
         self.rounds = 0
         self.windows = 0
 

@@ -26,6 +26,7 @@ module wsl_release_scoreboard
   logic [PORTS-1:0][ACK_COUNT_BITS-1:0] acks_ahead;
   logic [OPEN_BITS-1:0]                 windows_open;
   logic                                 release_now;
+  logic [PORTS-1:0]                     ack_counted;
 
   // Acknowledge pin register
   always_ff @(posedge clk) begin
@@ -33,6 +34,15 @@ module wsl_release_scoreboard
       ack_captured <= '0;
     end else begin
       ack_captured <= dec_ack & {PORTS{accept_returns}};
+    end
+  end
+
+  // An acknowledge for a window that has not started at the port is dropped,
+  // so it can never release slots that are still to be read
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      ack_counted[port] = ack_captured[port] && active_ports[port]
+                        && (OPEN_BITS'(acks_ahead[port]) < windows_open);
     end
   end
 
@@ -58,11 +68,11 @@ module wsl_release_scoreboard
       acks_ahead <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        if (ack_captured[port] && active_ports[port] && !release_now) begin
+        if (ack_counted[port] && !release_now) begin
           if (acks_ahead[port] != '1) begin
             acks_ahead[port] <= acks_ahead[port] + 1'b1;
           end
-        end else if (!(ack_captured[port] && active_ports[port]) && release_now && acks_ahead[port] != '0) begin
+        end else if (!ack_counted[port] && release_now && acks_ahead[port] != '0) begin
           acks_ahead[port] <= acks_ahead[port] - 1'b1;
         end
       end
