@@ -67,5 +67,5 @@ checks-selftest: build/wsl_band/5_place.odb
 
 .PHONY: test
 
-test: model-test vectors signoff-bench signoff-mutants fourstate band-place band-check checks signoff-early
+test: model-test vectors signoff-bench signoff-mutants fourstate band-place band-check checks band-views signoff-early
 	@echo "make test: every step passed"

@@ -103,7 +103,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/wsl_top/config.mk",
+    "config": "flow/wsl_top/common.mk",
     "sdc": [
       "constraints/wsl_top_func.sdc"
     ]

@@ -60,7 +60,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/wsl_band/config.mk",
+    "config": "flow/wsl_band/common.mk",
     "sdc": [
       "constraints/wsl_band_func.sdc"
     ]

@@ -161,7 +161,7 @@ The findings of the later reading are listed in the following table.
    * - L4
      - serious
      - The skew between clk and s_axi_aclk at the pins was unbounded, so no hold or setup figure between the domains could be signed off.
-     - Pin skew limit of +-40 ps in the Specification and the integration notes, timed by a source latency range on aclk.
+     - Pin skew limit of +-40 ps in the Specification and the integration notes, timed as 40 ps of added uncertainty on paths between clk and aclk.
      - signoff slack and sdc in func at SS and FF.
    * - L5
      - minor

@@ -245,9 +245,11 @@ partition clock   port ``clk`` of ``wsl_band``        1.0 ns  one partition (10 
 ``aclk`` is the core clock divided by two outside the block. It rises with
 every second rising edge of ``clk``, so it is declared as a generated clock of
 ``clk`` at ``s_axi_aclk``. The rising edge of ``s_axi_aclk`` must lie within
-+-40 ps of the matching edge of ``clk`` at the pins. The constraints model this
-limit as a source latency range on ``aclk``, so setup and hold between the two
-domains cover it. The ``aclk`` tree's insertion delay is matched to the core
++-40 ps of the matching edge of ``clk`` at the pins. The constraints add this
+limit to the uncertainty of paths between the two clocks only (70 ps for
+setup and 48 ps for hold), so setup and hold between the domains cover it. A
+source latency range on ``aclk`` would also set its early launch against its
+late capture inside the AXI domain, which no real clock does. The ``aclk`` tree's insertion delay is matched to the core
 tree's. Paths between ``aclk`` and ``clk`` are ordinary synchronous paths and
 no synchronizer is used.
 

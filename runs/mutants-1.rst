@@ -1,0 +1,40 @@
+=====================================
+Testbench mutants, mutants-1
+=====================================
+
+1. What was run
+===============
+
+``signoff run signoff/wsl_top.toml --only mutants -j 4`` on commit 9cfc2cd
+(696 s). The partition is tested where it stands, so the top's draw covers
+both levels.
+
+2. Result
+=========
+
+The testbench caught 23 of 30 mutants over all modules, where 26 are needed,
+and passed the draw in control logic. The survivors, as sign-off printed
+them, show where the testbench is blind::
+
+    survivor 14:  u_clock_reset band 1 clock mux test_clock stuck at 0
+    survivor 15:  u_release_scoreboard acks_ahead bit stuck at 1
+    survivor 24:  landing buffer 7 age order, pending bit stuck at 0
+    survivor 25:  port 4 round-robin 'band > last_band' stuck at 0
+    survivor 29:  port 6 granted_entry bit 1 stuck at 0 in the row select
+    survivor 30:  port 0 window barrier bit inverted
+    survivor 31:  port 7 window barrier bit stuck at 0
+    survivor 90:  band 2 cutter busy stuck at 1 (control)
+    survivor 99:  ingress rounds_accepted bit 26 stuck at 0 (control)
+    survivor 102: acks_ahead bit stuck at 1 (control)
+    survivor 107: drain's credits_full stuck at 1 (control)
+
+3. Follow-up
+============
+
+The runs shift, history_full, starve and live_config get the scenarios that
+reach these: the clock multiplexers in test mode with the scan clocks in
+phase, acknowledges withheld from one port at a time with the slot invariant
+checked every cycle, multicast with random credit stalls on every port, and
+a drain with slow decoders. Bit 26 of the 32-bit round counter cannot be
+reached by a short run. Until the next draw passes, the item stands in
+``signoff/pending``.

@@ -1,0 +1,23 @@
+====================
+Implementation runs
+====================
+
+Each run that decided something is listed in the following table, failed
+ones too. Setup figures are at SS in functional mode with 5% OCV and 30 ps
+setup uncertainty, on estimated parasitics after placement. Hold is at FF
+with ideal clocks. Overflow and DRC counts need global and detailed routing,
+which no run has reached yet.
+
+===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
+run                  level     stage reached   WNS (ps)    TNS (ns)    hold (ps)  overflow  DRC    cell area     commit
+===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
+band-place-1         wsl_band  placement       +269.7      0           -9.8       n/a       n/a    1,547 um2     none
+band-place-2         wsl_band  placement       +292.4      0           -9.8       n/a       n/a    2,176 um2     c61f091
+top-place-1          wsl_top   repair_timing   -5,591      -114,819    n/a        n/a       n/a    n/a           bda66e3
+===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
+
+band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
+depth 16 (10,861 placed cells). band-place-1 ran on RTL of d6c76f8 with the
+flow scripts before they were committed, so it has no commit. Their records are in ``band-place.rst``.
+top-place-1 is recorded in ``top-place-1.rst``. The mutant run of the
+testbench is recorded in ``mutants-1.rst``.

@@ -1,0 +1,68 @@
+# Fergusonite-WSL window slicer and tile distributor
+
+Fergusonite-WSL cuts sliding decoding windows out of a stream of surface-code
+detection rounds and delivers them as 152-bit tile rows to eight decoder tiles
+under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
+`wsl_top`, holding eight copies of the hardened partition `wsl_band` (four
+`fakeram_256x128` history banks each, 32 in all). The specification is in
+`doc/specification.rst`, the ports and registers in `doc/interface.rst`.
+
+![wsl_band placed](doc/images/wsl_band_placed.png)
+
+The partition after placement (run band-place-2): history banks grey on the
+outer edge, slab FIFO orange, cutter green, history registers purple, address
+generator red; ports on the spine edge to the west.
+
+## Status
+
+The design is not signed off. RTL, testbench, constraints and both levels'
+flows through placement exist; clock trees, routing, GDS and the whole
+sign-off runs have not been made yet.
+
+The targets against the figures measured so far are given below. Figures
+after placement rest on estimated parasitics and ideal clocks, and the top's
+rest on the partition's abstract, so they are estimates.
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock at SS, partition placed | WNS >= -0.050 ns | +0.292 ns | band-place-2, c61f091 |
+| core clock at SS, top placed | WNS >= -0.050 ns | -5.591 ns, scan enable timed at 1 GHz by the flow | top-place-1, bda66e3 |
+| window throughput | 128 cycles | 128 | bench unicast, 648bd81 |
+| first row after window start | 12 cycles | 7 | bench unicast, 648bd81 |
+| credit to next row | 4 cycles | 3 | bench unicast, 648bd81 |
+| SLVT share, partition | 32% | 1.0% | band-place-2, c61f091 |
+| partition cells | 21,000 planned | 10,861 placed (9,962 synthesized, depth 16) | band-place-2, c61f091 |
+| top's own cells | 17,000 planned, 34,000 ceiling | 51,070 synthesized | top-place-1, bda66e3 |
+| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | mutants-1, 9cfc2cd |
+| static drop, clock trees, routing, DRC, LVS | statement of work | not run | |
+
+Closed: specification, interface and review table; Murphi models of the
+release protocol and the crossbar pipeline; reference model with its tests
+and golden vectors; full-size RTL of both levels; the testbench's twelve
+runs at both levels under sign-off; the four-state check; constraints for
+both levels and modes; the partition through placement at its target; CI.
+
+Open: the top's placement timing; mutants (23 of 30); scan chains are
+swapped but not stitched; clock trees, routing, GDS, the whole sign-off runs,
+flat timing, drop analysis and coverage; the planned cell counts, which the
+specification corrects (the partition is smaller and the top's crossbar
+larger than planned). The open sign-off items stand in `signoff/pending`,
+and the runs in `runs/`.
+
+## Build and test
+
+The project needs the `signoff` command, Yosys (with `read_slang`), OpenROAD,
+Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
+in `$FLOW_HOME`, and Debian's `python3-pytest`, `bc` and `rumur`. `build/` holds
+every result and is never committed.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI run: model tests, golden vectors, sign-off's lock, design, bench and mutants, the four-state check, the partition through placement with its checks, the target checks, the partition's views and sign-off's early run at both levels |
+| `make model` | Murphi models of the release protocol and the crossbar pipeline (rumur; about 4 minutes, outside CI) |
+| `make sim` | the testbench's twelve runs under Verilator, without sign-off |
+| `make band-place` | partition: synthesis, floorplan, grid, scan swap, placement |
+| `make band-views top-place` | partition views, then the top through placement |
+| `make checks` | floorplan, layer, Vt and scan targets on the placed partition |
+
+`.ci/run` installs the Debian packages and calls `make test`.
