@@ -18,6 +18,11 @@ module wsl_tb;
   localparam int CHAINS       = 48;
   localparam int ROUND_MEMORY = 512;
   localparam int FIRST_WINDOWS = 64;
+  localparam int HISTORY_SLOTS = 256;
+
+  // Round robin among bands: while bands have rows pending at a port, none
+  // waits for more grants than this while others are served
+  localparam int FAIR_GRANTS = 8;
 
   // rst_n passes at most four register stages in the top and one in the
   // partition, so ports may still move for that many edges after it falls
@@ -69,35 +74,59 @@ module wsl_tb;
   logic       clk;
   logic       s_axi_aclk;
   logic [3:0] scan_clk;
+  logic       core_clock_pin;
+  logic       axi_clock_pin;
   bit         core_clock_on;
   bit         scan_clock_on;
+  bit         aligned_clock_on;
   longint     cycle;
 
   // aclk is clk divided by two and changes in the same step as clk, so both
-  // domains sample old values at a shared edge
+  // domains sample old values at a shared edge. One process makes every
+  // clock, so the shift phases and the aligned test clocks share its steps.
   initial begin
-    clk        = 1'b0;
-    s_axi_aclk = 1'b0;
+    clk            = 1'b0;
+    s_axi_aclk     = 1'b0;
+    core_clock_pin = 1'b0;
+    axi_clock_pin  = 1'b0;
+    scan_clk       = '0;
     forever begin
-      #(period_ns / 2.0);
-      if (core_clock_on) begin
-        clk        = 1'b1;
-        s_axi_aclk = ~s_axi_aclk;
-      end
-      #(period_ns / 2.0);
-      clk = 1'b0;
-    end
-  end
+      if (scan_clock_on) begin
 
-  for (genvar phase = 0; phase < 4; phase++) begin : shift_clocks
-    initial begin
-      scan_clk[phase] = 1'b0;
-      #(2.5 * phase);
-      forever begin
-        scan_clk[phase] = scan_clock_on;
+        // Shift phases 2.5 ns apart
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          scan_clk[quarter]           = 1'b1;
+          scan_clk[(quarter + 2) % 4] = 1'b0;
+          #2.5;
+        end
+        if (!scan_clock_on) begin
+          scan_clk[2] = 1'b0;
+          #2.5;
+          scan_clk[3] = 1'b0;
+        end
+      end else if (aligned_clock_on) begin
+
+        // Every shift clock on one edge. The bench keeps its own clk and
+        // aclk on that edge, and the clk and s_axi_aclk pins stay low.
         #5.0;
-        scan_clk[phase] = 1'b0;
+        clk        = 1'b1;
+        s_axi_aclk = 1'b1;
+        scan_clk   = '1;
         #5.0;
+        clk        = 1'b0;
+        s_axi_aclk = 1'b0;
+        scan_clk   = '0;
+      end else begin
+        #(period_ns / 2.0);
+        if (core_clock_on) begin
+          clk            = 1'b1;
+          s_axi_aclk     = ~s_axi_aclk;
+          core_clock_pin = 1'b1;
+          axi_clock_pin  = s_axi_aclk;
+        end
+        #(period_ns / 2.0);
+        clk            = 1'b0;
+        core_clock_pin = 1'b0;
       end
     end
   end
@@ -144,9 +173,9 @@ module wsl_tb;
   logic [CHAINS-1:0]           scan_out;
 
   wsl_top dut (
-    .clk           (clk),
+    .clk           (core_clock_pin),
     .rst_n         (rst_n),
-    .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aclk    (axi_clock_pin),
     .s_axi_aresetn (s_axi_aresetn),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
@@ -203,6 +232,8 @@ module wsl_tb;
   int          credit_depth;
   logic [7:0]  active_ports;
   logic [7:0]  port_bands   [PORTS];
+  int          tiles_at     [PORTS][BANDS];
+  logic [7:0]  fair_bands   [PORTS];
 
   function automatic logic [31:0] default_mask(input int band);
     return {4{8'(1 << band)}};
@@ -383,6 +414,15 @@ module wsl_tb;
     end
   end
 
+  // History bound: a round is never taken into a slot whose window is unreleased
+  always @(posedge clk) begin
+    if (checks_on && epoch_active && active_ports != 0
+        && rounds_accepted > HISTORY_SLOTS + commit_rounds * released_windows()) begin
+      fail($sformatf("%0d rounds taken with %0d windows acknowledged by every active port", rounds_accepted,
+                     released_windows()));
+    end
+  end
+
   // ==========================================================================
   // Decoder tile models
   // ==========================================================================
@@ -406,6 +446,12 @@ module wsl_tb;
   longint  first_row_edge    [PORTS][FIRST_WINDOWS];
   longint  last_row_edge     [PORTS];
   int      rows_seen         [PORTS];
+  int      hold_rows         [PORTS];
+  int      withhold_left     [PORTS];
+  int      early_acks        [PORTS];
+  int      band_rows         [PORTS][BANDS];
+  int      band_waits        [PORTS][BANDS];
+  bit      credit_jitter;
   bit      stray_pulses;
   logic [PORTS-1:0] credit_pulse;
   logic [PORTS-1:0] ack_pulse;
@@ -486,6 +532,22 @@ module wsl_tb;
                      round, data, expected_row(window * commit_rounds + round, band, tile)));
     end
 
+    // Round robin between bands that only this port takes. A band's first
+    // row of a window gets twice the bound, as partitions can start apart.
+    if (fair_bands[port][band]) begin
+      band_waits[port][band] = 0;
+      for (int other = 0; other < BANDS; other++) begin
+        if (other != band && fair_bands[port][other] && !band_finished[port][other]) begin
+          band_waits[port][other]++;
+          if (band_waits[port][other] == (band_rows[port][other] == 0 ? 2 * FAIR_GRANTS : FAIR_GRANTS) + 1) begin
+            fail($sformatf("port %0d window %0d: band %0d waits %0d grants while band %0d is served",
+                           port, window, other, band_waits[port][other], band));
+          end
+        end
+      end
+    end
+    band_rows[port][band]++;
+
     // Golden vectors
     if (golden_check) begin
       if (golden_index[port][band].size() == 0) begin
@@ -532,9 +594,17 @@ module wsl_tb;
       end
     end
     if (done) begin
+      for (int other = 0; other < BANDS; other++) begin
+        if (band_rows[port][other] != window_rounds * tiles_at[port][other]) begin
+          fail($sformatf("port %0d window %0d: %0d rows of band %0d, expected %0d", port, window,
+                         band_rows[port][other], other, window_rounds * tiles_at[port][other]));
+        end
+      end
       window_now[port]++;
       acks_owed[port]++;
       for (int other = 0; other < BANDS; other++) begin
+        band_rows[port][other]     = 0;
+        band_waits[port][other]    = 0;
         band_finished[port][other] = 1'b0;
         next_round[port][other]    = 0;
         next_tile[port][other]     = first_tile(other, port);
@@ -562,6 +632,13 @@ module wsl_tb;
           observe_row(port, dec_tag[TAG_BITS*port +: TAG_BITS], dec_data[ROW_BITS*port +: ROW_BITS]);
         end
 
+        // Credits withheld for random spells
+        if (withhold_left[port] > 0) begin
+          withhold_left[port]--;
+        end else if (credit_jitter && $urandom % 100 < 3) begin
+          withhold_left[port] = 1 + int'($urandom % 40);
+        end
+
         // Consume rows and return credits
         consume = 1'b0;
         if (occupancy[port] > 0) begin
@@ -570,8 +647,8 @@ module wsl_tb;
             manual_credits[port]--;
             credit_edge[port]    = cycle;
             measure_credit[port] = 1'b1;
-          end else if (!stall[port] && window_now[port] < stall_window[port]
-                       && int'($urandom % 100) < consume_percent[port]) begin
+          end else if (!stall[port] && window_now[port] < stall_window[port] && occupancy[port] > hold_rows[port]
+                       && withhold_left[port] == 0 && int'($urandom % 100) < consume_percent[port]) begin
             consume = 1'b1;
           end
         end
@@ -580,9 +657,13 @@ module wsl_tb;
         end
         credit_pulse[port] <= consume;
 
-        // Acknowledge each finished window with a one-cycle pulse
+        // Acknowledge each finished window with a one-cycle pulse. An early
+        // pulse comes before any window starts and must be ignored.
         if (ack_pulse[port]) begin
           ack_pulse[port] <= 1'b0;
+        end else if (early_acks[port] > 0) begin
+          ack_pulse[port] <= 1'b1;
+          early_acks[port]--;
         end else if (acks_owed[port] > 0 && acks_sent[port] < ack_limit[port]) begin
           ack_pulse[port] <= 1'b1;
           acks_owed[port]--;
@@ -600,7 +681,11 @@ module wsl_tb;
       consume_percent[port] = 100;
       manual_credits[port]  = 0;
       measure_credit[port]  = 1'b0;
+      hold_rows[port]       = 0;
+      withhold_left[port]   = 0;
+      early_acks[port]      = 0;
     end
+    credit_jitter = 1'b0;
   endtask
 
   // Operating copy and tile state at enable
@@ -614,6 +699,12 @@ module wsl_tb;
     active_ports = '0;
     for (int port = 0; port < PORTS; port++) begin
       port_bands[port] = '0;
+      fair_bands[port] = '0;
+      for (int band = 0; band < BANDS; band++) begin
+        tiles_at[port][band]   = 0;
+        band_rows[port][band]  = 0;
+        band_waits[port][band] = 0;
+      end
     end
     for (int band = 0; band < BANDS; band++) begin
       for (int tile = 0; tile < TILES; tile++) begin
@@ -622,8 +713,23 @@ module wsl_tb;
         for (int port = 0; port < PORTS; port++) begin
           if (tile_mask[band][tile][port]) begin
             port_bands[port][band] = 1'b1;
+            tiles_at[port][band]++;
           end
         end
+      end
+    end
+
+    // Bands whose every row goes to one port, where another such band shares it
+    for (int band = 0; band < BANDS; band++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (tiles_at[port][band] == TILES && (register_mask[band] & ~{4{8'(1 << port)}}) == 0) begin
+          fair_bands[port][band] = 1'b1;
+        end
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if ($countones(fair_bands[port]) < 2) begin
+        fair_bands[port] = '0;
       end
     end
     for (int port = 0; port < PORTS; port++) begin
@@ -1061,13 +1167,39 @@ module wsl_tb;
     end
   endtask
 
+  // What the tiles still owe the block: acknowledges of started windows and
+  // credits of rows they hold
+  function automatic string drain_owed();
+    string owed;
+    owed = "";
+    for (int port = 0; port < PORTS; port++) begin
+      if (active_ports[port]) begin
+        if (acks_sent[port] < windows_for(rounds_accepted)) begin
+          owed = {owed, $sformatf(" port %0d acknowledged %0d of %0d windows,", port, acks_sent[port],
+                                  windows_for(rounds_accepted))};
+        end
+        if (occupancy[port] != 0) begin
+          owed = {owed, $sformatf(" port %0d holds %0d rows,", port, occupancy[port])};
+        end
+      end
+    end
+    return owed;
+  endfunction
+
+  // Idle must wait for every acknowledge and credit. The tile counts can only
+  // lead the status read, so the check never fails a correct block.
   task automatic wait_idle(input int limit);
     logic [31:0] status;
+    string       owed;
     int waited;
     waited = 0;
     do begin
       read_status(status);
       waited++;
+      owed = drain_owed();
+      if (status[0] && draining && epoch_active && owed != "") begin
+        fail({"STATUS.idle set while", owed});
+      end
     end while (!status[0] && waited < limit);
     if (!status[0]) begin
       fail($sformatf("STATUS %h: idle never rises", status));
@@ -1321,6 +1453,8 @@ module wsl_tb;
   endtask
 
   task automatic run_history_full();
+    int acknowledged;
+    int waited;
     start_clean();
     configure(32, 16, 32'h2D1E_0F00, 1'b0, 8);
     for (int port = 0; port < PORTS; port++) begin
@@ -1328,11 +1462,17 @@ module wsl_tb;
     end
     stall_window[0] = 1;
     enable_block();
+
+    // Early acknowledges, before any window has started, release nothing
+    for (int port = 0; port < PORTS; port++) begin
+      early_acks[port] = (port == 3) ? 2 : 1;
+    end
+    clocks(12);
     source_on    = 1'b1;
     source_limit = 1 << 30;
-    wait_rounds(256, 12000);
+    wait_rounds(HISTORY_SLOTS, 12000);
     clocks(200);
-    if (rounds_accepted != 256 || !syn_valid || syn_ready) begin
+    if (rounds_accepted != HISTORY_SLOTS || !syn_valid || syn_ready) begin
       fail($sformatf("history full: %0d rounds taken, syn_valid %b syn_ready %b", rounds_accepted, syn_valid, syn_ready));
     end
 
@@ -1346,12 +1486,56 @@ module wsl_tb;
       fail($sformatf("one release of 16 slots let %0d rounds in, expected 272", rounds_accepted));
     end
 
-    // Band 0 reads its backlog, then everything drains
+    // Band 0 reads its backlog
     stall_window[0] = 1 << 30;
+
+    // Each port in turn withholds its acknowledge while the others give theirs
+    acknowledged = 1;
+    for (int held = 0; held < PORTS; held++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (port != held) begin
+          ack_limit[port] = acknowledged + 1;
+        end
+      end
+      waited = 0;
+      while (waited < 3000) begin
+        bit given;
+        given = 1'b1;
+        for (int port = 0; port < PORTS; port++) begin
+          if (port != held && (acks_sent[port] != acknowledged + 1 || ack_pulse[port])) begin
+            given = 1'b0;
+          end
+        end
+        if (given) begin
+          break;
+        end
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 3000) begin
+        fail($sformatf("ports other than %0d never acknowledge window %0d", held, acknowledged));
+      end
+      clocks(150);
+      if (rounds_accepted != HISTORY_SLOTS + 16 * acknowledged) begin
+        fail($sformatf("port %0d withholds window %0d: %0d rounds taken, expected %0d", held, acknowledged,
+                       rounds_accepted, HISTORY_SLOTS + 16 * acknowledged));
+      end
+      ack_limit[held] = acknowledged + 1;
+      acknowledged++;
+      wait_rounds(HISTORY_SLOTS + 16 * acknowledged, 2000);
+      clocks(100);
+      if (rounds_accepted != HISTORY_SLOTS + 16 * acknowledged) begin
+        fail($sformatf("release of window %0d let %0d rounds in, expected %0d", acknowledged - 1, rounds_accepted,
+                       HISTORY_SLOTS + 16 * acknowledged));
+      end
+    end
+
+    // Everything drains
     for (int port = 0; port < PORTS; port++) begin
       ack_limit[port] = 1 << 30;
     end
-    wait_delivered(288, 8000);
+    wait_delivered(HISTORY_SLOTS + 16 * acknowledged + 32, 12000);
+    read_expect(WINDOWS, 32'(released_windows()), "WINDOWS after the history is full");
   endtask
 
   task automatic run_extremes();
@@ -1374,12 +1558,26 @@ module wsl_tb;
     traffic(300, 14000);
   endtask
 
+  // Tile t of band b to port b and to port (b + step + 2t) mod 8
+  task automatic configure_spread(input int step);
+    logic [31:0] mask;
+    for (int band = 0; band < BANDS; band++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        mask[8*tile +: 8] = 8'(1 << band) | 8'(1 << ((band + step + 2 * tile) % BANDS));
+      end
+      write_expect(MASK_BASE + 12'(4 * band), mask, OKAY);
+    end
+  endtask
+
   task automatic run_starve();
     start_clean();
-    configure(8, 4, 32'h2D1E_0F00, 1'b0, 8);
+
+    // Workload masks, every port withholding credits at random, port 3 starved
+    configure(8, 4, 32'h2D1E_0F00, 1'b1, 8);
     for (int port = 0; port < PORTS; port++) begin
       consume_percent[port] = 60;
     end
+    credit_jitter      = 1'b1;
     consume_percent[3] = 100;
     stall_window[3]    = 1;
     enable_block();
@@ -1390,7 +1588,28 @@ module wsl_tb;
       fail($sformatf("starved port 3 moved to window %0d", window_now[3]));
     end
     stall_window[3] = 1 << 30;
-    wait_delivered(40, 4000);
+    wait_delivered(40, 6000);
+    drain();
+
+    // Masks that send every band to every port over two passes
+    for (int step = 1; step <= 2; step++) begin
+      configure(4, 2, 32'h2D1E_0F00, 1'b0, 4);
+      configure_spread(step);
+      enable_block();
+      traffic(24, 8000);
+      drain();
+    end
+
+    // Every band to one port, each port in turn, for the round robin
+    configure(3, 3, 32'h2D1E_0F00, 1'b0, 6);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int band = 0; band < BANDS; band++) begin
+        write_expect(MASK_BASE + 12'(4 * band), {4{8'(1 << port)}}, OKAY);
+      end
+      enable_block();
+      traffic(6, 4000);
+      drain();
+    end
   endtask
 
   task automatic run_live_config();
@@ -1426,7 +1645,23 @@ module wsl_tb;
     end
     write_expect(GEOMETRY, 32'h0000_0204, SLVERR);
     write_expect(CTRL, 32'h1, SLVERR);
-    stall[5] = 1'b0;
+
+    // Slow tiles keep rows after their last acknowledge, so credits are owed
+    // once every window is released
+    stall[5]           = 1'b0;
+    hold_rows[2]       = 3;
+    hold_rows[5]       = 6;
+    consume_percent[6] = 20;
+    wait_delivered(rounds_accepted, 3000);
+    repeat (12) begin
+      read_status(status);
+      if (status[0]) begin
+        fail($sformatf("STATUS.idle set while ports 2 and 5 hold %0d and %0d rows", occupancy[2], occupancy[5]));
+      end
+    end
+    hold_rows[2]       = 0;
+    hold_rows[5]       = 0;
+    consume_percent[6] = 100;
     drain();
 
     // New geometry, offsets, masks and credit depth
@@ -1435,7 +1670,22 @@ module wsl_tb;
       write_expect(MASK_BASE + 12'(4 * band), {8'(1 << ((band + 1) % 8)), 8'(1 << ((band + 1) % 8)),
                                                8'(1 << band) | 8'(1 << ((band + 1) % 8)), 8'(1 << band)}, OKAY);
     end
+
+    // Tiles hold their rows at first, so each port fills to the new CREDIT
+    for (int port = 0; port < PORTS; port++) begin
+      stall[port] = 1'b1;
+    end
     enable_block();
+    source_on    = 1'b1;
+    source_limit = 8;
+    wait_rounds(8, 2000);
+    clocks(100);
+    for (int port = 0; port < PORTS; port++) begin
+      if (occupancy[port] != credit_depth) begin
+        fail($sformatf("port %0d: %0d rows sent against a credit depth of %0d", port, occupancy[port], credit_depth));
+      end
+      stall[port] = 1'b0;
+    end
     traffic(16, 4000);
   endtask
 
@@ -1466,6 +1716,29 @@ module wsl_tb;
     scan_en   = 1'b0;
     test_mode = 1'b0;
     scan_in   = '0;
+    #20.0;
+    core_clock_on = 1'b1;
+
+    // Both resets after test_mode falls, then a configuration in func
+    start_clean();
+    configure(4, 2, 32'h2D1E_0F00, 1'b1, 8);
+
+    // Test clocks on one edge with scan_en low: every register then runs
+    // from a shift clock, so the block works as in func at 10 ns
+    @(posedge clk);
+    core_clock_on = 1'b0;
+    #20.0;
+    test_mode = 1'b1;
+    #20.0;
+    aligned_clock_on = 1'b1;
+    enable_block();
+    traffic(12, 3000);
+    read_expect(ROUNDS, 32'(rounds_accepted), "ROUNDS on the shift clocks");
+    read_expect(WINDOWS, 32'(released_windows()), "WINDOWS on the shift clocks");
+    drain();
+    aligned_clock_on = 1'b0;
+    #20.0;
+    test_mode = 1'b0;
     #20.0;
     core_clock_on = 1'b1;
 
@@ -1684,6 +1957,7 @@ module wsl_tb;
     checks_on       = 1'b0;
     core_clock_on   = 1'b1;
     scan_clock_on   = 1'b0;
+    aligned_clock_on = 1'b0;
     cycle           = 0;
     rst_n           = 1'b1;
     s_axi_aresetn   = 1'b1;
