@@ -40,6 +40,10 @@ module wsl_ingress
   logic [3:0]           beat_count;
   logic [FREE_BITS-1:0] free_slots;
   logic [FREE_BITS-1:0] free_slots_next;
+  logic [FREE_BITS-1:0] free_slots_kept;
+  logic [FREE_BITS-1:0] free_slots_taken;
+  logic                 slot_free_next;
+  logic                 round_counted;
   logic                 release_pending;
   logic [1:0]           framing_stretch;
 
@@ -92,21 +96,33 @@ module wsl_ingress
     end
   end
 
-  assign free_slots_next = free_slots
-                         - FREE_BITS'(new_round)
-                         + (release_pending ? FREE_BITS'(commit_rounds) : '0);
+  // Both outcomes of the beat come from registers alone, so the late
+  // syn_valid only selects between them
+  assign free_slots_kept  = free_slots + (release_pending ? FREE_BITS'(commit_rounds) : '0);
+  assign free_slots_taken = free_slots_kept - 1'b1;
+  assign free_slots_next  = new_round ? free_slots_taken : free_slots_kept;
+  assign slot_free_next   = new_round ? (free_slots_taken != '0) : (free_slots_kept != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n || start) begin
-      free_slots      <= FREE_BITS'(SLOTS);
-      round_slot      <= '0;
-      rounds_accepted <= '0;
+      free_slots    <= FREE_BITS'(SLOTS);
+      round_slot    <= '0;
+      round_counted <= 1'b0;
     end else begin
-      free_slots <= free_slots_next;
+      free_slots    <= free_slots_next;
+      round_counted <= round_done;
       if (round_done) begin
-        round_slot      <= round_slot + 1'b1;
-        rounds_accepted <= rounds_accepted + 1'b1;
+        round_slot <= round_slot + 1'b1;
       end
+    end
+  end
+
+  // The status count follows a cycle later, off the beat path
+  always_ff @(posedge clk) begin
+    if (!reset_n || start) begin
+      rounds_accepted <= '0;
+    end else if (round_counted) begin
+      rounds_accepted <= rounds_accepted + 1'b1;
     end
   end
 
@@ -119,7 +135,7 @@ module wsl_ingress
       syn_ready <= 1'b0;
     end else begin
       syn_ready <= distributor_ready_next
-                 & (in_round_next | (accept_rounds & (free_slots_next != '0)));
+                 & (in_round_next | (accept_rounds & slot_free_next));
     end
   end
 
