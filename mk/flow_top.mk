@@ -96,12 +96,18 @@ $(top_dir)/4_scan.odb: $(top_dir)/3_pdn.odb flow/scripts/scan.py $(top_config)
 # Placement
 # ============================================================================
 
-# The stage fails, and leaves no database, when a design check fails
-$(top_dir)/5_place.odb: $(top_dir)/4_scan.odb flow/scripts/top_place.tcl flow/scripts/top_checks.tcl \
+# Region guides join after the scan swap. The stage fails, and leaves no
+# database, when a design check fails.
+$(top_dir)/5_place.odb: $(top_dir)/4_scan.odb flow/scripts/top_regions.py flow/scripts/top_place.tcl \
+                        flow/scripts/top_checks.tcl flow/scripts/top_scan_enable.tcl \
                         flow/scripts/reports.tcl flow/scripts/libraries.tcl \
                         $(TOP_BAND_LIB_SLOW) $(TOP_BAND_LIB_FAST) $(TOP_SDC_FILES) $(top_config)
-	@echo "$@"; $(top_run) SLOW_LIBS='$(TOP_PLACE_SLOW_LIBS)' FAST_LIBS='$(TOP_PLACE_FAST_LIBS)' \
-	  STAGE_NAME=5_place STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp $(top_openroad) flow/scripts/top_place.tcl \
+	@echo "$@"; $(top_run) $(top_openroad_py) flow/scripts/top_regions.py $< $(top_dir)/4_regions.odb \
+	  $(top_dir)/reports/4_regions.txt > $(top_log)/4_regions.log 2>&1 \
+	  || { tail -20 $(top_log)/4_regions.log; exit 1; }
+	@$(top_run) SLOW_LIBS='$(TOP_PLACE_SLOW_LIBS)' FAST_LIBS='$(TOP_PLACE_FAST_LIBS)' \
+	  STAGE_NAME=5_place STAGE_INPUT=$(top_dir)/4_regions.odb STAGE_OUTPUT=$@.tmp \
+	  $(top_openroad) flow/scripts/top_place.tcl \
 	  > $(top_log)/5_place.log 2>&1 || { grep -m 40 -E "CHECK FAIL|ERROR" $(top_log)/5_place.log; exit 1; }
 	@cat $(top_dir)/reports/5_place_summary.txt
 	@mv $@.tmp $@

@@ -134,8 +134,11 @@ for index, band in enumerate(bands):
 # Keep-outs
 # ============================================================================
 
+# The blockage stops at the die edge, so each partition also carries the
+# keep-out as its own halo
 halo = float(env["MACRO_HALO_UM"])
 for band in bands:
+    odb.dbBox_create(band, *[to_dbu(halo)] * 4)
     box = band.getBBox()
     odb.dbBlockage_create(
         block,
@@ -237,83 +240,6 @@ place_row(south, margin, die_width - margin, "south")
 unplaced = [name for name, bterm in terminals.items() if not bterm.getBPins()]
 if unplaced:
     sys.exit(f"floorplan: ports without a pin: {unplaced[:10]}")
-
-# ============================================================================
-# Region guides
-# ============================================================================
-
-
-def through_buffers(iterm, upstream):
-    # Follow buffers and inverters from a port to the flop behind them
-    inst = iterm.getInst()
-    while inst.getMaster().getName().startswith(("BUF", "INV")):
-        pin = "A" if upstream else "Y"
-        net = inst.findITerm(pin).getNet()
-        if upstream:
-            drivers = [i for i in net.getITerms() if i.isOutputSignal()]
-            if not drivers:
-                return None
-            inst = drivers[0].getInst()
-        else:
-            loads = [i for i in net.getITerms() if i.isInputSignal()]
-            if len(loads) != 1:
-                return None
-            inst = loads[0].getInst()
-    return inst
-
-
-# Decoder output registers and credit and acknowledge capture flops stay
-# in the south strip, under their pins
-south_flops = set()
-for name in south:
-    bterm = terminals[name]
-    net = bterm.getNet()
-    if bterm.getIoType() == "OUTPUT":
-        candidates = [i for i in net.getITerms() if i.isOutputSignal()]
-        found = [through_buffers(i, True) for i in candidates]
-    else:
-        candidates = [i for i in net.getITerms() if i.isInputSignal()]
-        found = [through_buffers(i, False) for i in candidates]
-    for inst in found:
-        if inst is not None and inst.getMaster().isSequential():
-            south_flops.add(inst)
-
-
-def region(name, box, members):
-    if not members:
-        return
-    area = odb.dbRegion_create(block, name)
-    area.setRegionType("INCLUSIVE")
-    odb.dbBox_create(area, *[to_dbu(value) for value in box])
-    group = odb.dbGroup_create(area, name)
-    for inst in members:
-        group.addInst(inst)
-    note(f"region {name} ({box[0]:.1f}, {box[1]:.1f}) to ({box[2]:.1f}, {box[3]:.1f}), {len(members)} cells")
-
-
-# Guides are set off by REGION_GUIDES
-guides = env["REGION_GUIDES"] == "1"
-region(
-    "south_strip",
-    (margin_x, margin_y, margin_x + core_width, margin_y + south_height - halo),
-    sorted(south_flops, key=lambda inst: inst.getName()) if guides else [],
-)
-
-# Crossbar, landing buffers, window sequencer, scoreboard and spine stages
-# stay in the spine
-spine_units = tuple(env["SPINE_UNITS"].split())
-if not guides:
-    spine_units = ()
-spine_cells = [
-    inst for inst in block.getInsts()
-    if inst.getName().startswith(tuple(f"{unit}/" for unit in spine_units))
-    and inst not in south_flops
-]
-region(
-    "spine",
-    (margin_x + band_width + halo, margin_y + south_height, east_x - halo, core_top - north_height),
-    spine_cells,
-)
 
 with open(report, "w") as handle:
     handle.write("\n".join(lines) + "\n")

@@ -22,7 +22,17 @@ set_dont_use $::env(DONT_USE)
 # Global placement
 # ============================================================================
 
+# The scan enable gets its own tree below, so the placer's timing-driven
+# repair leaves it alone
+set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets scan_en]
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+source flow/scripts/top_scan_enable.tcl
 
 # ============================================================================
 # Repair
@@ -37,6 +47,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
 
 detailed_placement
 optimize_mirroring
+global_connect
 estimate_parasitics -placement
 
 # ============================================================================

@@ -21,7 +21,12 @@ TOP_SPINE_UNITS       := u_crossbar u_spine_pipe u_window_seq u_release_scoreboa
 TOP_BUMP_PITCH_UM     := 50.0
 TOP_BUMP_PAD_UM       := 16.0
 
-# Inclusive regions for the spine units and the south strip flops made
-# global placement diverge (GPL-0304), so they are off; pins and partition
-# ports already pull the cells there
-TOP_REGION_GUIDES     := 0
+# Units held in the east half of the north strip, under the syndrome pins
+TOP_NORTH_UNITS       := u_ingress
+
+# Region guides set: south (decoder output, credit and acknowledge flops
+# in the south strip), spine and north (the units above). Each diverges
+# in global placement (GPL-0302, GPL-0304): the placer counts the fixed
+# partitions into every region's area, so a region's target density falls
+# below zero.
+TOP_REGION_GUIDES     :=
