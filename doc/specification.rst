@@ -164,7 +164,7 @@ a round's first beat.
 The partition is a rectangle twice as tall as it is wide, about 88 x 176 um.
 Its outline is the larger of the bank stack (two banks of 84 um with their
 halos) and 54% utilization on the first synthesis. Its width is a multiple of
-0.432 um (88.128 um is 204 steps) so that a mirrored copy stays on the routing
+0.432 um (the placed outline is 88.560 um, 205 steps) so that a mirrored copy stays on the routing
 grids.
 
 The four banks (16.72 x 84 um, pins on M4 along one long side) stand as a 2 x 2
@@ -762,9 +762,9 @@ figure                      plan            first synthesis and floorplan
 wsl_band cells, D = 8       21,000          7,869 (2,571 flops)
 wsl_band cells, D = 16      21,000          9,962 (3,884 flops)
 wsl_band SLAB_FIFO_DEPTH    8               16
-wsl_band outline (um)       88.128 x 176    88.128 x 176.040
-wsl_top own cells           17,000          50,558 (8,932 flops)
-all cells                   185,000         130,254 (8 x 9,962 + 50,558)
+wsl_band outline (um)       88.128 x 176    88.560 x 176.310
+wsl_top own cells           17,000          51,070 (8,932 flops)
+all cells                   185,000         130,766 (8 x 9,962 + 51,070)
 die (um)                    246 x 782       248.400 x 787.050
 ==========================  ==============  =====================================
 

@@ -54,3 +54,9 @@ Survivor 90 changes the cutter's tile register only while the cutter is
 idle, and the tile is reloaded on every fetch, so no output is seen to
 change; the prover did not decide it within its time. Survivor 99 needs
 2^26 rounds. Both are within the bar, and the pending row was removed.
+
+5. mutants-3
+============
+
+After the ingress change of e232587 the same command (``-j 4``) again
+caught 30 of 30 and 18 of 20, with the same two survivors.

@@ -14,10 +14,14 @@ run                  level     stage reached   WNS (ps)    TNS (ns)    hold (ps)
 band-place-1         wsl_band  placement       +269.7      0           -9.8       n/a       n/a    1,547 um2     none
 band-place-2         wsl_band  placement       +292.4      0           -9.8       n/a       n/a    2,176 um2     c61f091
 top-place-1          wsl_top   repair_timing   -5,591      -114,819    n/a        n/a       n/a    n/a           bda66e3
+top-place-2          wsl_top   placement       -373        -16.0       -9.8       n/a       n/a    9,541 um2     none
+top-place-3          wsl_top   placement       -383        -7.2        -9.8       n/a       n/a    9,541 um2     ef851ac
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
 depth 16 (10,861 placed cells). band-place-1 ran on RTL of d6c76f8 with the
 flow scripts before they were committed, so it has no commit. Their records are in ``band-place.rst``.
-top-place-1 is recorded in ``top-place-1.rst``. The mutant run of the
+top-place-1 is recorded in ``top-place-1.rst``, top-place-2 and -3 in
+``top-place-2.rst``. top-place-2 ran the flow of ef851ac before it was
+committed, on the RTL before the ingress change, so it has no commit. The mutant run of the
 testbench is recorded in ``mutants-1.rst``.

@@ -26,24 +26,27 @@ rest on the partition's abstract, so they are estimates.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, partition placed | WNS >= -0.050 ns | +0.292 ns | band-place-2, c61f091 |
-| core clock at SS, top placed | WNS >= -0.050 ns | -5.591 ns, scan enable timed at 1 GHz by the flow | top-place-1, bda66e3 |
-| window throughput | 128 cycles | 128 | bench unicast, 648bd81 |
-| first row after window start | 12 cycles | 7 | bench unicast, 648bd81 |
-| credit to next row | 4 cycles | 3 | bench unicast, 648bd81 |
+| core clock at SS, top placed (estimate) | WNS >= -0.050 ns | -0.383 ns, TNS -7.2 ns: syndrome inputs used in their arrival cycle, credit count | top-place-3, ef851ac |
+| floorplan and scan targets (own check) | all | 29 of 29 partition, 80 of 80 top | band-place-2, top-place-3 |
+| window throughput | 128 cycles | 128 | bench unicast, e232587 |
+| first row after window start | 12 cycles | 7 | bench unicast, e232587 |
+| credit to next row | 4 cycles | 3 | bench unicast, e232587 |
 | SLVT share, partition | 32% | 1.0% | band-place-2, c61f091 |
 | partition cells | 21,000 planned | 10,861 placed (9,962 synthesized, depth 16) | band-place-2, c61f091 |
-| top's own cells | 17,000 planned, 34,000 ceiling | 51,070 synthesized | top-place-1, bda66e3 |
-| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | mutants-1, 9cfc2cd |
+| top's own cells | 17,000 planned, 34,000 ceiling | 51,070 synthesized, 66,194 placed with buffers | top-place-3, ef851ac |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | mutants-3, e232587 |
 | static drop, clock trees, routing, DRC, LVS | statement of work | not run | |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
 and golden vectors; full-size RTL of both levels; the testbench's twelve
 runs at both levels under sign-off; the four-state check; constraints for
-both levels and modes; the partition through placement at its target; CI.
+both levels and modes; the partition through placement at its target;
+mutants; CI.
 
-Open: the top's placement timing; mutants (23 of 30); scan chains are
-swapped but not stitched; clock trees, routing, GDS, the whole sign-off runs,
+Open: the top's placement timing, 333 ps short of its target, whose fix
+is to capture the syndrome inputs at the pins (runs/top-place-2.rst); scan
+chains are swapped but not stitched; clock trees, routing, GDS, the whole sign-off runs,
 flat timing, drop analysis and coverage; the planned cell counts, which the
 specification corrects (the partition is smaller and the top's crossbar
 larger than planned). The open sign-off items stand in `signoff/pending`,
