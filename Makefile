@@ -26,7 +26,7 @@ include mk/flow_top.mk
 
 signoff-bench:
 	$(SIGNOFF) run signoff/wsl_band.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/wsl_band.bench
-	$(SIGNOFF) run signoff/wsl_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/wsl_top.bench
+	$(SIGNOFF) run signoff/wsl_top.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/wsl_top.bench
 
 # The partition is tested where it stands, so the top's mutants cover both
 signoff-mutants:

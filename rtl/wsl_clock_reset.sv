@@ -57,9 +57,11 @@ module wsl_clock_reset
 
   // Every partition and group sees two stages
   for (genvar band = 0; band < BANDS; band++) begin : g_band_reset
+    localparam int PHASE = band_phase(band);
+
     logic stage_reset_n;
 
-    always_ff @(posedge group_clock[band_phase(band)]) begin
+    always_ff @(posedge group_clock[PHASE]) begin
       stage_reset_n <= pin_reset_n;
     end
 

@@ -16,6 +16,12 @@ gds   = "build/wsl_band/6_final.gds"
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# Spare configuration bits
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_data[6]", "cfg_data[7]", "cfg_data[14]", "cfg_data[15]", "cfg_data[22]", "cfg_data[23]", "cfg_data[30]", "cfg_data[31]"]
+reason = "the configuration words carry 6-bit fields on byte lanes, so the top two bits of each byte are reserved and unread"
+
 # Port budgets from the top's floorplan: every link is registered at both
 # ends, so each side owns half the period of its clock
 [[timing.port]]

@@ -61,7 +61,7 @@ every result and is never committed.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model tests, golden vectors, sign-off's lock, design, bench and mutants, the four-state check, the partition through placement with its checks, the target checks, the partition's views and sign-off's early run at both levels |
+| `make test` | the CI run: model tests, golden vectors, sign-off's lock, design, bench, coverage and mutants, the four-state check, the partition through placement with its checks, the target checks, the partition's views and sign-off's early run at both levels |
 | `make model` | Murphi models of the release protocol and the crossbar pipeline (rumur; about 4 minutes, outside CI) |
 | `make sim` | the testbench's twelve runs under Verilator, without sign-off |
 | `make band-place` | partition: synthesis, floorplan, grid, scan swap, placement |
