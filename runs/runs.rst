@@ -5,8 +5,8 @@ Implementation runs
 Each run that decided something is listed in the following table, failed
 ones too. Setup figures are at SS in functional mode with 5% OCV and 30 ps
 setup uncertainty, on estimated parasitics after placement. Hold is at FF
-with ideal clocks. Overflow and DRC counts need global and detailed routing,
-which no run has reached yet.
+with ideal clocks. Overflow and DRC counts are given for the one run that was routed.
+For band-route-1 the figures are sign-off's, on extracted parasitics.
 
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 run                  level     stage reached   WNS (ps)    TNS (ns)    hold (ps)  overflow  DRC    cell area     commit
@@ -16,6 +16,7 @@ band-place-2         wsl_band  placement       +292.4      0           -9.8     
 top-place-1          wsl_top   repair_timing   -5,591      -114,819    n/a        n/a       n/a    n/a           bda66e3
 top-place-2          wsl_top   placement       -373        -16.0       -9.8       n/a       n/a    9,541 um2     none
 top-place-3          wsl_top   placement       -383        -7.2        -9.8       n/a       n/a    9,541 um2     ef851ac
+band-route-1         wsl_band  sign-off        +59.8       0           +4.5       0         0      2,608 um2     none
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -24,4 +25,6 @@ flow scripts before they were committed, so it has no commit. Their records are 
 top-place-1 is recorded in ``top-place-1.rst``, top-place-2 and -3 in
 ``top-place-2.rst``. top-place-2 ran the flow of ef851ac before it was
 committed, on the RTL before the ingress change, so it has no commit. The mutant run of the
-testbench is recorded in ``mutants-1.rst``.
+testbench is recorded in ``mutants-1.rst``. band-route-1, the first routed
+partition and its first whole sign-off run, is recorded in
+``band-route-1.rst``; its back-end scripts were not yet committed.

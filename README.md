@@ -16,8 +16,11 @@ generator red; ports on the spine edge to the west.
 ## Status
 
 The design is not signed off. RTL, testbench, constraints and both levels'
-flows through placement exist; clock trees, routing, GDS and the whole
-sign-off runs have not been made yet.
+flows through placement exist. The partition has also been stitched,
+clock-tree built, routed and streamed to GDS once, and run through sign-off
+whole (band-route-1: 24 checks passed, coverage, structure, electrical and
+record failed; the first two are fixed since). The top has not been taken
+past placement.
 
 The targets against the figures measured so far are given below. Figures
 after placement rest on estimated parasitics and ideal clocks, and the top's
@@ -35,7 +38,12 @@ rest on the partition's abstract, so they are estimates.
 | partition cells | 21,000 planned | 10,861 placed (9,962 synthesized, depth 16) | band-place-2, c61f091 |
 | top's own cells | 17,000 planned, 34,000 ceiling | 51,070 synthesized, 66,194 placed with buffers | top-place-3, ef851ac |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | mutants-3, e232587 |
-| static drop, clock trees, routing, DRC, LVS | statement of work | not run | |
+| partition routed: setup and hold slack (sign-off, all corners and modes) | >= 0 | +59.8 ps, +4.5 ps | band-route-1, scripts not yet committed |
+| partition static drop, VDD and VSS | 0.5% | 0.214%, 0.186% | band-route-1 |
+| partition DRC, LVS, routing, equivalence, gate simulation | pass | pass | band-route-1 |
+| partition clock slew at the banks' gated clocks | 0.32 ns | 0.447 ns (banks 2 and 3) | band-route-1 |
+| coverage, lines and branches | 90% | 99.6%, 98.2% | cov-1, 67b7de4 |
+| top clock tree, routing, DRC, LVS, drop | statement of work | not run | |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
