@@ -17,6 +17,7 @@ include mk/model.mk
 include mk/sim.mk
 include mk/flow.mk
 include mk/flow_top.mk
+include mk/flow_back.mk
 
 # ============================================================================
 # Sign-off runs while the design is open

@@ -73,6 +73,7 @@ every result and is never committed.
 | `make model` | Murphi models of the release protocol and the crossbar pipeline (rumur; about 4 minutes, outside CI) |
 | `make sim` | the testbench's twelve runs under Verilator, without sign-off |
 | `make band-place` | partition: synthesis, floorplan, grid, scan swap, placement |
+| `make band-final` | partition: scan stitching, clock tree, routing, fill and GDS (about 40 minutes) |
 | `make band-views top-place` | partition views, then the top through placement |
 | `make checks` | floorplan, layer, Vt and scan targets on the placed partition |
 
