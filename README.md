@@ -60,6 +60,15 @@ specification corrects (the partition is smaller and the top's crossbar
 larger than planned). The open sign-off items stand in `signoff/pending`,
 and the runs in `runs/`.
 
+Known weaknesses, found by reading the runs and not yet acted on: the
+partition's hold slack at FF is +4.5 ps, at the low end of what flat timing
+is known to take away; the scan enable's slew at TT and FF is 0.29 to
+0.31 ns against 0.32 ns; the ICGx4 swap for the banks' gated clocks has not
+been through sign-off yet; the top's scan plan still splits flops into four
+chains by name rather than sixteen by shift group; region guides at the top
+diverge in global placement, so the spine and strip logic is not fenced; the
+partition's and the top's design-check scripts repeat about 65 lines.
+
 ## Build and test
 
 The project needs the `signoff` command, Yosys (with `read_slang`), OpenROAD,
