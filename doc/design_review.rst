@@ -191,7 +191,7 @@ The following faults were found while the specification was written.
    * - D2
      - serious
      - One added register on a row link or on row_credit makes the link loop 5 cycles against 4 landing entries, and the partition sends 4 rows in 5 cycles.
-     - The loop is fixed register by register (Specification, section 7.3). As built it is 3 cycles, one less than LINK_CREDITS.
+     - The loop is fixed register by register (Specification, section 7.3). As built it is 4 cycles, equal to LINK_CREDITS, since D8 added the freed-entry register.
      - +test=unicast measures window_cycles.
    * - D3
      - minor
@@ -262,3 +262,30 @@ only while the block is idle with every count cleared. The same bound sets the
 acknowledge counters at 9 bits. A bank read and a write never meet on one slot,
 because a round is written only into a released slot and a window reads only
 unreleased ones.
+
+6. Findings from implementation
+===============================
+
+Placement of the top at SS found the following timing faults in the RTL. The
+paths and their figures are in the implementation runs (top-place-2 and
+top-place-3).
+
+.. list-table:: Implementation findings
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D7
+     - serious
+     - ``syn_valid`` and ``syn_first`` arrive 450 ps into the cycle and drove the round framing, the slot count and the distributor's word select in the same cycle, with several hundred micrometres of wire between the north pins and that logic. Placed setup at SS was -383 ps.
+     - A capture register at the pins takes each beat, and the ingress handles it a cycle later. ``syn_ready`` is registered and rises only when the capture register will be free at the next edge. WIN_START_LATENCY grows from 7 to 8 (Specification, sections 2.2 and 7.1).
+     - All twelve testbench runs, in particular +test=history_full (``syn_ready`` low with the history full while ``syn_valid`` is held) and +test=unicast (latency and rate). Timing in top-place-4.
+   * - D8
+     - serious
+     - The landing buffer's owed-credit count and the spine's ``row_credit`` stage took the freed entries in the cycle in which the grant that frees them is decided (-121 ps and -78 ps).
+     - The freed entries are registered in the landing buffer first. The link credit loop becomes 4 cycles, equal to LINK_CREDITS (Specification, section 7.3).
+     - +test=unicast measures window_cycles at 128, and +test=barrier exercises several entries freed in one cycle (CE-2). Timing in top-place-4.

@@ -132,8 +132,10 @@ where beat 0 is expected, the beat is taken and discarded.
 
 ``syn_ready`` is low in reset (from the second edge after ``rst_n`` is
 sampled low, section 4.4), until every partition and the crossbar are out of
-reset, while the block is not running, while the distributor is busy and
-when no history slot is free at a round's first beat.
+reset, while the block is not running, in the cycle after each cycle with
+``syn_ready`` high, while a taken beat still waits for the distributor, and
+when no history slot is free for the next round's first beat. It is high in
+at most every other cycle, and one beat is taken every two cycles at most.
 
 4.2 Decoder ports
 -----------------

@@ -69,7 +69,14 @@ which gates the macro clock with the chip enable. Clock gates are
 --------------
 
 ``wsl_ingress`` accepts a beat on each handshake of ``syn_valid`` and
-``syn_ready``. On the first beat of a round (``syn_first`` high) it allocates a
+``syn_ready`` into a capture register at the pins, and handles it in the next
+cycle, because the syndrome inputs arrive 450 ps into the cycle. ``syn_ready``
+is registered. It rises only when the capture register will be free at the
+next edge whatever the current cycle brings, so it is low for at least one
+cycle after each cycle in which it is high. The distributor takes a beat at
+most every other cycle, so this costs no throughput. A captured beat has
+passed the slot and round checks, and waits in the register only for the
+distributor. On the first beat of a round (``syn_first`` high) it allocates a
 history slot from a free-slot count, which starts at 256, falls by one for each
 round started and rises by C for each window released. A late release only
 makes the count conservative, so no slot is ever reused before it is released.
@@ -436,30 +443,31 @@ macro's typical-only view. The total is 7 cycles against the bound of 12, and
 
 The window start itself follows the last beat of round nC+W-1. The latency
 from that beat's handshake to edge 0 is WIN_START_LATENCY in ``wsl_pkg``,
-which is 7. It holds for every geometry, with no contention on the write bus.
+which is 8. It holds for every geometry, with no contention on the write bus.
 The following table derives it register by register from edge h, on which the
 last beat (beat 14) is taken.
 
 ======  ==========================================================  ============================
 edge    register                                                    unit
 ======  ==========================================================  ============================
-h       beat register loads beat 14                                 ``wsl_distributor``
-h+1     write-bus register holds word 29, the first word that       ``wsl_distributor``
+h       capture register at the pins takes beat 14                  ``wsl_ingress``
+h+1     beat register loads beat 14                                 ``wsl_distributor``
+h+2     write-bus register holds word 29, the first word that       ``wsl_distributor``
         beat 14 completes
-h+2     write-bus register holds word 30                            ``wsl_distributor``
-h+3     write-bus register holds word 31 and the round-written      ``wsl_distributor``
+h+3     write-bus register holds word 30                            ``wsl_distributor``
+h+4     write-bus register holds word 31 and the round-written      ``wsl_distributor``
         flag
-h+4     first spine stage                                           ``wsl_spine_pipe``
-h+5     second spine stage, word 31 on the partition pins           ``wsl_spine_pipe``
-h+6     window start register                                       ``wsl_window_seq``
-h+7     window stage, ``win_valid`` on the partition pins (edge 0)  ``wsl_spine_pipe``
+h+5     first spine stage                                           ``wsl_spine_pipe``
+h+6     second spine stage, word 31 on the partition pins           ``wsl_spine_pipe``
+h+7     window start register                                       ``wsl_window_seq``
+h+8     window stage, ``win_valid`` on the partition pins (edge 0)  ``wsl_spine_pipe``
 ======  ==========================================================  ============================
 
 Words 29 to 31 are banks 1 to 3 of band 7, which take their columns from
-beat 14. Word 31 leaves the distributor 3 cycles after the handshake, reaches
+beat 14. Word 31 leaves the distributor 4 cycles after the handshake, reaches
 the partition pins 2 cycles later, and ``win_valid`` follows 2 cycles after
 that, which is the margin that section 2.3 asks for. The first row of the
-window therefore reaches the decoder pin 14 cycles after the last beat's
+window therefore reaches the decoder pin 15 cycles after the last beat's
 handshake.
 
 The testbench reports ``first_row_cycles`` as the first ``dec_valid`` of the
@@ -487,16 +495,20 @@ row enters the row output register, with the row granted as it arrives.
 edge  register
 ====  ============================================================
 e     row output register, credit spent
-e+1   landing entry and grant register, and the ``row_credit`` stage
-      of ``wsl_spine_pipe`` (the entry frees as the arriving row is
+e+1   landing entry and grant register, and the landing buffer's
+      freed-entry register (the entry frees as the arriving row is
       granted)
-e+2   partition credit pin register
-e+3   next row output register on that credit
+e+2   ``row_credit`` stage of ``wsl_spine_pipe``
+e+3   partition credit pin register
+e+4   next row output register on that credit
 ====  ============================================================
 
-The loop is 3 cycles against LINK_CREDITS of 4, so one added stage on the
-link or on ``row_credit`` still keeps one row a cycle, and a second costs one
-row in every five.
+The loop is 4 cycles against LINK_CREDITS of 4, so the partition keeps one
+row a cycle with no cycle to spare. Any further stage on the link or on
+``row_credit`` costs one row in every five. The freed-entry register was
+added because the grant that frees an entry is decided late in the cycle and
+the credit count behind it missed timing at placement (run top-place-3 in
+the implementation runs).
 
 7.4 Slab FIFO depth
 -------------------
@@ -567,7 +579,7 @@ following table gives them against their bounds.
 figure                     run             bound           measured
 =========================  ==============  ==============  ===========
 ``first_row_cycles``       unicast         12              7
-``ingress_to_row_cycles``  unicast         none            14
+``ingress_to_row_cycles``  unicast         none            15
 ``window_cycles``          unicast         128             128
 ``credit_row_cycles``      unicast         4               3
 cycles a window, R = 5     workload        160             160

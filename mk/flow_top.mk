@@ -31,13 +31,13 @@ top-place:     $(top_dir)/5_place.odb
 # ============================================================================
 
 # One session for the abstract and one for each corner's timing model
-$(TOP_BAND_LEF): $(TOP_BAND_ODB) flow/scripts/abstract.tcl
+$(TOP_BAND_LEF): $(TOP_BAND_ODB) $(TOP_BAND_SPEF) flow/scripts/abstract.tcl
 	@mkdir -p $(TOP_BAND_VIEWS) $(top_log)
 	@echo "$@"; $(top_run) VIEW=lef VIEW_OUTPUT=$@.tmp $(top_openroad) flow/scripts/abstract.tcl \
 	  > $(top_log)/0_views_lef.log 2>&1 || { tail -20 $(top_log)/0_views_lef.log; exit 1; }
 	@mv $@.tmp $@
 
-$(TOP_BAND_VIEWS)/wsl_band_%.lib: $(TOP_BAND_ODB) flow/scripts/abstract.tcl
+$(TOP_BAND_VIEWS)/wsl_band_%.lib: $(TOP_BAND_ODB) $(TOP_BAND_SPEF) flow/scripts/abstract.tcl
 	@mkdir -p $(TOP_BAND_VIEWS) $(top_log)
 	@echo "$@"; $(top_run) VIEW=$* VIEW_OUTPUT=$@.tmp $(top_openroad) flow/scripts/abstract.tcl \
 	  > $(top_log)/0_views_$*.log 2>&1 || { tail -20 $(top_log)/0_views_$*.log; exit 1; }
@@ -80,6 +80,8 @@ $(top_dir)/3_pdn.odb: $(top_dir)/2_floorplan.odb flow/scripts/top_pdn.tcl flow/s
 	@$(top_run) $(top_openroad_py) flow/scripts/top_bumps.py $@.tmp $(top_dir)/reports/3_bumps.toml \
 	  > $(top_log)/3_bumps.log 2>&1 || { tail -20 $(top_log)/3_bumps.log; exit 1; }
 	@tail -3 $(top_log)/3_bumps.log
+	@cmp -s $(top_dir)/reports/3_bumps.toml signoff/wsl_top.bumps.toml \
+	  || { echo "signoff/wsl_top.bumps.toml differs from $(top_dir)/reports/3_bumps.toml: copy it and commit"; exit 1; }
 	@mv $@.tmp $@
 
 # ============================================================================

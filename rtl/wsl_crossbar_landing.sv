@@ -48,6 +48,7 @@ module wsl_crossbar_landing
   logic                            arrival;
   logic [PORTS-1:0]                arrival_mask;
   logic [ENTRIES-1:0]              freed;
+  logic [ENTRIES-1:0]              freed_registered;
   logic [OWED_BITS-1:0]            freed_count;
   logic [OWED_BITS-1:0]            owed;
 
@@ -129,7 +130,6 @@ module wsl_crossbar_landing
   always_comb begin
     logic [PORTS-1:0] taken;
 
-    freed_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       for (int port = 0; port < PORTS; port++) begin
         taken[port] = grant_valid[port] & (grant_entry[port] == 2'(entry));
@@ -142,8 +142,6 @@ module wsl_crossbar_landing
         pending_next[entry] = pending[entry] & ~taken;
         freed[entry]        = (pending[entry] != '0) && ((pending[entry] & ~taken) == '0);
       end
-
-      freed_count = freed_count + OWED_BITS'(freed[entry]);
     end
   end
 
@@ -202,8 +200,25 @@ module wsl_crossbar_landing
   // Link credit return
   // ==========================================================================
 
+  // Freed entries are registered first, because the grant that frees them
+  // comes late in the cycle. The link credit loop has one spare cycle for it.
+  always_ff @(posedge clk) begin
+    if (!reset_n || flush) begin
+      freed_registered <= '0;
+    end else begin
+      freed_registered <= freed;
+    end
+  end
+
+  always_comb begin
+    freed_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      freed_count = freed_count + OWED_BITS'(freed_registered[entry]);
+    end
+  end
+
   // Several entries can free in one cycle, so extra credits wait in a count
-  assign row_credit = ~flush & ((freed != '0) | (owed != '0));
+  assign row_credit = ~flush & ((freed_registered != '0) | (owed != '0));
 
   always_ff @(posedge clk) begin
     if (!reset_n || flush) begin

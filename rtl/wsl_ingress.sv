@@ -7,12 +7,14 @@ module wsl_ingress
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    scan_en,
   input  logic                    start,
   input  logic                    accept_rounds,
   input  logic [5:0]              commit_rounds,
   input  logic                    release_window,
 
   // Syndrome port
+  input  logic [BEAT_BITS-1:0]    syn_data,
   input  logic                    syn_valid,
   input  logic                    syn_first,
   output logic                    syn_ready,
@@ -22,6 +24,7 @@ module wsl_ingress
   input  logic                    distributor_idle,
   output logic                    beat_load,
   output logic                    beat_first,
+  output logic [BEAT_BITS-1:0]    beat_data,
   output logic [SLOT_BITS-1:0]    round_slot,
 
   output logic                    framing_error,
@@ -31,6 +34,10 @@ module wsl_ingress
 
   localparam int FREE_BITS = SLOT_BITS + 1;
 
+  logic                 captured;
+  logic                 captured_first;
+  logic                 capture_clock;
+  logic                 distributor_ready;
   logic                 take;
   logic                 new_round;
   logic                 restart;
@@ -48,17 +55,51 @@ module wsl_ingress
   logic [1:0]           framing_stretch;
 
   // ==========================================================================
+  // Pin capture
+  // ==========================================================================
+
+  // The syndrome inputs arrive late and far from the logic, so a beat is
+  // captured at the pins and handled a cycle later. The capture register
+  // loads on every cycle with syn_ready high, and captured marks a beat in it.
+  always_ff @(posedge clk) begin
+    if (!reset_n || start) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= (syn_valid & syn_ready) | (captured & ~take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (syn_ready) begin
+      captured_first <= syn_first;
+    end
+  end
+
+  wsl_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (syn_ready),
+    .test_enable (scan_en),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    beat_data <= syn_data;
+  end
+
+  // ==========================================================================
   // Beat classification
   // ==========================================================================
 
-  assign take       = syn_valid & syn_ready;
-  assign new_round  = take & syn_first & ~in_round;
-  assign restart    = take & syn_first & in_round;
-  assign round_done = take & ~syn_first & in_round & (beat_count == 4'(BEATS_PER_ROUND - 1));
+  // A captured beat passed the slot and round checks when syn_ready rose, so
+  // only the distributor holds it back
+  assign take       = captured & distributor_ready;
+  assign new_round  = take & captured_first & ~in_round;
+  assign restart    = take & captured_first & in_round;
+  assign round_done = take & ~captured_first & in_round & (beat_count == 4'(BEATS_PER_ROUND - 1));
 
   // Beats with syn_first low between rounds are taken and dropped
-  assign beat_load  = take & (syn_first | in_round);
-  assign beat_first = syn_first;
+  assign beat_load  = take & (captured_first | in_round);
+  assign beat_first = captured_first;
 
   always_comb begin
     in_round_next = in_round;
@@ -75,7 +116,7 @@ module wsl_ingress
       beat_count <= '0;
     end else begin
       in_round <= in_round_next;
-      if (take && syn_first) begin
+      if (take && captured_first) begin
         beat_count <= 4'd1;
       end else if (take && in_round) begin
         beat_count <= beat_count + 4'd1;
@@ -96,8 +137,6 @@ module wsl_ingress
     end
   end
 
-  // Both outcomes of the beat come from registers alone, so the late
-  // syn_valid only selects between them
   assign free_slots_kept  = free_slots + (release_pending ? FREE_BITS'(commit_rounds) : '0);
   assign free_slots_taken = free_slots_kept - 1'b1;
   assign free_slots_next  = new_round ? free_slots_taken : free_slots_kept;
@@ -130,16 +169,21 @@ module wsl_ingress
   // Ready
   // ==========================================================================
 
+  // syn_ready rises only with the capture register free at the next edge
+  // whatever this cycle brings, so it stays low for a cycle after each high
+  // cycle. The distributor takes a beat at most every other cycle anyway.
   always_ff @(posedge clk) begin
     if (!reset_n || start) begin
-      syn_ready <= 1'b0;
+      distributor_ready <= 1'b0;
+      syn_ready         <= 1'b0;
     end else begin
-      syn_ready <= distributor_ready_next
-                 & (in_round_next | (accept_rounds & slot_free_next));
+      distributor_ready <= distributor_ready_next;
+      syn_ready         <= ~syn_ready & (~captured | take)
+                         & (in_round_next | (accept_rounds & slot_free_next));
     end
   end
 
-  assign idle = ~in_round & distributor_idle;
+  assign idle = ~in_round & ~captured & distributor_idle;
 
   // ==========================================================================
   // Framing error

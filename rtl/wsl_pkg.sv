@@ -41,7 +41,7 @@ package wsl_pkg;
   localparam int COUNTER_BITS     = 32;
 
   // Window start, last beat handshake to win_valid at the partition pins
-  localparam int WIN_START_LATENCY = 7;
+  localparam int WIN_START_LATENCY = 8;
 
   // Scan
   localparam int BAND_CHAINS      = 4;

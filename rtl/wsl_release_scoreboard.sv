@@ -87,7 +87,7 @@ module wsl_release_scoreboard
     end else begin
       windows_open     <= windows_open + OPEN_BITS'(window_start) - OPEN_BITS'(release_now);
       release_window   <= release_now;
-      if (release_now) begin
+      if (release_window) begin
         windows_released <= windows_released + 1'b1;
       end
     end

@@ -210,15 +210,18 @@ module wsl_top
   logic                 distributor_idle;
   logic                 beat_load;
   logic                 beat_first;
+  logic [BEAT_BITS-1:0] beat_data;
   logic [SLOT_BITS-1:0] round_slot;
 
   wsl_ingress u_ingress (
     .clk                    (group_clock[GROUP_INGRESS]),
     .reset_n                (group_reset_n[GROUP_INGRESS]),
+    .scan_en                (scan_en),
     .start                  (start),
     .accept_rounds          (accept_rounds),
     .commit_rounds          (commit_rounds),
     .release_window         (release_window),
+    .syn_data               (syn_data),
     .syn_valid              (syn_valid),
     .syn_first              (syn_first),
     .syn_ready              (syn_ready),
@@ -226,6 +229,7 @@ module wsl_top
     .distributor_idle       (distributor_idle),
     .beat_load              (beat_load),
     .beat_first             (beat_first),
+    .beat_data              (beat_data),
     .round_slot             (round_slot),
     .framing_error          (framing_error),
     .idle                   (ingress_idle),
@@ -244,7 +248,7 @@ module wsl_top
     .scan_en       (scan_en),
     .beat_load     (beat_load),
     .beat_first    (beat_first),
-    .beat_data     (syn_data),
+    .beat_data     (beat_data),
     .round_slot    (round_slot),
     .ready_next    (distributor_ready_next),
     .idle          (distributor_idle),

@@ -2,7 +2,7 @@
 # wsl_top.toml: sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include  = "signoff/wsl_top.limits.toml"
+include  = ["signoff/wsl_top.limits.toml", "signoff/wsl_top.bumps.toml"]
 design   = "design.json"
 patience = 4
 

@@ -48,7 +48,12 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+# Extracted parasitics once the partition is routed
+if {[info exists ::env(BAND_SPEF)] && $::env(BAND_SPEF) ne ""} {
+  read_spef $::env(BAND_SPEF)
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(BAND_NAME)_$view -cell_name $::env(BAND_NAME) $output

@@ -73,6 +73,7 @@ TOP_BAND_RTL_FILES    := rtl/wsl_pkg.sv \
 
 # Views are written from the partition's latest database
 TOP_BAND_ODB          ?= build/wsl_band/5_place.odb
+TOP_BAND_SPEF         ?=
 TOP_BAND_VIEWS        ?= build/wsl_band/views
 TOP_BAND_LEF          := $(TOP_BAND_VIEWS)/wsl_band.lef
 TOP_BAND_LIB_SLOW     := $(TOP_BAND_VIEWS)/wsl_band_ss.lib
