@@ -572,7 +572,7 @@ the earlier window is complete, and no credit returns.
 --------------------
 
 The testbench measures the figures of this section at SLAB_FIFO_DEPTH 16, on
-the RTL of commit (to be entered when the figures are committed). The
+the RTL of commit 89af108. The
 following table gives them against their bounds.
 
 =========================  ==============  ==============  ===========

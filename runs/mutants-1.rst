@@ -60,3 +60,20 @@ change; the prover did not decide it within its time. Survivor 99 needs
 
 After the ingress change of e232587 the same command (``-j 4``) again
 caught 30 of 30 and 18 of 20, with the same two survivors.
+
+6. mutants-4
+============
+
+On commit 89af108 (syndrome capture at the pins, registered freed entries)
+``signoff run signoff/wsl_top.toml --only lock,design,bench,coverage,mutants
+-j 3`` caught 29 of 30 and 19 of 20 (611 s for the mutants), and measured
+99.6% of lines and 98.3% of branches. Survivor 90 is the known one. Survivor
+24 is back::
+
+    survivor 24 (all): rtl/wsl_crossbar_landing.sv:97:
+    u_crossbar.g_landing[7].u_landing.pending_bits[1] stuck at 0
+
+The registered freed entries return link credits a cycle later, so band 7's
+landing buffer no longer holds entry 1 pending behind a younger row in
+entries 2 or 3 in any run. The testbench needs a run that builds such a
+queue on purpose rather than by the timing of the current RTL.

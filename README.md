@@ -16,7 +16,8 @@ generator red; ports on the spine edge to the west.
 ## Status
 
 The design is not signed off. RTL, testbench, constraints and both levels'
-flows through placement exist. The partition has also been stitched,
+flows through placement exist, and both levels meet placed timing at SS
+(partition +292 ps, top -9.8 ps against -50 ps). The partition has also been stitched,
 clock-tree built, routed and streamed to GDS once, and run through sign-off
 whole (band-route-1: 24 checks passed, coverage, structure, electrical and
 record failed; the first two are fixed since). The top has not been taken
@@ -29,32 +30,30 @@ rest on the partition's abstract, so they are estimates.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, partition placed | WNS >= -0.050 ns | +0.292 ns | band-place-2, c61f091 |
-| core clock at SS, top placed (estimate) | WNS >= -0.050 ns | -0.383 ns, TNS -7.2 ns: syndrome inputs used in their arrival cycle, credit count | top-place-3, ef851ac |
+| core clock at SS, top placed (estimate) | WNS >= -0.050 ns | -0.0098 ns, TNS -0.010 ns (one decoder credit pin) | top-place-4, 89af108 |
 | floorplan and scan targets (own check) | all | 29 of 29 partition, 80 of 80 top | band-place-2, top-place-3 |
-| window throughput | 128 cycles | 128 | bench unicast, e232587 |
-| first row after window start | 12 cycles | 7 | bench unicast, e232587 |
-| credit to next row | 4 cycles | 3 | bench unicast, e232587 |
+| window throughput | 128 cycles | 128 | bench unicast, 89af108 |
+| first row after window start | 12 cycles | 7 | bench unicast, 89af108 |
+| credit to next row | 4 cycles | 3 | bench unicast, 89af108 |
 | SLVT share, partition | 32% | 1.0% | band-place-2, c61f091 |
 | partition cells | 21,000 planned | 10,861 placed (9,962 synthesized, depth 16) | band-place-2, c61f091 |
-| top's own cells | 17,000 planned, 34,000 ceiling | 51,070 synthesized, 66,194 placed with buffers | top-place-3, ef851ac |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | mutants-3, e232587 |
+| top's own cells | 17,000 planned, 34,000 ceiling | 51,920 synthesized (50,642 logic cells by sign-off's count, ceiling 51,000), 65,308 placed with buffers | top-place-4, 89af108 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 24 and 90) | mutants-4, 89af108 |
 | partition routed: setup and hold slack (sign-off, all corners and modes) | >= 0 | +59.8 ps, +4.5 ps | band-route-1, scripts not yet committed |
 | partition static drop, VDD and VSS | 0.5% | 0.214%, 0.186% | band-route-1 |
 | partition DRC, LVS, routing, equivalence, gate simulation | pass | pass | band-route-1 |
 | partition clock slew at the banks' gated clocks | 0.32 ns | 0.447 ns (banks 2 and 3) | band-route-1 |
-| coverage, lines and branches | 90% | 99.6%, 98.2% | cov-1, 67b7de4 |
+| coverage, lines and branches | 90% | 99.6%, 98.3% | mutants-4 run, 89af108 |
 | top clock tree, routing, DRC, LVS, drop | statement of work | not run | |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
 and golden vectors; full-size RTL of both levels; the testbench's twelve
 runs at both levels under sign-off; the four-state check; constraints for
-both levels and modes; the partition through placement at its target;
-mutants; CI.
+both levels and modes; both levels through placement at their targets
+(top-place-4); mutants; CI.
 
-Open: the top's placement timing, 333 ps short of its target, whose fix
-is to capture the syndrome inputs at the pins (runs/top-place-2.rst); scan
-chains are swapped but not stitched; clock trees, routing, GDS, the whole sign-off runs,
+Open: the top's scan chains are swapped but not stitched; clock trees, routing, GDS, the whole sign-off runs,
 flat timing, drop analysis and coverage; the planned cell counts, which the
 specification corrects (the partition is smaller and the top's crossbar
 larger than planned). The open sign-off items stand in `signoff/pending`,
