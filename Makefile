@@ -18,6 +18,7 @@ include mk/sim.mk
 include mk/flow.mk
 include mk/flow_top.mk
 include mk/flow_back.mk
+include mk/checks_post.mk
 
 # ============================================================================
 # Sign-off runs while the design is open

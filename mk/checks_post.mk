@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# checks_post.mk: scan shift simulation and flat timing after routing
+# ----------------------------------------------------------------------------
+
+POST_DIR            ?= build/checks_post
+POST_THREADS        ?= 1
+POST_PYTHON         ?= $(PYTHON)
+POST_STA            ?= sta
+POST_IVERILOG       ?= iverilog
+POST_VVP            ?= vvp
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# The partition's final stage writes no SPEF, and the route stage's
+# extraction matches the final netlist, which adds only fill
+POST_BAND_NETLIST   ?= build/wsl_band/6_final.v
+POST_BAND_SPEF      ?= build/wsl_band/8_route.spef
+POST_BAND_CHAINS    ?= build/wsl_band/reports/scan_chains.csv
+POST_TOP_NETLIST    ?= build/wsl_top/6_final.v
+POST_TOP_SPEF       ?= build/wsl_top/6_final.spef
+POST_TOP_CHAINS     ?= build/wsl_top/reports/scan_chains.csv
+
+POST_SLOW_LIBS      ?= $(TOP_KIT_SLOW_LIBS) $(TOP_SRAM_LIB)
+POST_FAST_LIBS      ?= $(TOP_KIT_FAST_LIBS) $(TOP_SRAM_LIB)
+
+# Cell functions are the same at every corner
+POST_MODEL_LIBS     ?= $(TOP_KIT_SLOW_LIBS)
+
+.PHONY: scan-shift-band scan-shift-top scan-shift-selftest
+.PHONY: flat-timing flat-timing-band flat-timing-selftest
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+scan_shift = $(POST_PYTHON) tests/scan/scan_shift.py --iverilog $(POST_IVERILOG) --vvp $(POST_VVP)
+
+scan-shift-band:
+	$(scan_shift) --level band --work $(POST_DIR)/scan_band \
+	  --netlist $(POST_BAND_NETLIST) --partition-chains $(POST_BAND_CHAINS) -- $(POST_MODEL_LIBS)
+
+# The top's netlist comes first; the partition's defines wsl_band. With
+# POST_TOP_CHAINS empty the top's own chains are reported without order
+# and fail.
+scan-shift-top:
+	$(scan_shift) --level top --work $(POST_DIR)/scan_top \
+	  --netlist $(POST_TOP_NETLIST) --netlist $(POST_BAND_NETLIST) \
+	  --partition-chains $(POST_BAND_CHAINS) $(if $(POST_TOP_CHAINS),--top-chains $(POST_TOP_CHAINS)) \
+	  -- $(POST_MODEL_LIBS)
+
+# One cut link in chain 1 and two swapped flops in chain 2's order must
+# fail exactly those two chains
+scan-shift-selftest:
+	$(POST_PYTHON) tests/scan/bad_inputs.py $(POST_BAND_NETLIST) $(POST_BAND_CHAINS) $(POST_DIR)/scan_bad/inputs
+	if $(scan_shift) --level band --work $(POST_DIR)/scan_bad \
+	     --netlist $(POST_DIR)/scan_bad/inputs/$(notdir $(POST_BAND_NETLIST)) \
+	     --partition-chains $(POST_DIR)/scan_bad/inputs/$(notdir $(POST_BAND_CHAINS)) \
+	     -- $(POST_MODEL_LIBS) > $(POST_DIR)/scan_bad/selftest.log 2>&1; then \
+	  cat $(POST_DIR)/scan_bad/selftest.log; echo "scan shift self-test: the bad inputs passed"; exit 1; \
+	fi
+	awk '$$2 == "band" { result[$$1] = $$9; seen[$$1] = $$4; expected[$$1] = $$3 } \
+	     END { ok = result[0] == "PASS" && result[3] == "PASS" && result[1] == "FAIL" && result[2] == "FAIL" \
+	                && seen[1] == expected[1] - 1 && seen[2] == expected[2]; \
+	           exit ok ? 0 : 1 }' $(POST_DIR)/scan_bad/report.txt \
+	  || { cat $(POST_DIR)/scan_bad/selftest.log; echo "scan shift self-test: wrong chains failed"; exit 1; }
+	grep -E "^[0-3] +band|chains pass" $(POST_DIR)/scan_bad/report.txt
+	@echo "scan shift self-test: the cut link and the swapped order fail as they must"
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# One session for each mode and corner; every run goes ahead and the target
+# fails if any did
+flat_run = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DESIGN=$(3) FLAT_OUT=$(4) \
+	  FLAT_LIBS="$$( [ $(2) = slow ] && echo '$(POST_SLOW_LIBS)' || echo '$(POST_FAST_LIBS)' )" \
+	  FLAT_NETLISTS="$(5)" FLAT_PARTITION=$(6) FLAT_PARTITION_SPEF=$(7) FLAT_SPEF=$(8) FLAT_SDC="$(9)" \
+	  $(POST_STA) -no_init -threads $(POST_THREADS) -exit flow/scripts/flat_timing.tcl \
+	  > $(4)/flat_$(1)_$(2).log 2>&1
+
+flat_report = if grep -q "^flat timing: PASS" $(1)/flat_$(2)_$(3).log; then \
+	  echo "PASS  $(2) $(3)"; else echo "FAIL  $(2) $(3)  ($(1)/flat_$(2)_$(3).log)"; failed=1; fi; \
+	  grep -hE "^(setup|hold|into|out_of|chain|incomplete|status)|FAIL" $(1)/flat_$(2)_$(3).log | sed 's/^/      /' || true
+
+flat-timing:
+	mkdir -p $(POST_DIR)/flat_top
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    start=$$(date +%s); \
+	    $(call flat_run,$${mode},$${corner},wsl_top,$(POST_DIR)/flat_top,$(POST_TOP_NETLIST) $(POST_BAND_NETLIST),wsl_band,$(POST_BAND_SPEF),$(POST_TOP_SPEF),constraints/wsl_top_$$mode.sdc) || true; \
+	    $(call flat_report,$(POST_DIR)/flat_top,$${mode},$${corner}); \
+	    echo "      $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	done; \
+	exit $$failed
+
+flat-timing-band:
+	mkdir -p $(POST_DIR)/flat_band
+	failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(call flat_run,$${mode},$${corner},wsl_band,$(POST_DIR)/flat_band,$(POST_BAND_NETLIST),,,$(POST_BAND_SPEF),constraints/wsl_band_$$mode.sdc) || true; \
+	    $(call flat_report,$(POST_DIR)/flat_band,$${mode},$${corner}); \
+	  done; \
+	done; \
+	exit $$failed
+
+# A missing SPEF, one cut mid-line and one with most nets left out must
+# each stop the run
+flat-timing-selftest:
+	mkdir -p $(POST_DIR)/flat_bad
+	head -c 2000000 $(POST_BAND_SPEF) > $(POST_DIR)/flat_bad/cut.spef
+	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,,$(POST_DIR)/flat_bad/none.spef,constraints/wsl_band_func.sdc); then \
+	  echo "flat timing self-test: a missing SPEF passed"; exit 1; fi
+	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad/flat_func_slow.log
+	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,,$(POST_DIR)/flat_bad/cut.spef,constraints/wsl_band_func.sdc); then \
+	  echo "flat timing self-test: a cut SPEF passed"; exit 1; fi
+	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad/flat_func_slow.log
+	awk '/^\*D_NET/ { nets++ } nets < 2000' $(POST_BAND_SPEF) > $(POST_DIR)/flat_bad/short.spef
+	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,,$(POST_DIR)/flat_bad/short.spef,constraints/wsl_band_func.sdc); then \
+	  echo "flat timing self-test: a SPEF without most nets passed"; exit 1; fi
+	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad/flat_func_slow.log
+	@echo "flat timing self-test: a missing, a cut and a short SPEF fail as they must"
