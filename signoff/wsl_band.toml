@@ -46,3 +46,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched on the placed database; the RTL ties scan_out low"
+
+# Each bank's clock is gated by its chip enable, so it draws 2.5 mW times its
+# access rate: one access in four cycles at most in the workload
+[power]
+macro_mw.fakeram_256x128 = 0.63

@@ -17,11 +17,9 @@ generator red; ports on the spine edge to the west.
 
 The design is not signed off. RTL, testbench, constraints and both levels'
 flows through placement exist, and both levels meet placed timing at SS
-(partition +292 ps, top -9.8 ps against -50 ps). The partition has also been stitched,
-clock-tree built, routed and streamed to GDS once, and run through sign-off
-whole (band-route-1: 24 checks passed, coverage, structure, electrical and
-record failed; the first two are fixed since). The top has not been taken
-past placement.
+(partition +292 ps, top -9.8 ps against -50 ps). The partition has been
+taken to GDS and passes sign-off whole in both modes (band-route-2). The top
+has not been taken past placement.
 
 The targets against the figures measured so far are given below. Figures
 after placement rest on estimated parasitics and ideal clocks, and the top's
@@ -39,10 +37,10 @@ rest on the partition's abstract, so they are estimates.
 | partition cells | 21,000 planned | 10,861 placed (9,962 synthesized, depth 16) | band-place-2, c61f091 |
 | top's own cells | 17,000 planned, 34,000 ceiling | 51,920 synthesized (50,642 logic cells by sign-off's count, ceiling 51,000), 65,308 placed with buffers | top-place-4, 89af108 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 24 and 90) | mutants-4, 89af108 |
-| partition routed: setup and hold slack (sign-off, all corners and modes) | >= 0 | +59.8 ps, +4.5 ps | band-route-1, scripts not yet committed |
-| partition static drop, VDD and VSS | 0.5% | 0.214%, 0.186% | band-route-1 |
-| partition DRC, LVS, routing, equivalence, gate simulation | pass | pass | band-route-1 |
-| partition clock slew at the banks' gated clocks | 0.32 ns | 0.447 ns (banks 2 and 3) | band-route-1 |
+| partition routed: setup and hold slack (sign-off, SS/TT/FF, func and shift) | >= 0 | +190.7 ps, +1.7 ps | band-route-2, COMMIT |
+| partition sign-off, whole | SIGNOFF PASS | PASS (27 checks, the rest not applicable) | band-route-2, COMMIT |
+| partition static drop | 0.5% | 0.220% | band-route-2, COMMIT |
+| partition power, workload at TT | none (estimate: Specification, section 9.1) | 9.22 mW (banks 4.45 mW) | band-route-2, COMMIT |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | mutants-4 run, 89af108 |
 | top clock tree, routing, DRC, LVS, drop | statement of work | not run | |
 
@@ -51,19 +49,22 @@ release protocol and the crossbar pipeline; reference model with its tests
 and golden vectors; full-size RTL of both levels; the testbench's twelve
 runs at both levels under sign-off; the four-state check; constraints for
 both levels and modes; both levels through placement at their targets
-(top-place-4); mutants; CI.
+(top-place-4); the partition through GDS and sign-off (band-route-2);
+coverage; CI.
 
-Open: the top's scan chains are swapped but not stitched; clock trees, routing, GDS, the whole sign-off runs,
-flat timing, drop analysis and coverage; the planned cell counts, which the
-specification corrects (the partition is smaller and the top's crossbar
-larger than planned). The open sign-off items stand in `signoff/pending`,
-and the runs in `runs/`.
+Open: the top's scan chains are swapped but not stitched; the top's clock
+tree, routing, GDS and whole sign-off run; flat timing and the scan shift
+simulation at the top (both scripts run at the partition: every chain
+passes, and flat timing equals the partition's own); the top's drop; RTL
+freeze; the planned cell counts, which the specification corrects (the
+partition is smaller and the top's crossbar larger than planned); mutant 24
+(landing buffer 7's age order), which the testbench does not catch. The runs
+are in `runs/`.
 
 Known weaknesses, found by reading the runs and not yet acted on: the
-partition's hold slack at FF is +4.5 ps, at the low end of what flat timing
+partition's hold slack at FF is +1.7 ps, at the low end of what flat timing
 is known to take away; the scan enable's slew at TT and FF is 0.29 to
-0.31 ns against 0.32 ns; the ICGx4 swap for the banks' gated clocks has not
-been through sign-off yet; the top's scan plan still splits flops into four
+0.31 ns against 0.32 ns; the top's scan plan still splits flops into four
 chains by name rather than sixteen by shift group; region guides at the top
 diverge in global placement, so the spine and strip logic is not fenced; the
 partition's and the top's design-check scripts repeat about 65 lines.
