@@ -18,7 +18,7 @@ top-place-2          wsl_top   placement       -373        -16.0       -9.8     
 top-place-3          wsl_top   placement       -383        -7.2        -9.8       n/a       n/a    9,541 um2     ef851ac
 band-route-1         wsl_band  sign-off        +59.8       0           +4.5       0         0      2,608 um2     none
 top-place-4          wsl_top   placement       -9.8        -0.010      -9.8       n/a       n/a    9,545 um2     89af108
-band-route-2         wsl_band  sign-off        +190.7      0           +1.7       0         0      2,617 um2     COMMIT
+band-route-2         wsl_band  sign-off        +190.7      0           +1.7       0         0      2,617 um2     2a4388d
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2

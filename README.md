@@ -37,10 +37,10 @@ rest on the partition's abstract, so they are estimates.
 | partition cells | 21,000 planned | 10,861 placed (9,962 synthesized, depth 16) | band-place-2, c61f091 |
 | top's own cells | 17,000 planned, 34,000 ceiling | 51,920 synthesized (50,642 logic cells by sign-off's count, ceiling 51,000), 65,308 placed with buffers | top-place-4, 89af108 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 24 and 90) | mutants-4, 89af108 |
-| partition routed: setup and hold slack (sign-off, SS/TT/FF, func and shift) | >= 0 | +190.7 ps, +1.7 ps | band-route-2, COMMIT |
-| partition sign-off, whole | SIGNOFF PASS | PASS (27 checks, the rest not applicable) | band-route-2, COMMIT |
-| partition static drop | 0.5% | 0.220% | band-route-2, COMMIT |
-| partition power, workload at TT | none (estimate: Specification, section 9.1) | 9.22 mW (banks 4.45 mW) | band-route-2, COMMIT |
+| partition routed: setup and hold slack (sign-off, SS/TT/FF, func and shift) | >= 0 | +190.7 ps, +1.7 ps | band-route-2, 2a4388d |
+| partition sign-off, whole | SIGNOFF PASS | PASS (27 checks, the rest not applicable) | band-route-2, 2a4388d |
+| partition static drop | 0.5% | 0.220% | band-route-2, 2a4388d |
+| partition power, workload at TT | none (estimate: Specification, section 9.1) | 9.22 mW (banks 4.45 mW) | band-route-2, 2a4388d |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | mutants-4 run, 89af108 |
 | top clock tree, routing, DRC, LVS, drop | statement of work | not run | |
 
