@@ -19,6 +19,7 @@ include mk/flow.mk
 include mk/flow_top.mk
 include mk/flow_back.mk
 include mk/checks_post.mk
+include mk/handoff.mk
 
 # ============================================================================
 # Sign-off runs while the design is open
