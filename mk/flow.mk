@@ -76,7 +76,7 @@ $(band_dir)/4_scan.odb: $(band_dir)/3_pdn.odb flow/scripts/scan.py $(band_config
 
 # The stage fails, and leaves no database, when a design check fails
 $(band_dir)/5_place.odb: $(band_dir)/4_scan.odb flow/scripts/place.tcl flow/scripts/reports.tcl \
-                         flow/scripts/design_checks.tcl flow/scripts/libraries.tcl \
+                         flow/scripts/design_checks.tcl flow/scripts/layout_checks.tcl flow/scripts/libraries.tcl \
                          $(BAND_SDC_FILES) $(band_config) flow/wsl_band/place.mk
 	@echo "$@"; env STAGE_NAME=5_place STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp $(openroad) flow/scripts/place.tcl \
 	  > $(band_log)/5_place.log 2>&1 || { grep -m 40 -E "CHECK FAIL|ERROR" $(band_log)/5_place.log; exit 1; }

@@ -101,7 +101,7 @@ $(top_dir)/4_scan.odb: $(top_dir)/3_pdn.odb flow/scripts/scan.py $(top_config)
 # Region guides join after the scan swap. The stage fails, and leaves no
 # database, when a design check fails.
 $(top_dir)/5_place.odb: $(top_dir)/4_scan.odb flow/scripts/top_regions.py flow/scripts/top_place.tcl \
-                        flow/scripts/top_checks.tcl flow/scripts/top_scan_enable.tcl \
+                        flow/scripts/top_checks.tcl flow/scripts/layout_checks.tcl flow/scripts/top_scan_enable.tcl \
                         flow/scripts/reports.tcl flow/scripts/libraries.tcl \
                         $(TOP_BAND_LIB_SLOW) $(TOP_BAND_LIB_FAST) $(TOP_SDC_FILES) $(top_config)
 	@echo "$@"; $(top_run) $(top_openroad_py) flow/scripts/top_regions.py $< $(top_dir)/4_regions.odb \
