@@ -1569,6 +1569,10 @@ module wsl_tb;
     end
   endtask
 
+  // Band 7 masks for tiles 0 to 3, leaving port 1's rows in entries 0 and 3,
+  // 0 and 2, or 1 and 3 of its landing buffer
+  localparam logic [31:0] SPLIT_MASKS [3] = '{32'h8002_0280, 32'h8002_8002, 32'h0280_0280};
+
   task automatic run_starve();
     start_clean();
 
@@ -1611,29 +1615,31 @@ module wsl_tb;
       drain();
     end
 
-    // Band 7 split between ports 1 and 7, both tiles held with one credit.
-    // The rows left in its landing buffer are then, oldest first, port 1's
-    // in entry 0, port 7's in entries 1 and 2, and port 1's in entry 3, so
-    // each port must pick its older row over an entry next to it.
+    // Band 7 split between ports 1 and 7 with both tiles held on one
+    // credit, so the rows left in its landing buffer alternate between the
+    // ports in an order set by the masks. Each port must then pick its
+    // oldest row over a younger one at a lower or higher index.
     tiles_default();
-    configure(4, 2, 32'h2D1E_0F00, 1'b0, 1);
-    write_expect(MASK_BASE + 12'd4, 32'h0101_0101, OKAY);
-    write_expect(MASK_BASE + 12'd28, 32'h8002_0280, OKAY);
-    stall[1] = 1'b1;
-    stall[7] = 1'b1;
-    enable_block();
-    source_on    = 1'b1;
-    source_limit = 8;
-    wait (rows_seen[1] != 0 && rows_seen[7] != 0);
-    clocks(60);
-    if (rows_seen[1] != 1 || rows_seen[7] != 1) begin
-      fail($sformatf("held ports 1 and 7 took %0d and %0d rows on one credit each", rows_seen[1], rows_seen[7]));
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      configure(4, 2, 32'h2D1E_0F00, 1'b0, 1);
+      write_expect(MASK_BASE + 12'd4, 32'h0101_0101, OKAY);
+      write_expect(MASK_BASE + 12'd28, SPLIT_MASKS[pattern], OKAY);
+      stall[1] = 1'b1;
+      stall[7] = 1'b1;
+      enable_block();
+      source_on    = 1'b1;
+      source_limit = 8;
+      wait (rows_seen[1] != 0 && rows_seen[7] != 0);
+      clocks(60);
+      if (rows_seen[1] != 1 || rows_seen[7] != 1) begin
+        fail($sformatf("held ports 1 and 7 took %0d and %0d rows on one credit each", rows_seen[1], rows_seen[7]));
+      end
+      stall[1] = 1'b0;
+      clocks(40);
+      stall[7] = 1'b0;
+      wait_delivered(8, 3000);
+      drain();
     end
-    stall[1] = 1'b0;
-    clocks(40);
-    stall[7] = 1'b0;
-    wait_delivered(8, 3000);
-    drain();
   endtask
 
   task automatic run_live_config();
