@@ -18,6 +18,7 @@ include mk/sim.mk
 include mk/flow.mk
 include mk/flow_top.mk
 include mk/flow_back.mk
+include mk/flow_top_back.mk
 include mk/checks_post.mk
 include mk/handoff.mk
 
@@ -63,6 +64,30 @@ checks-selftest: build/wsl_band/5_place.odb
 	else \
 	  echo "PASS  targets.py fails on a wrong target file ($$(grep -c '^FAIL' build/checks_selftest.log) failures)"; \
 	fi
+
+# ============================================================================
+# Full build and sign-off
+# ============================================================================
+
+# The top is built on the routed partition's views. A sign-off verdict
+# other than PASS or OPEN, or a failing own check, fails the target after
+# every step has run.
+final_views = TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef
+
+.PHONY: signoff post-checks
+
+signoff:
+	status=0; \
+	$(MAKE) band-final; \
+	$(MAKE) band-views $(final_views); \
+	$(SIGNOFF) run signoff/wsl_band.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) top-final $(final_views); \
+	$(SIGNOFF) run signoff/wsl_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k post-checks $(final_views) || status=1; \
+	exit $$status
+
+post-checks: scan-shift-band scan-shift-selftest scan-shift-top flat-timing-band flat-timing \
+             flat-timing-selftest fourstate checks handoff
 
 # ============================================================================
 # Continuous integration

@@ -27,12 +27,14 @@ set_max_delay 10000 -from [get_ports {test_mode scan_en}]
 # ============================================================================
 
 # The chain ports move only in shift, whose period is ten core periods and
-# whose port budget is half of it. Hold stays on the launching edge.
+# whose port budget is half of it. Hold stays on the launching edge. Both
+# multicycles count capture cycles, because chains reach aclk registers,
+# whose period is twice the core's.
 set chain_inputs  [get_ports scan_in*]
 set chain_outputs [get_ports scan_out*]
 set_input_delay  {*}$core -max 5000 $chain_inputs
 set_output_delay {*}$core -max 5000 $chain_outputs
 set_multicycle_path -setup 10 -from $chain_inputs
-set_multicycle_path -hold  9  -from $chain_inputs
+set_multicycle_path -hold  9  -end -from $chain_inputs
 set_multicycle_path -setup 10 -to   $chain_outputs
-set_multicycle_path -hold  9  -to   $chain_outputs
+set_multicycle_path -hold  9  -end -to   $chain_outputs

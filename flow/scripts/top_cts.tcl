@@ -1,0 +1,315 @@
+# ----------------------------------------------------------------------------
+# top_cts.tcl: top clock tree, branch balance and timing repair
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(STAGE_INPUT)
+source flow/scripts/libraries.tcl
+source flow/scripts/clock_report.tcl
+
+set step $::env(CTS_STEP)
+set report_dir [file join $::env(BUILD_DIR) reports]
+set clock_file [file join $report_dir 7_cts_clocks.txt]
+set insertion [band_insertion $::env(BAND_INSERTION)]
+
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_dont_use $::env(DONT_USE)
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+if {$step eq "tree"} {
+  read_sdc $::env(FLOW_SDC)
+
+  # ==========================================================================
+  # Clock multiplexers
+  # ==========================================================================
+
+  # Placement leaves the partitions' multiplexers with the reset logic, up
+  # to 250 um from the partition clock pin that is their one load. Each is
+  # moved next to its pin, so that the port's tree reaches it on balanced
+  # wires. The shift groups' multiplexers feed registers all over the die
+  # and stay where they are.
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {label branch} [clock_branches] {
+    lassign $branch kind mux pins
+    if {$kind ne "partition"} continue
+    set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $mux setLocation $x $y
+    puts [format "multiplexer of %-8s to (%.1f, %.1f) um" $label [expr {$x / $units}] [expr {$y / $units}]]
+  }
+  detailed_placement
+
+  # ==========================================================================
+  # Clock tree
+  # ==========================================================================
+
+  repair_clock_inverters
+
+  # Each partition pin is the one sink of its multiplexer's net, so the
+  # insertion in its view would not change the tree. The partition's
+  # branch is balanced below instead.
+  clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets \
+    -dont_use_dummy_load \
+    -no_insertion_delay
+
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  detailed_placement
+  estimate_parasitics -placement
+  file delete $clock_file
+  clock_report "func, tree as built" $clock_file $insertion
+
+  # ==========================================================================
+  # Subtree balance
+  # ==========================================================================
+
+  # The tree builder balances each multiplexer's tree alone, leaves the
+  # registers behind a clock gate about 200 ps later than the ungated ones
+  # and ignores set_clock_latency on pins. Every subtree whose latest
+  # register is early is therefore delayed at its root by buffers, up to a
+  # common target: the latest partition, counting its own mean insertion,
+  # or the given percentile of the top registers, whichever is later.
+  proc clock_location {inst} {
+    set box [$inst getBBox]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+              [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  }
+
+  proc clock_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+
+  # Latest register arrival below a net, through buffers, inverters and
+  # clock gates
+  proc subtree_latest {net} {
+    global arrival latest
+    if {[dict exists $latest [$net getId]]} {
+      return [dict get $latest [$net getId]]
+    }
+    set value -1.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set key [clock_key $iterm]
+      if {[dict exists $arrival $key]} {
+        set value [expr {max($value, [dict get $arrival $key])}]
+      } elseif {[set out [clock_cell_output $iterm]] ne "NULL"} {
+        set value [expr {max($value, [subtree_latest $out])}]
+      }
+    }
+    dict set latest [$net getId] $value
+    return $value
+  }
+
+  # Output net of a clock buffer, inverter or gate driven through this pin
+  proc clock_cell_output {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set clock_pin [expr {[string match ICG* $master] ? "CLK" : ""}]
+    if {$clock_pin eq "" && [llength [clock_inputs $inst]] != 1} {
+      return NULL
+    }
+    if {$clock_pin ne "" && [[$iterm getMTerm] getName] ne $clock_pin} {
+      return NULL
+    }
+    set out [$inst getFirstOutput]
+    return [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
+  }
+
+  proc delay_buffers {short} {
+    global buffer_delay
+    return [expr {int(floor($short / $buffer_delay))}]
+  }
+
+  # Buffers at the root of every early subtree below the net
+  proc balance_net {net} {
+    global arrival register_pins target buffer_master added
+    set tolerance $::env(CLOCK_BALANCE_PS)
+    set driver [$net getFirstOutput]
+    set latest_value [subtree_latest $net]
+    set count 0
+    if {$latest_value >= 0 && $target - $latest_value > $tolerance} {
+      set count [delay_buffers [expr {$target - $latest_value}]]
+    }
+    if {$count > 0 && $driver ne "NULL"} {
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+          -location [clock_location [$driver getInst]] -buffer_name clock_balance_[incr added]
+      }
+      return $count
+    }
+    set count 0
+    set early {}
+    set early_latest -1.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set key [clock_key $iterm]
+      if {[dict exists $arrival $key]} {
+        if {$target - [dict get $arrival $key] > $tolerance} {
+          lappend early [dict get $register_pins $key]
+          set early_latest [expr {max($early_latest, [dict get $arrival $key])}]
+        }
+      } elseif {[set out [clock_cell_output $iterm]] ne "NULL"} {
+        incr count [balance_net $out]
+      }
+    }
+
+    # Early registers beside later subtrees on one net share a chain
+    if {[llength $early] && $driver ne "NULL"} {
+      set chain [delay_buffers [expr {$target - $early_latest}]]
+      for {set index 0} {$index < $chain} {incr index} {
+        insert_buffer -buffer_cell $buffer_master -load_pins $early \
+          -location [clock_location [$driver getInst]] -buffer_name clock_balance_[incr added]
+      }
+      incr count $chain
+    }
+    return $count
+  }
+
+  set buffer_master $::env(CLOCK_DELAY_BUFFER)
+  set buffer_delay $::env(CLOCK_DELAY_STEP_PS)
+  set added 0
+  for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    set branches [clock_branches]
+    set table [clock_table $branches $insertion]
+
+    # Slow corner late arrival of every top register
+    sta::worst_slack -max
+    set arrival [dict create]
+    set register_pins [dict create]
+    set values {}
+    dict for {label branch} $branches {
+      lassign $branch kind mux pins
+      if {$kind ne "top"} continue
+      foreach pin $pins {
+        dict for {key value} [clock_pin_arrivals $pin] {
+          lassign $key clock corner side
+          if {$corner eq "slow" && $side eq "max"} {
+            set key [clock_key [sta::sta_to_db_pin $pin]]
+            dict set arrival $key $value
+            dict set register_pins $key $pin
+            lappend values $value
+          }
+        }
+      }
+    }
+    set values [lsort -real $values]
+    set target [lindex $values [expr {int([llength $values] * $::env(CLOCK_TARGET_PCT) / 100.0)}]]
+    dict for {clock rows} $table {
+      dict for {label row} $rows {
+        if {[lindex $row 0] eq "partition"} {
+          set target [expr {max($target, [lindex $row 3])}]
+        }
+      }
+    }
+    puts [format "balance round %d: target %.1f ps, top registers %.1f to %.1f ps" \
+            $round $target [lindex $values 0] [lindex $values end]]
+
+    set inserted 0
+    set latest [dict create]
+    dict for {label branch} $branches {
+      lassign $branch kind mux pins
+      if {$kind eq "top"} {
+        incr inserted [balance_net [[$mux getFirstOutput] getNet]]
+        continue
+      }
+
+      # A partition at its pin, from its mean insertion
+      dict for {clock rows} $table {
+        if {[dict exists $rows $label]} {
+          set mean [lindex [dict get $rows $label] 3]
+        }
+      }
+      set count [delay_buffers [expr {$target - $mean}]]
+      if {$target - $mean <= $::env(CLOCK_BALANCE_PS)} {
+        set count 0
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $buffer_master -load_pins [lindex $pins 0] \
+          -location [clock_location $mux] -buffer_name clock_balance_[incr added]
+      }
+      incr inserted $count
+    }
+    puts "balance round $round: $inserted buffers"
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+
+    # The first round counts a slow buffer, so that no subtree overshoots
+    set buffer_delay $::env(CLOCK_DELAY_FINE_PS)
+  }
+  puts "balance: $added buffers of $buffer_master"
+  detailed_placement
+  estimate_parasitics -placement
+  clock_report "func, branches balanced" $clock_file $insertion
+
+  # ==========================================================================
+  # Setup and hold in func
+  # ==========================================================================
+
+  # Port budgets follow the mean clock arrival, known once the tree is built
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+  if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+      -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+  }
+
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  write_db $::env(STAGE_OUTPUT)
+}
+
+# ============================================================================
+# Hold in shift
+# ============================================================================
+
+# scan_en is released so that the clock gates pass the shift clocks and
+# every chain path gets its hold check
+if {$step eq "shift"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+
+  if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+      -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+  }
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  estimate_parasitics -placement
+  clock_report "shift, scan_en free" $clock_file $insertion
+  puts [format "%-28s %.1f" "hold WNS fast, shift (ps)" [sta::worst_slack -corner fast -min]]
+  puts [format "%-28s %.1f" "hold WNS slow, shift (ps)" [sta::worst_slack -corner slow -min]]
+  write_db $::env(STAGE_OUTPUT)
+}
+
+# ============================================================================
+# Reports in func
+# ============================================================================
+
+# Sign-off's functional constraints, with the test pins held
+if {$step eq "report"} {
+  set ::clock_tree_built 1
+  read_sdc [lindex $::env(MODE_SDCS) 0]
+  estimate_parasitics -placement
+  clock_report "func" $clock_file $insertion
+  source flow/scripts/reports.tcl
+  report_clock_skew
+}

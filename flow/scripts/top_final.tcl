@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# top_final.tcl: top fill, final database, GDS and hand-off views
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(STAGE_INPUT)
+
+set step $::env(FINAL_STEP)
+set views $::env(VIEWS_DIR)
+set block [ord::get_db_block]
+
+if {$step eq "final"} {
+  set prefix $::env(FINAL_PREFIX)
+
+  # ==========================================================================
+  # Fill
+  # ==========================================================================
+
+  # Rows were filled ahead of detailed routing. This pass only closes a gap
+  # that a late repair may have left, and every row must then be full.
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  set fill 0
+  set taps 0
+  set partitions 0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      incr fill
+    } elseif {[string match TAPCELL* $name]} {
+      incr taps
+    } elseif {[[$inst getMaster] isBlock]} {
+      incr partitions
+    }
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  puts "final: $fill fill and decap cells, $taps taps, $partitions partitions, $unplaced unplaced instances"
+  if {$taps == 0 || $partitions == 0 || $unplaced > 0} {
+    error "final: taps or partitions missing, or instances unplaced"
+  }
+
+  # ==========================================================================
+  # Database, netlist, DEF and parasitics
+  # ==========================================================================
+
+  write_db $::env(STAGE_OUTPUT)
+  write_db $prefix.odb
+  write_verilog $prefix.v
+  write_def $prefix.def
+  file copy -force $::env(SPEF_INPUT) $prefix.spef
+
+  # ==========================================================================
+  # GDS
+  # ==========================================================================
+
+  # LEF paths are given whole, because the technology file finds its own
+  # relative to the DEF's folder and would drop the vias
+  set lefs [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(BAND_LEF)]
+  exec $::env(PYTHON_EXE) flow/scripts/top_stream.py \
+    --design $::env(DESIGN_NAME) \
+    --tech $::env(KLAYOUT_TECH) \
+    --lef {*}$lefs \
+    --gds {*}$::env(CELL_GDS) \
+    --partition-gds $::env(BAND_GDS) \
+    --def $prefix.def \
+    --output $prefix.tmp.gds >@ stdout 2>@ stderr
+  file rename -force $prefix.tmp.gds $prefix.gds
+  puts "final: $prefix.gds written"
+
+  # ==========================================================================
+  # Hand-off views
+  # ==========================================================================
+
+  # Abstract, netlist, parasitics and the mode constraints. The Liberty
+  # views are written one corner a session below.
+  file mkdir $views
+  write_abstract_lef -bloat_occupied_layers [file join $views $::env(DESIGN_NAME).lef]
+  file copy -force $prefix.v [file join $views $::env(DESIGN_NAME).v]
+  file copy -force $prefix.spef [file join $views $::env(DESIGN_NAME).spef]
+  foreach sdc [concat [list constraints/wsl_top_common.sdc] $::env(MODE_SDCS)] {
+    file copy -force $sdc [file join $views [file tail $sdc]]
+  }
+  puts "final: views in $views"
+}
+
+# ============================================================================
+# Timing model of one corner
+# ============================================================================
+
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock to output delay
+if {$step eq "view"} {
+  set view $::env(VIEW)
+  set libraries [dict create ss {KIT_SLOW_LIBS BAND_LIB_SLOW} ff {KIT_FAST_LIBS BAND_LIB_FAST}]
+  if {![dict exists $libraries $view]} {
+    error "final: unknown view $view"
+  }
+  lassign [dict get $libraries $view] kit partition
+  foreach lib $::env($kit) {
+    read_liberty $lib
+  }
+  read_liberty $::env($partition)
+
+  # Functional clocks and mode, with no driving cell on the ports:
+  # write_timing_model would count its delay into every arc
+  create_clock -name clk -period 1000 [get_ports clk]
+  create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_ports s_axi_aclk]
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late  1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late  1.05 -net_delay
+  read_spef $::env(SPEF_INPUT)
+
+  write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) \
+    $::env(VIEW_OUTPUT)
+}

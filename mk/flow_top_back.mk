@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# flow_top_back.mk: wsl_top stages from scan stitching to GDS
+# ----------------------------------------------------------------------------
+
+include flow/wsl_top/backend.mk
+
+top_back_config = $(top_config) flow/wsl_top/backend.mk
+top_libs        = SLOW_LIBS='$(TOP_PLACE_SLOW_LIBS)' FAST_LIBS='$(TOP_PLACE_FAST_LIBS)'
+top_views       = $(TOP_VIEWS_DIR)
+
+.PHONY: top-stitch top-cts top-route top-final
+
+top-stitch: $(top_dir)/6_stitch.odb
+top-cts:    $(top_dir)/7_cts.odb
+top-route:  $(top_dir)/8_route.odb
+top-final:  $(top_dir)/9_final.odb $(top_dir)/6_final.gds $(top_views)/wsl_top_ss.lib \
+            $(top_views)/wsl_top_ff.lib
+
+# ============================================================================
+# Scan stitching
+# ============================================================================
+
+$(top_dir)/6_stitch.odb: $(top_dir)/5_place.odb flow/scripts/top_stitch.py $(top_back_config)
+	@echo "$@"; $(top_run) $(top_openroad_py) flow/scripts/top_stitch.py $< $@.tmp \
+	  $(top_dir)/reports/scan_chains.csv $(top_dir)/reports/scan_summary.txt \
+	  > $(top_log)/6_stitch.log 2>&1 || { grep -E "ERROR|Error" $(top_log)/6_stitch.log | head -40; exit 1; }
+	@sed -n '2,7p' $(top_dir)/reports/scan_summary.txt
+	@mv $@.tmp $@
+
+# ============================================================================
+# Partition clock insertion
+# ============================================================================
+
+$(top_dir)/reports/band_insertion.txt: $(TOP_BAND_CLOCK_ODB) flow/scripts/clock_report.tcl \
+                                       $(top_back_config)
+	@echo "$@"; $(top_run) SLOW_LIBS='$(TOP_BAND_SLOW_LIBS)' FAST_LIBS='$(TOP_BAND_FAST_LIBS)' \
+	  CLOCK_LEVEL=partition CLOCK_OUTPUT=$@.tmp $(top_openroad) flow/scripts/clock_report.tcl \
+	  > $(top_log)/7_band_insertion.log 2>&1 || { tail -20 $(top_log)/7_band_insertion.log; exit 1; }
+	@cat $@.tmp
+	@mv $@.tmp $@
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+# Tree, balance and func repair in one session, shift hold in the next, and
+# the func figures in a third, each mode with its own port budgets
+$(top_dir)/7_1_tree.odb: $(top_dir)/6_stitch.odb $(top_dir)/reports/band_insertion.txt \
+                         flow/scripts/top_cts.tcl flow/scripts/clock_report.tcl \
+                         flow/scripts/reports.tcl flow/scripts/libraries.tcl \
+                         $(TOP_PLACE_SLOW_LIBS) $(TOP_PLACE_FAST_LIBS) $(TOP_SDC_FILES) $(top_back_config)
+	@echo "$@"; $(top_run) $(top_libs) CTS_STEP=tree STAGE_NAME=7_1_tree STAGE_INPUT=$< \
+	  STAGE_OUTPUT=$@.tmp BAND_INSERTION=$(top_dir)/reports/band_insertion.txt \
+	  $(top_openroad) flow/scripts/top_cts.tcl \
+	  > $(top_log)/7_1_tree.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/7_1_tree.log; exit 1; }
+	@grep -E "^balance" $(top_log)/7_1_tree.log | tail -16
+	@mv $@.tmp $@
+
+$(top_dir)/7_cts.odb: $(top_dir)/7_1_tree.odb
+	@echo "$@"; $(top_run) $(top_libs) CTS_STEP=shift STAGE_NAME=7_cts_shift STAGE_INPUT=$< \
+	  STAGE_OUTPUT=$@.tmp BAND_INSERTION=$(top_dir)/reports/band_insertion.txt \
+	  $(top_openroad) flow/scripts/top_cts.tcl \
+	  > $(top_log)/7_2_shift.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/7_2_shift.log; exit 1; }
+	@$(top_run) $(top_libs) CTS_STEP=report STAGE_NAME=7_cts STAGE_INPUT=$@.tmp \
+	  BAND_INSERTION=$(top_dir)/reports/band_insertion.txt \
+	  $(top_openroad) flow/scripts/top_cts.tcl \
+	  > $(top_log)/7_3_report.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/7_3_report.log; exit 1; }
+	@cat $(top_dir)/reports/7_cts_summary.txt
+	@grep -h "hold WNS fast, shift" $(top_log)/7_2_shift.log
+	@mv $@.tmp $@
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Routed in one session, then timed from its extraction in one session a mode
+$(top_dir)/8_route.odb: $(top_dir)/7_cts.odb flow/scripts/top_route.tcl flow/scripts/clock_report.tcl \
+                        flow/scripts/reports.tcl flow/scripts/libraries.tcl $(TOP_SDC_FILES) \
+                        $(top_back_config)
+	@echo "$@"; $(top_run) $(top_libs) ROUTE_STEP=route STAGE_NAME=8_route STAGE_INPUT=$< \
+	  STAGE_OUTPUT=$@.tmp $(top_openroad) flow/scripts/top_route.tcl \
+	  > $(top_log)/8_route.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_route.log; exit 1; }
+	@for mode in func shift; do \
+	  $(top_run) $(top_libs) ROUTE_STEP=$$mode STAGE_NAME=8_route STAGE_INPUT=$@.tmp \
+	    BAND_INSERTION=$(top_dir)/reports/band_insertion.txt $(top_openroad) flow/scripts/top_route.tcl \
+	    > $(top_log)/8_route_$$mode.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_route_$$mode.log; exit 1; }; \
+	done
+	@cat $(top_dir)/reports/8_route_summary.txt
+	@grep -hE "overflow|violations|shift \(ps\)" $(top_log)/8_route.log $(top_log)/8_route_shift.log | tail -6
+	@mv $@.tmp $@
+
+# ============================================================================
+# Fill, final database, GDS and views
+# ============================================================================
+
+# The sign-off configuration reads the 6_final names
+$(top_dir)/9_final.odb: $(top_dir)/8_route.odb flow/scripts/top_final.tcl flow/scripts/top_stream.py \
+                        $(TOP_BAND_GDS) $(TOP_BAND_LEF) $(top_back_config)
+	@mkdir -p $(top_views)
+	@echo "$@"; $(top_run) FINAL_STEP=final STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp \
+	  FINAL_PREFIX=$(top_dir)/6_final SPEF_INPUT=$(top_dir)/8_route.spef \
+	  $(top_openroad) flow/scripts/top_final.tcl \
+	  > $(top_log)/9_final.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/9_final.log; exit 1; }
+	@grep -E "^\[(INFO|ERROR)\] top_stream|final:" $(top_log)/9_final.log
+	@mv $@.tmp $@
+
+$(top_dir)/6_final.odb $(top_dir)/6_final.gds: $(top_dir)/9_final.odb
+
+# One corner a session, so the fast view keeps its own clock to output
+$(top_views)/wsl_top_%.lib: $(top_dir)/9_final.odb $(TOP_BAND_VIEWS)/wsl_band_%.lib flow/scripts/top_final.tcl
+	@echo "$@"; $(top_run) FINAL_STEP=view VIEW=$* VIEW_OUTPUT=$@.tmp STAGE_INPUT=$(top_dir)/6_final.odb \
+	  SPEF_INPUT=$(top_dir)/6_final.spef $(top_openroad) flow/scripts/top_final.tcl \
+	  > $(top_log)/9_view_$*.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/9_view_$*.log; exit 1; }
+	@mv $@.tmp $@
