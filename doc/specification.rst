@@ -880,3 +880,23 @@ holds rows of a later window with their credits. A port takes the arriving
 row only when no stored entry of that band is pending for it, because the
 arriving row is the youngest. A credit captured in a pin register can be spent
 in the cycle it is held there, before it reaches the count.
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit 89af108. Its last changes were called for by
+the placed top's timing report (run top-place-3 in the implementation
+runs), one change for each line::
+
+    syn_first (450 ps) -> distributor word select (offset)        -383 ps
+    partition row -> grant -> freed count -> owed credits (x10)    -121 ps
+
+They are the syndrome capture at the pins and the landing buffers' freed-entry
+register (design review findings D7 and D8). On that RTL the testbench
+covers 99.6% of lines and 98.3% of branches (sign-off's coverage check, run
+mutants-4), against a requirement of 90% of each. The misses of the top's
+first clock tree (run top-route-1) come from the tree's skew, since the same
+paths met timing with ideal clocks, so they call for no RTL change. Later
+commits change the testbench, constraints and flow, not the RTL. A change to the RTL after the
+freeze needs a finding in the review table and new whole sign-off runs at
+both levels.

@@ -47,3 +47,22 @@ Hold at FF is +1.7 ps in func. Flat timing at the top is known to read a
 partition's internal hold a few picoseconds worse than the partition
 alone, so this margin is thin. The flat run at the top decides whether a
 hold ECO of the partition is needed.
+
+4. Own checks on the routed partition
+=====================================
+
+``make scan-shift-band scan-shift-selftest flat-timing-band
+flat-timing-selftest`` (one thread, 3 minutes) ran on the same layout. The
+scan shift simulation shifted a pattern through all four chains of the
+routed netlist in Icarus, with cell models generated from the kit's
+Liberty::
+
+    0      band    971       971   inverted  inverted     0 wrong  PASS
+    ...
+    4 of 4 chains pass, 2022 shift cycles, build 5 s, simulation 43 s
+
+Its self-test cut one link of chain 1 and swapped two flops in chain 2's
+order, and exactly those two chains failed. Flat timing in sta, with the
+route stage's extraction, passed in func and shift at SS and FF and gave
+the route stage's own figures (setup +190.7 ps at SS, hold +1.7 ps at FF in
+func). A missing, a cut and a short SPEF each failed it.

@@ -19,6 +19,8 @@ top-place-3          wsl_top   placement       -383        -7.2        -9.8     
 band-route-1         wsl_band  sign-off        +59.8       0           +4.5       0         0      2,608 um2     none
 top-place-4          wsl_top   placement       -9.8        -0.010      -9.8       n/a       n/a    9,545 um2     89af108
 band-route-2         wsl_band  sign-off        +190.7      0           +1.7       0         0      2,617 um2     2a4388d
+top-place-5          wsl_top   placement       -115.1      -18.8       -39.8      n/a       n/a    9,587 um2     89af108
+top-route-1          wsl_top   clock tree      -425.8      -128.5      -188.6     running   n/a    10,118 um2    da9c9e2
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -32,4 +34,7 @@ partition and its first whole sign-off run, is recorded in
 ``band-route-1.rst``; its back-end scripts were not yet committed.
 top-place-4, with the syndrome capture at the pins, is recorded in
 ``top-place-4.rst``. band-route-2, the partition's first passing sign-off
-run, is recorded in ``band-route-2.rst``.
+run, is recorded in ``band-route-2.rst``. top-place-5 placed the same top
+on the routed partition's views, whose outputs carry the partition's clock
+insertion against the top's ideal clock, hence its -115 ps. top-route-1 is
+recorded in ``top-route-1.rst``.

@@ -15,11 +15,14 @@ generator red; ports on the spine edge to the west.
 
 ## Status
 
-The design is not signed off. RTL, testbench, constraints and both levels'
-flows through placement exist, and both levels meet placed timing at SS
+The design is not signed off. Both levels meet placed timing at SS
 (partition +292 ps, top -9.8 ps against -50 ps). The partition has been
-taken to GDS and passes sign-off whole in both modes (band-route-2). The top
-has not been taken past placement.
+taken to GDS and passes sign-off whole in both modes (band-route-2). The
+top's chains are stitched and its clock tree built (top-route-1), but the
+tree leaves about 300 ps of skew between top registers, so the top misses
+setup by 426 ps and hold by 268 ps after the tree, and its routing had not
+finished when these figures were committed. The RTL is frozen at 89af108
+(Specification, section 14).
 
 The targets against the figures measured so far are given below. Figures
 after placement rest on estimated parasitics and ideal clocks, and the top's
@@ -42,38 +45,45 @@ rest on the partition's abstract, so they are estimates.
 | partition static drop | 0.5% | 0.220% | band-route-2, 2a4388d |
 | partition power, workload at TT | none (estimate: Specification, section 9.1) | 9.22 mW (banks 4.45 mW) | band-route-2, 2a4388d |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | mutants-4 run, 89af108 |
-| top clock tree, routing, DRC, LVS, drop | statement of work | not run | |
+| top after the clock tree: setup WNS at SS, hold WNS at FF | >= 0 | -425.8 ps, -188.6 ps (tree skew, hold repair left out) | top-route-1, da9c9e2 |
+| top clock skew between top registers at SS | none set; tree report | 305 ps (880 to 1,184 ps) | top-route-1, da9c9e2 |
+| scan shift simulation, partition chains | every chain | 4 of 4 pass (971 flops each) | band-route-2, 6dfd271 |
+| top routing, DRC, LVS, drop, sign-off | statement of work | not finished | |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
-and golden vectors; full-size RTL of both levels; the testbench's twelve
-runs at both levels under sign-off; the four-state check; constraints for
-both levels and modes; both levels through placement at their targets
-(top-place-4); the partition through GDS and sign-off (band-route-2);
-coverage; CI.
+and golden vectors; full-size RTL of both levels, frozen; the testbench's
+twelve runs at both levels under sign-off; the four-state check;
+constraints for both levels and modes; both levels through placement at
+their targets (top-place-4); the partition through GDS and sign-off in both
+modes (band-route-2), with its scan shift simulation and flat timing;
+coverage; the top's scan stitching; CI.
 
-Open: the top's scan chains are swapped but not stitched; the top's clock
-tree, routing, GDS and whole sign-off run; flat timing and the scan shift
-simulation at the top (both scripts run at the partition: every chain
-passes, and flat timing equals the partition's own); the top's drop; RTL
-freeze; the planned cell counts, which the specification corrects (the
-partition is smaller and the top's crossbar larger than planned); mutant 24
-(landing buffer 7's age order), which the testbench does not catch. The runs
+Open: the top's clock tree skew and the timing misses that follow from it;
+the top's routing, GDS, whole sign-off run and drop; flat timing and the
+scan shift simulation at the top, which need the routed top; hold repair at
+the top; the planned cell counts, which the specification corrects (the
+partition is smaller and the top's crossbar larger than planned). The runs
 are in `runs/`.
 
 Known weaknesses, found by reading the runs and not yet acted on: the
 partition's hold slack at FF is +1.7 ps, at the low end of what flat timing
 is known to take away; the scan enable's slew at TT and FF is 0.29 to
-0.31 ns against 0.32 ns; the top's scan plan still splits flops into four
-chains by name rather than sixteen by shift group; region guides at the top
-diverge in global placement, so the spine and strip logic is not fenced; the
-partition's and the top's design-check scripts repeat about 65 lines.
+0.31 ns against 0.32 ns; the top's shift group 0 carries 26% more flops
+than group 3; the top's scan enable buffers are named like the nets they
+drive, which Icarus rejects, so the scan shift simulation renames them in
+its copy; region guides at the top diverge in global placement, so the
+spine and strip logic is not fenced; four other age-order mutants of the
+landing buffer that only merge two tags were found to survive the
+testbench in a probe outside sign-off's draw.
 
 ## Build and test
 
 The project needs the `signoff` command, Yosys (with `read_slang`), OpenROAD,
 Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`, and Debian's `python3-pytest`, `bc` and `rumur`. `build/` holds
+in `$FLOW_HOME`, and Debian's `python3-pytest`, `bc` and `rumur`. Only
+SIGNOFF PASS from `signoff` counts as signed off; the project's own checks
+cover what it does not measure. `build/` holds
 every result and is never committed.
 
 | command | what it does |
@@ -85,5 +95,10 @@ every result and is never committed.
 | `make band-final` | partition: scan stitching, clock tree, routing, fill and GDS (about 40 minutes) |
 | `make band-views top-place` | partition views, then the top through placement |
 | `make checks` | floorplan, layer, Vt and scan targets on the placed partition |
+| `make top-final` | top: scan stitching by shift group, clock tree, routing, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
+| `make scan-shift-band scan-shift-top` | scan shift simulation of every chain on the routed netlists (Icarus) |
+| `make flat-timing-band flat-timing` | flat timing in sta with each partition copy's SPEF, func and shift at SS and FF |
+| `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the own checks and the hand-off views |
 
 `.ci/run` installs the Debian packages and calls `make test`.
