@@ -75,3 +75,31 @@ hold WNS at FF, shift               -177.7 ps
 cells                               68,578
 utilization                         69.5%
 ==================================  ===========
+
+4. Scan shift simulation after the tree
+=======================================
+
+The routed top does not exist yet, so the scan shift simulation ran on the
+netlist written from the tree stage's database, with the routed partition's
+netlist in each of the eight partitions (``make scan-shift-top
+POST_TOP_NETLIST=...``, one thread, 12 minutes, 11 of them simulation).
+All four scan clocks ran at their phases through the top's clock
+multiplexers::
+
+    32     group 0   661       661   inverted  inverted     0 wrong  PASS
+    ...
+    48 of 48 chains pass, 2022 shift cycles, build 28 s, simulation 676 s
+
+Every partition chain (971 flops) and every top chain (523 to 662 flops)
+shifted its pattern in and out with the length, parity and order of the
+chain files. Routing adds no cell to a chain, but the run on the routed
+netlist is still to be made.
+
+5. Routing
+==========
+
+Global routing on M2 to M7 ran into overflow and was still in its extra
+iterations (17 of 50 after 35 minutes) when these figures were committed.
+The spine holds 68,578 cells at 69.5% utilization between partitions whose
+abstracts block M1 to M6, and over the partitions only M7 is free. No
+detailed routing, GDS or sign-off run of the top exists yet.

@@ -20,8 +20,9 @@ The design is not signed off. Both levels meet placed timing at SS
 taken to GDS and passes sign-off whole in both modes (band-route-2). The
 top's chains are stitched and its clock tree built (top-route-1), but the
 tree leaves about 300 ps of skew between top registers, so the top misses
-setup by 426 ps and hold by 268 ps after the tree, and its routing had not
-finished when these figures were committed. The RTL is frozen at 89af108
+setup by 426 ps and hold by 268 ps after the tree, and its global routing was
+still removing overflow when these figures were committed. All 48 chains
+shift correctly in a simulation of the top after the tree. The RTL is frozen at 89af108
 (Specification, section 14).
 
 The targets against the figures measured so far are given below. Figures
@@ -47,7 +48,7 @@ rest on the partition's abstract, so they are estimates.
 | coverage, lines and branches | 90% | 99.6%, 98.3% | mutants-4 run, 89af108 |
 | top after the clock tree: setup WNS at SS, hold WNS at FF | >= 0 | -425.8 ps, -188.6 ps (tree skew, hold repair left out) | top-route-1, da9c9e2 |
 | top clock skew between top registers at SS | none set; tree report | 305 ps (880 to 1,184 ps) | top-route-1, da9c9e2 |
-| scan shift simulation, partition chains | every chain | 4 of 4 pass (971 flops each) | band-route-2, 6dfd271 |
+| scan shift simulation | every chain | partition alone 4 of 4; top after the tree 48 of 48 (routed partitions) | band-route-2, top-route-1, da9c9e2 |
 | top routing, DRC, LVS, drop, sign-off | statement of work | not finished | |
 
 Closed: specification, interface and review table; Murphi models of the
@@ -60,8 +61,9 @@ modes (band-route-2), with its scan shift simulation and flat timing;
 coverage; the top's scan stitching; CI.
 
 Open: the top's clock tree skew and the timing misses that follow from it;
-the top's routing, GDS, whole sign-off run and drop; flat timing and the
-scan shift simulation at the top, which need the routed top; hold repair at
+the top's routing, GDS, whole sign-off run and drop; flat timing at the top,
+which needs the routed top, and the scan shift simulation on the routed
+top's netlist; hold repair at
 the top; the planned cell counts, which the specification corrects (the
 partition is smaller and the top's crossbar larger than planned). The runs
 are in `runs/`.
