@@ -95,6 +95,11 @@ shifted its pattern in and out with the length, parity and order of the
 chain files. Routing adds no cell to a chain, but the run on the routed
 netlist is still to be made.
 
+``signoff run signoff/wsl_top.toml --early build/wsl_top/7_cts.odb -j 4``
+then passed its lock, placement (taps), sdc (25 items), constrained (19)
+and exceptions (3) checks on the tree stage's database, with ideal clocks
+and no parasitics, in both modes.
+
 5. Routing
 ==========
 

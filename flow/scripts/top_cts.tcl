@@ -12,6 +12,13 @@ set report_dir [file join $::env(BUILD_DIR) reports]
 set clock_file [file join $report_dir 7_cts_clocks.txt]
 set insertion [band_insertion $::env(BAND_INSERTION)]
 
+proc clock_location {inst} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(DONT_USE)
@@ -78,13 +85,6 @@ if {$step eq "tree"} {
   # register is early is therefore delayed at its root by buffers, up to a
   # common target: the latest partition, counting its own mean insertion,
   # or the given percentile of the top registers, whichever is later.
-  proc clock_location {inst} {
-    set box [$inst getBBox]
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
-              [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-  }
-
   proc clock_key {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
@@ -283,6 +283,54 @@ if {$step eq "shift"} {
   set ::clock_tree_built 1
   read_sdc $::env(SHIFT_SDC)
   unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+
+  # The scan clock ports reach the multiplexers on plain buffered wires, so
+  # the branches of one phase arrive hundreds of ps apart, and hold repair
+  # would then delay port paths that are critical in func. Buffers at each
+  # multiplexer's shift clock input bring every branch to the latest of its
+  # phase. The branches below the multiplexers were balanced in func.
+  set buffer_delay $::env(CLOCK_DELAY_STEP_PS)
+  set added 0
+  for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+    set branches [clock_branches]
+    set inserted 0
+    dict for {clock rows} [clock_table $branches $insertion] {
+      set target 0.0
+      dict for {label row} $rows {
+        set target [expr {max($target, [lindex $row 3])}]
+      }
+      dict for {label row} $rows {
+        set short [expr {$target - [lindex $row 3]}]
+        puts [format "shift balance round %d %-8s %-26s short %6.1f ps" $round $clock $label $short]
+        set count [expr {int(floor($short / $buffer_delay))}]
+        if {$short <= $::env(CLOCK_BALANCE_PS) || $count < 1} continue
+        set mux [lindex [dict get $branches $label] 1]
+        set pin ""
+        foreach iterm [clock_inputs $mux] {
+          set candidate [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"]
+          foreach carried [get_property $candidate clocks] {
+            if {[get_full_name $carried] eq $clock} {
+              set pin $candidate
+            }
+          }
+        }
+        if {$pin eq ""} {
+          error "top_cts: no input of [$mux getName] carries $clock"
+        }
+        for {set index 0} {$index < $count} {incr index} {
+          insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pin \
+            -location [clock_location $mux] -buffer_name shift_balance_[incr added]
+        }
+        incr inserted $count
+      }
+    }
+    if {$inserted == 0} break
+    estimate_parasitics -placement
+    set buffer_delay $::env(CLOCK_DELAY_FINE_PS)
+  }
+  puts "shift balance: $added buffers of $::env(CLOCK_DELAY_BUFFER)"
+  detailed_placement
   estimate_parasitics -placement
 
   if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
