@@ -77,3 +77,14 @@ The registered freed entries return link credits a cycle later, so band 7's
 landing buffer no longer holds entry 1 pending behind a younger row in
 entries 2 or 3 in any run. The testbench needs a run that builds such a
 queue on purpose rather than by the timing of the current RTL.
+
+7. mutants-5
+============
+
+The CI run of ``make test`` on commit c82c294, whose starve run holds band
+7's rows in three fixed landing orders, caught 30 of 30 and 19 of 20
+(``signoff run signoff/wsl_top.toml --only mutants -j 8``, 307 s). Survivor
+24 is caught. Survivor 90 remains::
+
+    survivor 90 (control): rtl/wsl_band_cutter.sv:43: u_band2.u_cutter.busy
+    stuck at 1 as the condition of 'end else if (busy) begin'

@@ -40,7 +40,7 @@ rest on the partition's abstract, so they are estimates.
 | SLVT share, partition | 32% | 1.0% | band-place-2, c61f091 |
 | partition cells | 21,000 planned | 10,861 placed (9,962 synthesized, depth 16) | band-place-2, c61f091 |
 | top's own cells | 17,000 planned, 34,000 ceiling | 51,920 synthesized (50,642 logic cells by sign-off's count, ceiling 51,000), 65,308 placed with buffers | top-place-4, 89af108 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors 24 and 90) | mutants-4, 89af108 |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (survivor 90) | mutants-5 (CI run), c82c294 |
 | partition routed: setup and hold slack (sign-off, SS/TT/FF, func and shift) | >= 0 | +190.7 ps, +1.7 ps | band-route-2, 2a4388d |
 | partition sign-off, whole | SIGNOFF PASS | PASS (27 checks, the rest not applicable) | band-route-2, 2a4388d |
 | partition static drop | 0.5% | 0.220% | band-route-2, 2a4388d |
@@ -77,7 +77,8 @@ drive, which Icarus rejects, so the scan shift simulation renames them in
 its copy; region guides at the top diverge in global placement, so the
 spine and strip logic is not fenced; four other age-order mutants of the
 landing buffer that only merge two tags were found to survive the
-testbench in a probe outside sign-off's draw.
+testbench in a probe outside sign-off's draw; control mutant 90 (the band
+cutter's busy flag stuck at 1) still survives.
 
 ## Build and test
 
