@@ -108,3 +108,10 @@ iterations (17 of 50 after 35 minutes) when these figures were committed.
 The spine holds 68,578 cells at 69.5% utilization between partitions whose
 abstracts block M1 to M6, and over the partitions only M7 is free. No
 detailed routing, GDS or sign-off run of the top exists yet.
+
+A probe on a copy of top-place-4's database, run with the same flow while
+this run routed, gave the global router's overflow at two layer
+adjustments. At 0.25, as here, 10,300 overflows remained over the lower
+spine after 5 passes. At 0.10, 305 remained after one pass. The probe was
+stopped before detailed routing, so the lower adjustment has not been
+through a full route, and it is not in the committed flow.
