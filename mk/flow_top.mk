@@ -12,7 +12,10 @@ top_names   = $(patsubst TOP_%,%,$(filter TOP_%,$(.VARIABLES)))
 top_env     = $(foreach name,$(top_names),$(name)='$(TOP_$(name))')
 top_dir    := $(TOP_BUILD_DIR)
 top_log    := $(top_dir)/logs
-top_config := $(wildcard flow/wsl_top/*.mk)
+# The stages up to placement read these; each later stage reads its own
+# file as well, so that a routing setting does not rebuild synthesis
+top_config := flow/wsl_top/common.mk flow/wsl_top/synth.mk flow/wsl_top/floorplan.mk \
+              flow/wsl_top/place.mk
 top_run     = env $(top_env)
 top_openroad    = openroad -exit -no_init -threads $(TOP_FLOW_THREADS)
 top_openroad_py = openroad -python -exit -threads $(TOP_FLOW_THREADS)

@@ -2,9 +2,15 @@
 # flow_top_back.mk: wsl_top stages from scan stitching to GDS
 # ----------------------------------------------------------------------------
 
-include flow/wsl_top/backend.mk
+include flow/wsl_top/stitch.mk
+include flow/wsl_top/cts.mk
+include flow/wsl_top/route.mk
+include flow/wsl_top/final.mk
 
-top_back_config = $(top_config) flow/wsl_top/backend.mk
+top_stitch_config = $(top_config) flow/wsl_top/stitch.mk
+top_cts_config    = $(top_config) flow/wsl_top/cts.mk
+top_route_config  = $(top_config) flow/wsl_top/route.mk
+top_final_config  = $(top_config) flow/wsl_top/final.mk
 top_libs        = SLOW_LIBS='$(TOP_PLACE_SLOW_LIBS)' FAST_LIBS='$(TOP_PLACE_FAST_LIBS)'
 top_views       = $(TOP_VIEWS_DIR)
 
@@ -20,7 +26,7 @@ top-final:  $(top_dir)/9_final.odb $(top_dir)/6_final.gds $(top_views)/wsl_top_s
 # Scan stitching
 # ============================================================================
 
-$(top_dir)/6_stitch.odb: $(top_dir)/5_place.odb flow/scripts/top_stitch.py $(top_back_config)
+$(top_dir)/6_stitch.odb: $(top_dir)/5_place.odb flow/scripts/top_stitch.py $(top_stitch_config)
 	@echo "$@"; $(top_run) $(top_openroad_py) flow/scripts/top_stitch.py $< $@.tmp \
 	  $(top_dir)/reports/scan_chains.csv $(top_dir)/reports/scan_summary.txt \
 	  > $(top_log)/6_stitch.log 2>&1 || { grep -E "ERROR|Error" $(top_log)/6_stitch.log | head -40; exit 1; }
@@ -32,7 +38,7 @@ $(top_dir)/6_stitch.odb: $(top_dir)/5_place.odb flow/scripts/top_stitch.py $(top
 # ============================================================================
 
 $(top_dir)/reports/band_insertion.txt: $(TOP_BAND_CLOCK_ODB) flow/scripts/clock_report.tcl \
-                                       $(top_back_config)
+                                       $(top_cts_config)
 	@echo "$@"; $(top_run) SLOW_LIBS='$(TOP_BAND_SLOW_LIBS)' FAST_LIBS='$(TOP_BAND_FAST_LIBS)' \
 	  CLOCK_LEVEL=partition CLOCK_OUTPUT=$@.tmp $(top_openroad) flow/scripts/clock_report.tcl \
 	  > $(top_log)/7_band_insertion.log 2>&1 || { tail -20 $(top_log)/7_band_insertion.log; exit 1; }
@@ -48,7 +54,7 @@ $(top_dir)/reports/band_insertion.txt: $(TOP_BAND_CLOCK_ODB) flow/scripts/clock_
 $(top_dir)/7_1_tree.odb: $(top_dir)/6_stitch.odb $(top_dir)/reports/band_insertion.txt \
                          flow/scripts/top_cts.tcl flow/scripts/clock_report.tcl \
                          flow/scripts/reports.tcl flow/scripts/libraries.tcl \
-                         $(TOP_PLACE_SLOW_LIBS) $(TOP_PLACE_FAST_LIBS) $(TOP_SDC_FILES) $(top_back_config)
+                         $(TOP_PLACE_SLOW_LIBS) $(TOP_PLACE_FAST_LIBS) $(TOP_SDC_FILES) $(top_cts_config)
 	@echo "$@"; $(top_run) $(top_libs) CTS_STEP=tree STAGE_NAME=7_1_tree STAGE_INPUT=$< \
 	  STAGE_OUTPUT=$@.tmp BAND_INSERTION=$(top_dir)/reports/band_insertion.txt \
 	  $(top_openroad) flow/scripts/top_cts.tcl \
@@ -56,7 +62,8 @@ $(top_dir)/7_1_tree.odb: $(top_dir)/6_stitch.odb $(top_dir)/reports/band_inserti
 	@grep -E "^balance" $(top_log)/7_1_tree.log | tail -16
 	@mv $@.tmp $@
 
-$(top_dir)/7_cts.odb: $(top_dir)/7_1_tree.odb
+$(top_dir)/7_cts.odb: $(top_dir)/7_1_tree.odb flow/scripts/top_cts.tcl flow/scripts/clock_report.tcl \
+                      flow/scripts/reports.tcl $(TOP_SDC_FILES) $(top_cts_config)
 	@echo "$@"; $(top_run) $(top_libs) CTS_STEP=shift STAGE_NAME=7_cts_shift STAGE_INPUT=$< \
 	  STAGE_OUTPUT=$@.tmp BAND_INSERTION=$(top_dir)/reports/band_insertion.txt \
 	  $(top_openroad) flow/scripts/top_cts.tcl \
@@ -76,7 +83,7 @@ $(top_dir)/7_cts.odb: $(top_dir)/7_1_tree.odb
 # Routed in one session, then timed from its extraction in one session a mode
 $(top_dir)/8_route.odb: $(top_dir)/7_cts.odb flow/scripts/top_route.tcl flow/scripts/clock_report.tcl \
                         flow/scripts/reports.tcl flow/scripts/libraries.tcl $(TOP_SDC_FILES) \
-                        $(top_back_config)
+                        $(top_route_config)
 	@echo "$@"; $(top_run) $(top_libs) ROUTE_STEP=route STAGE_NAME=8_route STAGE_INPUT=$< \
 	  STAGE_OUTPUT=$@.tmp $(top_openroad) flow/scripts/top_route.tcl \
 	  > $(top_log)/8_route.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_route.log; exit 1; }
@@ -95,7 +102,7 @@ $(top_dir)/8_route.odb: $(top_dir)/7_cts.odb flow/scripts/top_route.tcl flow/scr
 
 # The sign-off configuration reads the 6_final names
 $(top_dir)/9_final.odb: $(top_dir)/8_route.odb flow/scripts/top_final.tcl flow/scripts/top_stream.py \
-                        $(TOP_BAND_GDS) $(TOP_BAND_LEF) $(top_back_config)
+                        $(TOP_BAND_GDS) $(TOP_BAND_LEF) $(top_final_config)
 	@mkdir -p $(top_views)
 	@echo "$@"; $(top_run) FINAL_STEP=final STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp \
 	  FINAL_PREFIX=$(top_dir)/6_final SPEF_INPUT=$(top_dir)/8_route.spef \

@@ -9,7 +9,8 @@ source flow/scripts/clock_report.tcl
 
 set step $::env(CTS_STEP)
 set report_dir [file join $::env(BUILD_DIR) reports]
-set clock_file [file join $report_dir 7_cts_clocks.txt]
+set clock_file [file join $report_dir $::env(STAGE_NAME)_clocks.txt]
+file delete $clock_file
 set insertion [band_insertion $::env(BAND_INSERTION)]
 
 proc clock_location {inst} {
@@ -57,22 +58,22 @@ if {$step eq "tree"} {
 
   repair_clock_inverters
 
-  # Each partition pin is the one sink of its multiplexer's net, so the
-  # insertion in its view would not change the tree. The partition's
-  # branch is balanced below instead.
+  # The tree builder counts each partition's insertion from its view and
+  # each clock gate's subtree, and balances the multiplexers' trees on the
+  # port's net against them. Built with -no_insertion_delay, the same
+  # placement gave branch means from 717 to 1080 ps and 580 ps of skew
+  # among the top registers; without it, 955 to 1056 ps and 225 ps.
   clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_enable \
     -balance_levels \
     -repair_clock_nets \
-    -dont_use_dummy_load \
-    -no_insertion_delay
+    -dont_use_dummy_load
 
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   detailed_placement
   estimate_parasitics -placement
-  file delete $clock_file
   clock_report "func, tree as built" $clock_file $insertion
 
   # ==========================================================================

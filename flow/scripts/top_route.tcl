@@ -29,6 +29,55 @@ if {$step eq "route"} {
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment $route_layers $::env(ROUTE_ADJUSTMENT)
 
+  # The tree builder gives its nets double spacing. In the lower half of
+  # the spine, which carries the southern row links and every decoder
+  # output, that alone left global routing in a loop that freed one clock
+  # net a pass, so the clock nets are routed at the default rule.
+  if {!$::env(CLOCK_NDR)} {
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+      }
+    }
+  }
+
+  # Port pins
+  # The floorplan puts each port pin's edge on a routing track, so its
+  # centre lies half a width off the track, and the detailed router then
+  # finds no path to the south pins (DRT-0255). Each pin is moved by at
+  # most half its width so that its centre is on the track.
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+        set first [lindex $tracks 0]
+        set pitch [expr {[lindex $tracks 1] - $first}]
+        set centre [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        set shift [expr {$first + round(double($centre - $first) / $pitch) * $pitch - $centre}]
+        lappend boxes [list $layer [expr {[$box xMin] + ($vertical ? $shift : 0)}] \
+                         [expr {[$box yMin] + ($vertical ? 0 : $shift)}] \
+                         [expr {[$box xMax] + ($vertical ? $shift : 0)}] \
+                         [expr {[$box yMax] + ($vertical ? 0 : $shift)}] $shift]
+      }
+      if {![llength [lsearch -all -inline -not -index 5 $boxes 0]]} continue
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}[lrange $box 0 4]
+      }
+      $bpin setPlacementStatus $status
+      incr moved
+    }
+  }
+  puts "route: $moved port pins centred on their tracks"
+
   pin_access
   global_route -congestion_report_file [file join $report_dir 8_congestion.rpt] -verbose
   estimate_parasitics -global_routing
@@ -37,37 +86,47 @@ if {$step eq "route"} {
   # Repair on global routes
   # ==========================================================================
 
-  # Func only: shift hold was repaired after the tree, and the shift port
-  # budgets can't be read into this session
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
-  if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
-      -max_buffer_percent $::env(HOLD_BUFFER_PCT)
-  }
-
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental \
-    -congestion_report_file [file join $report_dir 8_congestion_repair.rpt]
   puts [format "%-28s %.1f" "setup WNS slow, global (ps)" [sta::worst_slack -corner slow -max]]
+  puts [format "%-28s %.1f" "setup TNS slow, global (ps)" [sta::total_negative_slack -corner slow -max]]
   puts [format "%-28s %.1f" "hold WNS fast, global (ps)" [sta::worst_slack -corner fast -min]]
+
+  # Func only: shift hold was repaired after the tree, and the shift port
+  # budgets can't be read into this session. Off by default at the top,
+  # where each repair pass on global routes legalizes and reroutes the whole
+  # block: repair_design alone ran 45 minutes there without finishing.
+  if {$::env(ROUTE_REPAIR)} {
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+    if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
+      repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
+        -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+    }
+
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental \
+      -congestion_report_file [file join $report_dir 8_congestion_repair.rpt]
+    puts [format "%-28s %.1f" "setup WNS slow, repaired (ps)" [sta::worst_slack -corner slow -max]]
+    puts [format "%-28s %.1f" "hold WNS fast, repaired (ps)" [sta::worst_slack -corner fast -min]]
+  }
 
   # ==========================================================================
   # Fill
   # ==========================================================================
 
-  # Placed ahead of detailed routing so that no decap lands beside a wire
-  # it was not routed around
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
+  # Rows are filled in the final stage unless asked for here
+  if {$::env(FILL_BEFORE_ROUTE)} {
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+  }
 
   # ==========================================================================
   # Detailed routing
   # ==========================================================================
 
   set route_args [list -output_drc [file join $report_dir 8_route_drc.rpt] \
+    -drc_report_iter_step 1 \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose 1]
   detailed_route {*}$route_args

@@ -1,18 +1,6 @@
 # ----------------------------------------------------------------------------
-# backend.mk: wsl_top scan stitching, clock tree, routing and views
+# cts.mk: wsl_top partition clock insertion, clock tree and timing repair after the tree
 # ----------------------------------------------------------------------------
-
-# ============================================================================
-# Scan stitching
-# ============================================================================
-
-# Chains 32 to 47, four for each top shift group, group g on scan_clk_p<g>
-TOP_SCAN_FIRST_CHAIN      := 32
-TOP_SCAN_GROUP_CHAINS     := 4
-TOP_SCAN_CLOCKS           := scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3
-TOP_SCAN_TEST_PORT        := test_mode
-TOP_SCAN_GATE_CELL        := AND2x2_ASAP7_75t_L
-TOP_SCAN_COLUMN_UM        := 2.16
 
 # ============================================================================
 # Partition clock insertion
@@ -60,28 +48,3 @@ TOP_HOLD_MARGIN_PS        := 5
 # command line) while the tree's skew is being worked on
 TOP_HOLD_REPAIR           ?= 1
 TOP_HOLD_BUFFER_PCT       := 60
-
-# ============================================================================
-# Routing
-# ============================================================================
-
-# Signals on M2 to M7. The partition abstracts block M1 to M6, so over a
-# partition only M7 is left.
-TOP_MIN_CLOCK_LAYER       := M4
-TOP_ROUTE_ADJUSTMENT      := 0.25
-TOP_ROUTE_ITERATIONS      := 64
-TOP_ANTENNA_ITERATIONS    := 3
-TOP_RCX_RULES             := $(TOP_PLATFORM_DIR)/rcx_patterns.rules
-
-# ============================================================================
-# Fill and final views
-# ============================================================================
-
-top_fill_names            := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
-TOP_FILL_CELLS            := $(foreach vt,$(TOP_VT_LIST),$(addsuffix _ASAP7_75t_$(vt),$(top_fill_names)))
-TOP_KLAYOUT_TECH          := $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt
-TOP_CELL_GDS              := $(foreach vt,$(TOP_VT_LIST),$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_BAND_GDS              ?= build/wsl_band/6_final.gds
-
-# Views of the top for integration, written one corner a session
-TOP_VIEWS_DIR              = $(TOP_BUILD_DIR)/views
