@@ -21,6 +21,7 @@ top-place-4          wsl_top   placement       -9.8        -0.010      -9.8     
 band-route-2         wsl_band  sign-off        +190.7      0           +1.7       0         0      2,617 um2     2a4388d
 top-place-5          wsl_top   placement       -115.1      -18.8       -39.8      n/a       n/a    9,587 um2     89af108
 top-route-1          wsl_top   clock tree      -425.8      -128.5      -188.6     running   n/a    10,118 um2    da9c9e2
+top-route-2          wsl_top   clock tree      -184.7      -81.0       -6.6       0         n/a    10,996 um2    72273d3
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -37,4 +38,7 @@ top-place-4, with the syndrome capture at the pins, is recorded in
 run, is recorded in ``band-route-2.rst``. top-place-5 placed the same top
 on the routed partition's views, whose outputs carry the partition's clock
 insertion against the top's ideal clock, hence its -115 ps. top-route-1 is
-recorded in ``top-route-1.rst``.
+recorded in ``top-route-1.rst``. top-route-2, the tree built with the
+partitions' insertion counted, and the detailed routing that ran out of
+memory in its first iteration, is recorded in ``top-route-2.rst``. Its
+overflow figure is global routing's.

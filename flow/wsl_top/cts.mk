@@ -23,10 +23,10 @@ TOP_CTS_WIRE_LAYER        := M5
 TOP_CTS_BUFFERS           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_CTS_ROOT_BUFFER       := BUFx12_ASAP7_75t_L
 
-# The tree builder balances each multiplexer's tree alone and leaves
-# gated registers later than ungated ones, so every early subtree, and each
-# partition with its own insertion, is delayed at its root up to a common
-# target. The first round counts a slow buffer so that nothing overshoots.
+# The tree builder leaves some subtrees of the group trees up to 110 ps
+# early, so every early subtree, and each partition with its own insertion,
+# is delayed at its root up to a common target. The first round counts a
+# slow buffer so that nothing overshoots.
 TOP_CLOCK_DELAY_BUFFER    := BUFx4_ASAP7_75t_L
 TOP_CLOCK_DELAY_STEP_PS   := 30
 TOP_CLOCK_DELAY_FINE_PS   := 25

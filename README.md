@@ -18,12 +18,15 @@ generator red; ports on the spine edge to the west.
 The design is not signed off. Both levels meet placed timing at SS
 (partition +292 ps, top -9.8 ps against -50 ps). The partition has been
 taken to GDS and passes sign-off whole in both modes (band-route-2). The
-top's chains are stitched and its clock tree built (top-route-1), but the
-tree leaves about 300 ps of skew between top registers, so the top misses
-setup by 426 ps and hold by 268 ps after the tree, and its global routing was
-still removing overflow when these figures were committed. All 48 chains
-shift correctly in a simulation of the top after the tree. The RTL is frozen at 89af108
-(Specification, section 14).
+top's chains are stitched and its clock tree built with the partitions'
+insertion counted (top-route-2), which leaves 154 ps of skew between top
+registers. After the tree the top misses setup by 185 ps on the partition
+row tag to landing buffer paths, and hold is within 7 ps at FF. The top's
+global routing finishes without overflow, but its detailed routing runs
+out of memory in the first iteration, so there is no routed top, top GDS or
+top sign-off run yet. All 48 chains shift correctly in a simulation of the
+top after the tree. The RTL is frozen at 89af108 (Specification,
+section 14).
 
 The targets against the figures measured so far are given below. Figures
 after placement rest on estimated parasitics and ideal clocks, and the top's
@@ -46,10 +49,10 @@ rest on the partition's abstract, so they are estimates.
 | partition static drop | 0.5% | 0.220% | band-route-2, 2a4388d |
 | partition power, workload at TT | none (estimate: Specification, section 9.1) | 9.22 mW (banks 4.45 mW) | band-route-2, 2a4388d |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | mutants-4 run, 89af108 |
-| top after the clock tree: setup WNS at SS, hold WNS at FF | >= 0 | -425.8 ps, -188.6 ps (tree skew, hold repair left out) | top-route-1, da9c9e2 |
-| top clock skew between top registers at SS | none set; tree report | 305 ps (880 to 1,184 ps) | top-route-1, da9c9e2 |
-| scan shift simulation | every chain | partition alone 4 of 4; top after the tree 48 of 48 (routed partitions) | band-route-2, top-route-1, da9c9e2 |
-| top routing, DRC, LVS, drop, sign-off | statement of work | not finished | |
+| top after the clock tree: setup WNS at SS, hold WNS at FF | >= 0 | -184.7 ps, -6.6 ps | top-route-2, 72273d3 |
+| top clock skew between top registers at SS | none set; tree report | 154 ps (954 to 1,108 ps) | top-route-2, 72273d3 |
+| scan shift simulation | every chain | partition alone 4 of 4; top after the tree 48 of 48 (routed partitions) | band-route-2, top-route-2, 72273d3 |
+| top routing, DRC, LVS, drop, sign-off | statement of work | not finished: detailed routing out of memory (48,866 violations at 60% of its first iteration) | top-route-2 |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
@@ -60,15 +63,18 @@ their targets (top-place-4); the partition through GDS and sign-off in both
 modes (band-route-2), with its scan shift simulation and flat timing;
 coverage; the top's scan stitching; CI.
 
-Open: the top's clock tree skew and the timing misses that follow from it;
-the top's routing, GDS, whole sign-off run and drop; flat timing at the top,
-which needs the routed top, and the scan shift simulation on the routed
-top's netlist; hold repair at
-the top; the planned cell counts, which the specification corrects (the
-partition is smaller and the top's crossbar larger than planned). The runs
-are in `runs/`.
+Open: the top's detailed routing, which runs out of memory in its first
+iteration; then its GDS, whole sign-off run and drop; flat timing at the
+top, which needs the routed top, and the scan shift simulation on the
+routed top's netlist; the top's setup miss of 185 ps on the partition row
+tag to landing buffer paths; the planned cell counts, which the
+specification corrects (the partition is smaller and the top's crossbar
+larger than planned). The runs are in `runs/`.
 
 Known weaknesses, found by reading the runs and not yet acted on: the
+partition abstract's routing blockage covers its spine-edge pins and leaves
+strips 0.9 to 1.1 um wide inside the outline open to the top's router; the
+top's clock balance had not converged after its four rounds; the
 partition's hold slack at FF is +1.7 ps, at the low end of what flat timing
 is known to take away; the scan enable's slew at TT and FF is 0.29 to
 0.31 ns against 0.32 ns; the top's shift group 0 carries 26% more flops
