@@ -108,8 +108,10 @@ east half of the spine and the east partitions' pin edge. Cells cover only
 17.7% of the spine's area (9,213 of 51,939 um2), so cell density is not the
 cause either.
 
-Two faults were found while looking for the cause. Neither is shown to be
-it.
+A copy of the tree database with the 2,800 signal connections to the
+partitions removed gave 70 violations at 10% and 24,214 at 20% (33,992 MB),
+so the partitions' pins and the nets to them are not the cause either. Two
+faults were found while looking for it. Neither is shown to be it.
 
 - The partition abstract blocks M1 to M6 over x 0 to 87.696 um and y 1.057
   to 175.253 um of its 88.56 by 176.31 um outline. The 351 M4 pins on the
@@ -120,7 +122,9 @@ it.
   route stage now centres them on their tracks.
 
 Not run: detailed routing to the end, fill, GDS, the top's views, its whole
-sign-off run, flat timing and drop at the top. The next step is a routing
-run on a copy of the database with the partition-facing nets removed, and
-one with the abstract's blockage fixed, each stopped at 20%, to find which
-part of the spine the violations come from.
+sign-off run, flat timing and drop at the top. The next step is to write the
+router's markers for the workers between x = 100 and 200 um (a run limited
+to that part of the die, or the first iteration on a machine with more
+memory) and read which layer and which rule they break. The grid from M1 to M6
+is the partition's, which routed clean, so the grid alone does not explain
+it.
