@@ -110,8 +110,28 @@ cause either.
 
 A copy of the tree database with the 2,800 signal connections to the
 partitions removed gave 70 violations at 10% and 24,214 at 20% (33,992 MB),
-so the partitions' pins and the nets to them are not the cause either. Two
-faults were found while looking for it. Neither is shown to be it.
+so the partitions' pins and the nets to them are not the cause either.
+
+A second copy kept only the 13,268 nets that lie wholly between y = 250 and
+450 um (19% of the nets). Its first iteration showed the same jump between
+10% and 20% (14 to 856 violations, 5,291 to 10,786 MB) and then finished,
+with the following counts.
+
+=========  ==========  ============
+iteration  violations  peak memory
+=========  ==========  ============
+0          3,597       12.7 GB
+1          534         12.7 GB
+=========  ==========  ============
+
+The 534 left after the second iteration lie in the spine (x = 90 to 160
+um), mostly on M2 and M3 (332 and 135), as end-of-line keep-out (247),
+metal spacing (88) and shorts (66). That part of the spine converges like
+any other block, so the whole top appears to fail on memory rather than on
+routability. Scaled from the slice by its share of nets, the whole top's
+first iteration would need more than the 47 GB of this machine, which is an
+estimate, not a measurement. Two faults were found while
+looking for the cause. Neither is shown to be it.
 
 - The partition abstract blocks M1 to M6 over x 0 to 87.696 um and y 1.057
   to 175.253 um of its 88.56 by 176.31 um outline. The 351 M4 pins on the
@@ -122,9 +142,7 @@ faults were found while looking for it. Neither is shown to be it.
   route stage now centres them on their tracks.
 
 Not run: detailed routing to the end, fill, GDS, the top's views, its whole
-sign-off run, flat timing and drop at the top. The next step is to write the
-router's markers for the workers between x = 100 and 200 um (a run limited
-to that part of the die, or the first iteration on a machine with more
-memory) and read which layer and which rule they break. The grid from M1 to M6
-is the partition's, which routed clean, so the grid alone does not explain
-it.
+sign-off run, flat timing and drop at the top. The next step is to route the top in
+parts that fit in memory, one band of the spine's nets after another with
+the earlier bands' wires kept, or on a machine with more memory, and to
+find which workers between x = 100 and 200 um take the memory.

@@ -23,8 +23,9 @@ insertion counted (top-route-2), which leaves 154 ps of skew between top
 registers. After the tree the top misses setup by 185 ps on the partition
 row tag to landing buffer paths, and hold is within 7 ps at FF. The top's
 global routing finishes without overflow, but its detailed routing runs
-out of memory in the first iteration, so there is no routed top, top GDS or
-top sign-off run yet. All 48 chains shift correctly in a simulation of the
+out of this machine's 47 GB in the first iteration (a fifth of its nets
+routed alone converges), so there is no routed top, top GDS or top sign-off
+run yet. All 48 chains shift correctly in a simulation of the
 top after the tree. The RTL is frozen at 89af108 (Specification,
 section 14).
 
