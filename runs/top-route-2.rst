@@ -139,7 +139,18 @@ looking for the cause. Neither is shown to be it.
   outer edge and 1.06 um along the north and south edges is left open to the
   top's router, over the partition's own shapes.
 - The top's port pins lay half a width off their tracks (all 1,834). The
-  route stage now centres them on their tracks.
+  route stage now centres them on their tracks. Without that, a routing
+  session stopped in its first iteration on a south port::
+
+      [ERROR DRT-0255] Maze Route cannot find path of net dec_data[393] in
+      worker of routeBox ( 79800 0 ) ( 83790 3990 ).
+
+A routing session that loaded no Liberty or constraints started its first
+iteration at 6,967 MB instead of 8,244 MB and still reached 33,467 MB at 20%
+(25,496 violations), so the timing data is not what takes the memory. The
+same session with glibc limited to two allocation arenas (to rule out
+per-thread heap growth) spent 19 minutes in pin access instead of 1.5, and
+was stopped before its first iteration, so that question is still open.
 
 Not run: detailed routing to the end, fill, GDS, the top's views, its whole
 sign-off run, flat timing and drop at the top. The next step is to route the top in

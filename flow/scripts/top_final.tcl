@@ -16,8 +16,8 @@ if {$step eq "final"} {
   # Fill
   # ==========================================================================
 
-  # Rows were filled ahead of detailed routing. This pass only closes a gap
-  # that a late repair may have left, and every row must then be full.
+  # The route stage fills ahead of detailed routing only when asked to, so
+  # this pass fills the rows or closes the gaps that a late repair left
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
