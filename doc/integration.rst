@@ -124,14 +124,15 @@ for their minimum lengths. While ``scan_en`` is high every SRAM is disabled.
 5. Floorplan and orientation
 ============================
 
-The block is a rectangle of 248.400 x 787.050 um at its first floorplan, with
+The block is a rectangle of 284.256 x 788.130 um (248.400 x 787.050 um at its
+first floorplan, before the spine was widened), with
 the syndrome, AXI, clock, reset and test pins on the north edge and the
 decoder, credit and acknowledge pins on the south edge. It may be placed in R0
 or MY, which keep those edges. The decoder tiles sit across the die from its
 south edge.
 
 Inside, the eight partitions stand in two columns of four beside a spine of
-70.416 um, with channels of 10.800 um between them (12 um at most). The west
+105.408 um, with channels of 10.800 um between them (12 um at most). The west
 copies (``u_band0`` to ``u_band3``) are mirrored about the vertical axis and
 the east copies (``u_band4`` to ``u_band7``) are unmirrored, so every
 partition's banks face the block's outer edge and its ports face the spine.

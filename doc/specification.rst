@@ -203,7 +203,7 @@ Row 0 is the northern row. The west copies are mirrored about the vertical
 axis, so the banks of every copy face the die edge and every port faces the
 spine. The plain channels between partitions are at most 12 um wide.
 
-The spine is about 70 um wide. A north strip holds ingress, distributor, AXI
+The spine is about 105 um wide (see below). A north strip holds ingress, distributor, AXI
 slave and configuration logic, with the syndrome and AXI ports on the north
 edge. The crossbar, landing buffers, window sequencer and scoreboard sit in
 the spine between partition rows 1 and 2, so every row link and the window
@@ -212,15 +212,22 @@ decoder output registers and the credit and acknowledge capture flops under
 their pins on the south edge. The write and configuration buses run down the
 spine with register stages as the distance needs.
 
-The first estimate of the die follows from these sizes. The width is two
-partitions and the spine (88 + 70 + 88 = 246 um). The height is four
+The first estimate of the die followed from these sizes. The width was two
+partitions and a 70 um spine (88 + 70 + 88 = 246 um). The height is four
 partitions and three channels (704 + 36 = 740 um) with about 42 um for the
-north and south strips, so the die is about 246 x 782 um (0.19 mm2).
+north and south strips, so the die was about 246 x 782 um (0.19 mm2).
 
 The lower half of the spine carries the four southern row links (163 wires
-each) and the 1,296 decoder output bits, about 1,950 wires north to south. The
-vertical layers M3, M5 and M7 give about 4,500 tracks across 70 um, so the
-spine is below half full before hold buffers.
+each) and the 1,296 decoder output bits, about 1,950 wires north to south.
+The vertical layers M3, M5 and M7 give about 4,500 tracks across 70 um, which
+this estimate took to be below half full. It left out the crossbar's own
+wiring: every landing entry reaches all eight port multiplexers, and the
+crossbar (about 50,000 placed cells) stands as a column in the spine. On the
+70 um spine, global routing asked for 90% of the M3 tracks, 70% of M5 and 64%
+of M7 beside it, 81% of all vertical tracks, and detailed routing did not
+finish (top-route-3). The spine is therefore 105 um wide, which makes the die
+284.256 x 788.130 um (0.22 mm2); the same demand is then about 54% of the
+vertical tracks.
 
 3.3 Layers
 ----------

@@ -70,6 +70,20 @@ if {$step eq "tree"} {
     -repair_clock_nets \
     -dont_use_dummy_load
 
+  # A cloned clock gate's output net is named after the original with a
+  # prefix ("clonenet_1_u_crossbar/..."), which get_nets does not find, so
+  # the balance below could not buffer it (RSZ-3001). Every net that
+  # get_nets does not find by its own name gets a plain one.
+  set renamed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[string first "/" $name] >= 0 && ![llength [get_nets -quiet $name]]} {
+      puts "tree: net $name renamed net_renamed_[incr renamed]"
+      $net rename "net_renamed_$renamed"
+    }
+  }
+  puts "tree: $renamed nets renamed"
+
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   detailed_placement

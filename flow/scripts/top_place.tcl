@@ -25,8 +25,25 @@ set_dont_use $::env(DONT_USE)
 # The scan enable gets its own tree below, so the placer's timing-driven
 # repair leaves it alone
 set_dont_touch [get_nets scan_en]
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Routability-driven placement is a setting (PLACE_ROUTABILITY); place.mk
+# gives what it did here
+set place_args [list -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
+if {$::env(PLACE_ROUTABILITY)} {
+  lappend place_args -routability_driven
+}
+global_placement {*}$place_args
 unset_dont_touch [get_nets scan_en]
+
+# The south anchors (region stage) held their place through global
+# placement; legalization and repair may move them again
+set anchors 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr anchors
+  }
+}
+puts "place: $anchors south anchors freed"
 
 # ============================================================================
 # Scan enable tree

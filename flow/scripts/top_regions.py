@@ -111,6 +111,106 @@ for guide in env["REGION_GUIDES"].split():
     x0, y0, x1, y1 = (value / dbu for value in boxes[name])
     note(f"{name} ({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}), {len(cells)} cells")
 
+# ============================================================================
+# South anchors: decoder port flops under their pins
+# ============================================================================
+
+# The decoder output flops, and the flops that capture the credit and
+# acknowledge inputs (behind at most ANCHOR_DEPTH gates), are set in the
+# south strip's rows under their pins and held there (FIRM) through global
+# placement, which otherwise took them to the crossbar: an input then spent
+# 400 ps of its 350 ps on the way there. The place stage frees them again
+# before legalization.
+
+
+def capture_flops(bterm, depth):
+    # Flops behind an input port, through at most `depth` gates
+    found, seen = set(), set()
+    frontier = [bterm.getNet()]
+    for _ in range(depth + 1):
+        following = []
+        for net in frontier:
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if not iterm.isInputSignal() or inst in seen:
+                    continue
+                seen.add(inst)
+                master = inst.getMaster()
+                if master.isSequential():
+                    found.add(inst)
+                elif not master.isBlock():
+                    following += [o.getNet() for o in inst.getITerms()
+                                  if o.isOutputSignal() and o.getNet() is not None]
+        frontier = following
+    return found
+
+
+anchor_depth = int(env.get("SOUTH_ANCHOR_DEPTH", "0"))
+if anchor_depth:
+    targets = {}
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith("dec_"):
+            continue
+        pin = bterm.getBBox()
+        x = (pin.xMin() + pin.xMax()) // 2
+        if bterm.getIoType() == "OUTPUT":
+            flops = set()
+            for iterm in bterm.getNet().getITerms():
+                if iterm.isOutputSignal():
+                    inst = through_buffers(iterm.getInst(), True)
+                    if inst is not None and inst.getMaster().isSequential():
+                        flops.add(inst)
+        else:
+            flops = capture_flops(bterm, anchor_depth)
+        for inst in flops:
+            targets.setdefault(inst, []).append(x)
+    rows = sorted((row for row in block.getRows()
+                   if row.getBBox().yMax() <= south_top), key=lambda row: row.getBBox().yMin())
+    if not rows or not targets:
+        sys.exit("regions: no south rows or no decoder port flops to anchor")
+    site = rows[0].getSite().getWidth()
+    free = [row.getBBox().xMin() for row in rows]
+    order = sorted(targets, key=lambda inst: (sum(targets[inst]) / len(targets[inst]), inst.getName()))
+    for inst in order:
+        width = inst.getMaster().getWidth()
+        want = int(sum(targets[inst]) / len(targets[inst])) - width // 2
+        index = next((i for i, edge in enumerate(free) if edge <= want + 2 * dbu),
+                     min(range(len(rows)), key=lambda i: free[i]))
+        row = rows[index]
+        origin = row.getBBox().xMin()
+        x = origin + -(-(max(want, free[index]) - origin) // site) * site
+        x = min(x, row.getBBox().xMax() - width)
+        inst.setOrient(row.getOrient())
+        inst.setLocation(x, row.getBBox().yMin())
+        inst.setPlacementStatus("FIRM")
+        free[index] = x + width
+    used = sum(1 for edge, row in zip(free, rows) if edge > row.getBBox().xMin())
+    note(f"south anchors: {len(order)} decoder port flops in {used} of {len(rows)} south rows, "
+         f"inputs followed through {anchor_depth} gates")
+
+# ============================================================================
+# Spine keep-out beside the southern partition rows
+# ============================================================================
+
+# Unguided, global placement drew the whole crossbar beside partition row 0,
+# towards the 1,296 decoder output flops in the south strip, instead of
+# between rows 1 and 2 as the floorplan plans it. Every row link then ran
+# down the lower spine, where global routing asked for 90% of M3 and 70% of
+# M5 and M7, and detailed routing ran out of memory there. A soft blockage
+# over the spine beside the southern rows keeps global placement out of it;
+# the detailed placer and the repair buffers may still use it.
+keepout_rows = int(env.get("SPINE_KEEPOUT_ROWS", "0"))
+if keepout_rows:
+    row_bottoms = sorted({box.yMin() for box in bands})
+    if keepout_rows >= len(row_bottoms):
+        sys.exit(f"regions: {keepout_rows} keep-out rows, but only {len(row_bottoms)} partition rows")
+    top = row_bottoms[keepout_rows] - halo
+    x0, y0, x1 = spine_left, south_top + halo, spine_right
+    blockage = odb.dbBlockage_create(block, x0, y0, x1, top)
+    blockage.setSoft()
+    note(f"spine keep-out ({x0 / dbu:.1f}, {y0 / dbu:.1f}) to ({x1 / dbu:.1f}, {top / dbu:.1f}), "
+         f"soft, beside {keepout_rows} partition row(s)")
+
 with open(report, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 

@@ -27,7 +27,14 @@ if {$step eq "route"} {
   # cross a partition on M7 alone
   set_routing_layers -signal $route_layers \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment $route_layers $::env(ROUTE_ADJUSTMENT)
+  # One adjustment for every layer, or layer and adjustment pairs
+  if {[llength $::env(ROUTE_ADJUSTMENT)] == 1} {
+    set_global_routing_layer_adjustment $route_layers $::env(ROUTE_ADJUSTMENT)
+  } else {
+    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
 
   # The tree builder gives its nets double spacing. In the lower half of
   # the spine, which carries the southern row links and every decoder

@@ -4,7 +4,11 @@
 
 TOP_SITE_NAME         := asap7sc7p5t
 TOP_WIDTH_GRID_UM     := 0.432
-TOP_SPINE_WIDTH_UM    := 70.0
+# Spine width. At 70 um, global routing asked for 90% of the M3 tracks,
+# 70% of M5 and 64% of M7 across the spine beside the crossbar, 81% of all
+# vertical tracks, and detailed routing ran out of memory there; at 105 um
+# the same demand is about 54% of them (top-route-3)
+TOP_SPINE_WIDTH_UM    := 105.0
 TOP_CHANNEL_UM        := 10.8
 TOP_NORTH_STRIP_UM    := 30.0
 TOP_SOUTH_STRIP_UM    := 18.0
@@ -30,3 +34,18 @@ TOP_NORTH_UNITS       := u_ingress
 # partitions into every region's area, so a region's target density falls
 # below zero.
 TOP_REGION_GUIDES     :=
+
+# Partition rows, from the south, beside which global placement leaves the
+# spine free (a soft blockage). With one row on the 70 um spine, the
+# crossbar moved from y = 0-280 um to 200-480 um, but the vertical demand
+# beside it rose to 98% of M3, and placed setup fell from -115 to -191 ps
+# (a credit input then crossed 300 um); on the 105 um spine it gave -189 ps
+# against -83 ps without it (top-route-3). Off.
+TOP_SPINE_KEEPOUT_ROWS := 0
+
+# Decoder port flops set under their pins before global placement: output
+# flops, and the flops behind each credit or acknowledge input through at
+# most this many gates (0: none). With 2 (1,344 flops), placed setup fell
+# from -190.7 to -311.7 ps: the ports' grant logic followed the credit
+# flops south, away from the landing buffers (top-route-3)
+TOP_SOUTH_ANCHOR_DEPTH := 0

@@ -7,6 +7,11 @@ TOP_PLACE_SLOW_LIBS   := $(TOP_KIT_SLOW_LIBS) $(TOP_BAND_LIB_SLOW)
 TOP_PLACE_FAST_LIBS   := $(TOP_KIT_FAST_LIBS) $(TOP_BAND_LIB_FAST)
 
 TOP_PLACE_DENSITY     := 0.55
+# Routability-driven global placement (1) or not (0). On the 70 um spine
+# its estimate showed 48.6% of the tiles overflowed, it inflated the cells
+# by 8.25% only, and legalization then failed on one buffer (DPL-0036)
+# (top-route-3). Off.
+TOP_PLACE_ROUTABILITY := 0
 
 # Scan enable tree: loads a buffer drives at the leaves and above
 TOP_SCAN_ENABLE_LEAF_LOADS    := 24
