@@ -192,13 +192,12 @@ if anchor_depth:
 # Spine keep-out beside the southern partition rows
 # ============================================================================
 
-# Unguided, global placement drew the whole crossbar beside partition row 0,
-# towards the 1,296 decoder output flops in the south strip, instead of
-# between rows 1 and 2 as the floorplan plans it. Every row link then ran
-# down the lower spine, where global routing asked for 90% of M3 and 70% of
-# M5 and M7, and detailed routing ran out of memory there. A soft blockage
-# over the spine beside the southern rows keeps global placement out of it;
-# the detailed placer and the repair buffers may still use it.
+# Unguided, global placement draws the whole crossbar beside the southern
+# partition row (row 3), towards the 1,296 decoder output flops in the south
+# strip, instead of between rows 1 and 2 as the floorplan plans it. A soft
+# blockage over the spine beside the southern rows keeps global placement
+# out of it; the detailed placer and the repair buffers may still use it.
+# floorplan.mk gives what it did (off by default).
 keepout_rows = int(env.get("SPINE_KEEPOUT_ROWS", "0"))
 if keepout_rows:
     row_bottoms = sorted({box.yMin() for box in bands})

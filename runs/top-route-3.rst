@@ -1,0 +1,130 @@
+=========================================
+Top back end, top-route-3
+=========================================
+
+1. What was run
+===============
+
+Runs on the top's synthesized netlist of RTL 89af108 with the routed
+partition's views (``TOP_BAND_ODB=build/wsl_band/6_final.odb``), each in a
+scratch build folder, to find why detailed routing of top-route-2 ran out of
+memory and to remove the cause. The placements ran ``make top-place`` (seven
+or eight threads); the global routing figures come from a probe session that
+repeats the route stage's global routing (port pin centring, clock nets at
+the default rule, the given layer adjustments) on the placed database, and a
+probe script that adds up the guides' wire length in the spine by layer and
+by 20 um of height and divides it by the length of all the layer's tracks
+there. The probes are not part of the flow. The flow changes are in commit
+779009e.
+
+2. Detailed routing with a finer gcell grid
+===========================================
+
+DRT builds one worker per 7 x 7 gcells and keeps the results of a batch of
+workers until the batch ends, so a batch over the spine holds every net that
+crosses it. On the tree of top-route-2, with the gcell grid set to 0.285 um
+(half the global router's 0.570 um) before detailed routing, eight threads,
+no Liberty loaded:
+
+=========================  ==========  ================
+point of iteration 0        violations  memory
+=========================  ==========  ================
+10%                         924         14,006 MB
+20%                         99,575      26,324 MB
+80%                         250,435     32,135 MB
+=========================  ==========  ================
+
+Memory at 20% fell from 33,467 MB (top-route-2's lean session) to 26,324 MB,
+but the run still reached 36.8 GB, and the violations rose fourfold. It was
+stopped at about 85% of its first iteration. The gcell grid stays as the
+global router sets it.
+
+3. Vertical demand in the spine
+===============================
+
+The crossbar (49,968 cells, 7,379 um2 after placement) was placed in
+the lowest 280 um of the spine, beside partition row 3, towards the 1,296
+decoder output flops in the south strip. Global routing of the top-route-2
+placement (flat adjustment 0.10) asked for the following share of each
+layer's tracks across the 72 um between the partitions' halos.
+
+=========  =====  =====  =====  =====  =====  =====
+y (um)     M2     M3     M4     M5     M6     M7
+=========  =====  =====  =====  =====  =====  =====
+20         61.4   83.9   43.1   57.6   10.7   49.3
+100        68.4   90.7   47.3   71.4   18.7   63.8
+160        72.1   92.0   53.6   71.3   27.9   65.4
+300        30.1   51.3   14.7   23.5   0.2    4.4
+500        2.9    32.0   9.8    4.2    0.0    0.5
+=========  =====  =====  =====  =====  =====  =====
+
+Across M3, M5 and M7 that is 81% of all vertical tracks beside the crossbar:
+every landing entry reaches all eight port multiplexers, and the crossbar
+stands as a column in a spine 72 um wide. The specification's estimate of
+the spine (below half full) counted only the row links and decoder outputs
+passing through.
+
+4. Placement trials
+===================
+
+=========================================  ===========  ============  ===========================
+run (folder)                                setup WNS    peak M3 use   result
+                                            placed (ps)  (global)
+=========================================  ===========  ============  ===========================
+70 um spine, as top-route-2 (wsl_top)       -115.1       92%           detailed routing out of memory
+70 um, keep-out beside row 3 (top_k)        -190.7       98.6%         crossbar at y = 200-480 um
+70 um, keep-out, south anchors (top_a)      -311.7       not run       1,344 port flops under pins
+70 um, keep-out, routability (top_p2)       none         not run       DPL-0036 on one buffer
+70 um, keep-out, density 0.40 (top_d40)     -227.2       93.7%         crossbar spread, M3 unchanged
+70 um, keep-out, density 0.32 (top_d32)     -302.7       not run       not taken further
+105 um spine (top_w1, keep-out)             -188.9       not run       not taken further
+105 um spine (top_w0)                       -82.6        87.0%         flat adjustment 0.10
+105 um spine (top_w0), per-layer            -82.6        58.4%         taken to the clock tree
+=========================================  ===========  ============  ===========================
+
+- The keep-out (a soft blockage over the spine beside the southern partition
+  row) moved the crossbar north as the floorplan plans it, but the vertical
+  demand moved with it, and the credit input ``dec_credit[7]`` then crossed
+  300 um of spine to its flop (-190.7 ps, with its 650 ps input budget).
+- South anchors (decoder output flops, and the flops within two gates of each
+  credit or acknowledge input, fixed under their pins through global
+  placement) pulled the ports' grant logic south, away from the landing
+  buffers: -311.7 ps on ``freed_registered``.
+- Routability-driven placement read 48.56% of the tiles as overflowed in its
+  first pass (GPL-0042), inflated the cells by 8.25% only, and legalization
+  then failed on one buffer (DPL-0036, ``wire53558``).
+- Lower density spread the crossbar without lowering the vertical demand
+  beside it.
+- A spine of 105 um (die 284.256 x 788.130 um) leaves the demand at about
+  54% of the vertical tracks. With the flat adjustment the global router
+  still loaded M3 to 87% and left M7 at 5%; with adjustments of 0.30 on M2,
+  0.45 on M3, 0.15 on M4 to M6 and 0.10 on M7, the peak beside the crossbar
+  is 53% of M2, 58% of M3, 49% of M4, 67% of M5, 28% of M6 and 39% of M7.
+
+top_w0's placement: 65,780 cells, 60.7% utilization (partitions included),
+setup -82.6 ps (TNS -8.2 ns) on ``freed_registered`` after the partitions'
+``row_tag``, hold -34.8 ps at FF before the tree; 20 minutes from floorplan
+to placement on seven threads. Its floorplan and scan targets (own check) pass 72 of 80; the 8 misses are
+that the partitions' placement status reads PLACED (below).
+
+5. Faults found and fixed
+=========================
+
+- The tree stage's subtree balance stopped on a cloned clock gate's output
+  net (``clonenet_1_u_crossbar/g_port\[5\].u_port/output_clock``), which
+  ``get_nets`` does not find by its own name (STA-0361, then RSZ-3001 in
+  ``insert_buffer``). The tree stage now renames every net that get_nets
+  cannot find; top_w0 renamed seven.
+- The place stage's release of the south anchors (FIRM to PLACED after global
+  placement) also released the partitions, which the floorplan sets FIRM.
+  Their locations and orientations were unchanged (checked on top_w0's
+  placed database), and the stage now releases standard cells only. top_w0
+  was placed before the fix; its partitions are set FIRM again by a scripted
+  step on its tree database before routing.
+
+6. Not run
+==========
+
+The top's clock tree and routing on the 105 um spine were still running when
+this record was written; their figures follow in the next record. No GDS,
+whole sign-off run, drop or flat timing at the top.

@@ -15,19 +15,21 @@ generator red; ports on the spine edge to the west.
 
 ## Status
 
-The design is not signed off. Both levels meet placed timing at SS
-(partition +292 ps, top -9.8 ps against -50 ps). The partition has been
-taken to GDS and passes sign-off whole in both modes (band-route-2). The
-top's chains are stitched and its clock tree built with the partitions'
-insertion counted (top-route-2), which leaves 154 ps of skew between top
-registers. After the tree the top misses setup by 185 ps on the partition
-row tag to landing buffer paths, and hold is within 7 ps at FF. The top's
-global routing finishes without overflow, but its detailed routing runs
-out of this machine's 47 GB in the first iteration (a fifth of its nets
-routed alone converges), so there is no routed top, top GDS or top sign-off
-run yet. All 48 chains shift correctly in a simulation of the
-top after the tree. The RTL is frozen at 89af108 (Specification,
-section 14).
+The design is not signed off. The partition meets placed timing at SS
+(+292 ps) and has been taken to GDS and passes sign-off whole in both modes
+(band-route-2). The top's detailed routing ran out of this machine's 47 GB
+in top-route-2; top-route-3 found the cause: on the 70 um spine the
+crossbar's own wiring asked global routing for 81% of all vertical tracks
+beside it (90% of M3). The spine is now 105 um wide (die 284.256 x
+788.130 um, Specification, section 3.2), and with per-layer routing
+adjustments the peak beside the crossbar is 58% of M3 and 67% of M5. On the
+wider spine the top places at -82.6 ps setup at SS (limit -50 ps), on the
+partition row tag to landing buffer paths. Its clock tree and routing were
+running at this commit, so there is still no routed top, top GDS or top
+sign-off run. The figures of the tree on the 70 um spine (top-route-2: 154
+ps of skew between top registers, setup -185 ps, hold within 7 ps at FF,
+48 of 48 chains shifting in simulation) no longer describe the current
+floorplan. The RTL is frozen at 89af108 (Specification, section 14).
 
 The targets against the figures measured so far are given below. Figures
 after placement rest on estimated parasitics and ideal clocks, and the top's
@@ -37,7 +39,7 @@ rest on the partition's abstract, so they are estimates.
 |---|---|---|---|
 | core clock at SS, partition placed | WNS >= -0.050 ns | +0.292 ns | band-place-2, c61f091 |
 | core clock at SS, top placed (estimate) | WNS >= -0.050 ns | -0.0098 ns, TNS -0.010 ns (one decoder credit pin) | top-place-4, 89af108 |
-| floorplan and scan targets (own check) | all | 29 of 29 partition, 80 of 80 top | band-place-2, top-place-3 |
+| floorplan and scan targets (own check) | all | 29 of 29 partition; top 80 of 80 (70 um spine), 72 of 80 on the 105 um spine (the 8 partitions read PLACED, not fixed: a place-stage fault fixed in 779009e) | band-place-2, top-place-3, top-route-3 |
 | window throughput | 128 cycles | 128 | bench unicast, 89af108 |
 | first row after window start | 12 cycles | 7 | bench unicast, 89af108 |
 | credit to next row | 4 cycles | 3 | bench unicast, 89af108 |
@@ -50,10 +52,12 @@ rest on the partition's abstract, so they are estimates.
 | partition static drop | 0.5% | 0.220% | band-route-2, 2a4388d |
 | partition power, workload at TT | none (estimate: Specification, section 9.1) | 9.22 mW (banks 4.45 mW) | band-route-2, 2a4388d |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | mutants-4 run, 89af108 |
-| top after the clock tree: setup WNS at SS, hold WNS at FF | >= 0 | -184.7 ps, -6.6 ps | top-route-2, 72273d3 |
-| top clock skew between top registers at SS | none set; tree report | 154 ps (954 to 1,108 ps) | top-route-2, 72273d3 |
+| top after the clock tree, 70 um spine (superseded): setup WNS at SS, hold WNS at FF | >= 0 | -184.7 ps, -6.6 ps | top-route-2, 72273d3 |
+| top clock skew between top registers at SS, 70 um spine (superseded) | none set; tree report | 154 ps (954 to 1,108 ps) | top-route-2, 72273d3 |
 | scan shift simulation | every chain | partition alone 4 of 4; top after the tree 48 of 48 (routed partitions) | band-route-2, top-route-2, 72273d3 |
-| top routing, DRC, LVS, drop, sign-off | statement of work | not finished: detailed routing out of memory (48,866 violations at 60% of its first iteration) | top-route-2 |
+| top placed on the 105 um spine: setup WNS at SS, hold WNS at FF before the tree (estimate) | WNS >= -0.050 ns | -82.6 ps (TNS -8.2 ns), -34.8 ps | top-route-3, 779009e |
+| top global routing, peak vertical demand beside the crossbar | none set; routability | 70 um spine: 92% of M3; 105 um with per-layer adjustments: 58% of M3, 67% of M5, 39% of M7 | top-route-2, top-route-3 |
+| top routing, DRC, LVS, drop, sign-off | statement of work | not finished: on the 70 um spine detailed routing ran out of memory (48,866 violations at 60% of its first iteration); on the 105 um spine not yet run | top-route-2, top-route-3 |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
@@ -64,11 +68,11 @@ their targets (top-place-4); the partition through GDS and sign-off in both
 modes (band-route-2), with its scan shift simulation and flat timing;
 coverage; the top's scan stitching; CI.
 
-Open: the top's detailed routing, which runs out of memory in its first
-iteration; then its GDS, whole sign-off run and drop; flat timing at the
+Open: the top's clock tree and detailed routing on the 105 um spine; then
+its GDS, whole sign-off run and drop; flat timing at the
 top, which needs the routed top, and the scan shift simulation on the
-routed top's netlist; the top's setup miss of 185 ps on the partition row
-tag to landing buffer paths; the planned cell counts, which the
+routed top's netlist; the top's placed setup miss of 83 ps on the partition row
+tag to landing buffer paths (185 ps after the tree on the 70 um spine); the planned cell counts, which the
 specification corrects (the partition is smaller and the top's crossbar
 larger than planned). The runs are in `runs/`.
 
