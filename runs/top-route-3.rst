@@ -122,9 +122,57 @@ that the partitions' placement status reads PLACED (below).
   was placed before the fix; its partitions are set FIRM again by a scripted
   step on its tree database before routing.
 
-6. Not run
+6. Clock tree on the 105 um spine
+=================================
+
+``make top-cts`` on top_w0's placement, thirteen threads, 59 minutes (the
+flow of 779009e). Figures at SS in func from
+``reports/7_cts_clocks.txt`` and ``7_cts_summary.txt``.
+
+======================================  ==========================  ==========================
+figure                                  top-route-2 (70 um spine)   top-route-3 (105 um)
+======================================  ==========================  ==========================
+balance buffers (func, four rounds)     475                         622 (round 4 still added 240)
+top register skew, SS / FF              154 ps / n/a                102.9 ps / 75.1 ps
+branch means, SS                        1,052 to 1,081 ps           1,016.1 to 1,041.4 ps
+partition clock pins                    796 to 821 ps               756.7 to 782.0 ps
+hold buffers, func + shift              11,525 + 437                5,456 + 37
+cells                                   80,374                      74,232
+setup WNS / TNS at SS                   -184.7 ps / -81.0 ns        -157.9 ps / -50.5 ns
+hold WNS at FF, func                    -6.6 ps                     -11.1 ps
+hold WNS at FF, shift                   +5.0 ps                     +5.0 ps
+======================================  ==========================  ==========================
+
+The worst setup paths are still the partitions' ``row_tag`` through a
+landing buffer and a port's grant into ``freed_registered`` (u_band4 to
+landing 7, -157.9 ps). In aclk, ``s_axi_aresetn`` (input budget 0.9 ns) to
+``u_axi_regs/mask_table`` misses by 117.4 ps.
+
+7. Detailed routing on the 105 um spine
+=======================================
+
+``make top-route`` on the tree, twelve threads (the flow of 779009e; the
+partitions set FIRM again by a one-off script before it, section 5). Global
+routing: no overflow, 1.93 m of wire, 2 minutes 51 seconds; setup -187.2 ps
+and hold -36.3 ps at FF on global-route parasitics. Detailed routing:
+
+=========  ==========  ===========  ==============
+iteration  violations  elapsed      memory at end
+=========  ==========  ===========  ==============
+0          46,885      19 min 32 s  43,360 MB
+1          13,201      18 min 58 s  42,332 MB
+=========  ==========  ===========  ==============
+
+The peak was 47,798 MB, above the machine's 47 GB: a 24 GB swap file was
+added by hand during iteration 0 (it is not part of the flow, and CI does not
+route the top). The memory is the same as on the 70 um spine although the
+violations are half, so it does not come from congestion; the router keeps
+the workers of a batch until the batch ends, and a batch over the spine
+holds about a thousand workers with their grid graphs. Routing was still
+running when this record was written.
+
+8. Not run
 ==========
 
-The top's clock tree and routing on the 105 um spine were still running when
-this record was written; their figures follow in the next record. No GDS,
-whole sign-off run, drop or flat timing at the top.
+The end of detailed routing; its figures follow in the next record. No GDS, whole sign-off run, drop or flat
+timing at the top.

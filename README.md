@@ -24,9 +24,12 @@ beside it (90% of M3). The spine is now 105 um wide (die 284.256 x
 788.130 um, Specification, section 3.2), and with per-layer routing
 adjustments the peak beside the crossbar is 58% of M3 and 67% of M5. On the
 wider spine the top places at -82.6 ps setup at SS (limit -50 ps), on the
-partition row tag to landing buffer paths. Its clock tree and routing were
-running at this commit, so there is still no routed top, top GDS or top
-sign-off run. The figures of the tree on the 70 um spine (top-route-2: 154
+partition row tag to landing buffer paths; after its clock tree (102.9 ps
+of skew between top registers) setup is -157.9 ps and hold -11.1 ps at FF
+(top-route-3). Its detailed routing then passed its first iterations
+(46,885 and 13,201 violations) at a peak of 47.8 GB, which took a 24 GB swap
+file beside this machine's 47 GB; it was still running at this commit, so
+there is still no routed top, top GDS or top sign-off run. The figures of the tree on the 70 um spine (top-route-2: 154
 ps of skew between top registers, setup -185 ps, hold within 7 ps at FF,
 48 of 48 chains shifting in simulation) no longer describe the current
 floorplan. The RTL is frozen at 89af108 (Specification, section 14).
@@ -56,6 +59,8 @@ rest on the partition's abstract, so they are estimates.
 | top clock skew between top registers at SS, 70 um spine (superseded) | none set; tree report | 154 ps (954 to 1,108 ps) | top-route-2, 72273d3 |
 | scan shift simulation | every chain | partition alone 4 of 4; top after the tree 48 of 48 (routed partitions) | band-route-2, top-route-2, 72273d3 |
 | top placed on the 105 um spine: setup WNS at SS, hold WNS at FF before the tree (estimate) | WNS >= -0.050 ns | -82.6 ps (TNS -8.2 ns), -34.8 ps | top-route-3, 779009e |
+| top after the clock tree, 105 um spine: setup WNS at SS, hold WNS at FF (func, shift) | >= 0 | -157.9 ps (TNS -50.5 ns), -11.1 ps, +5.0 ps | top-route-3, 779009e |
+| top clock skew between top registers at SS, 105 um spine | none set; tree report | 102.9 ps (branch means 1,016.1 to 1,041.4 ps) | top-route-3, 779009e |
 | top global routing, peak vertical demand beside the crossbar | none set; routability | 70 um spine: 92% of M3; 105 um with per-layer adjustments: 58% of M3, 67% of M5, 39% of M7 | top-route-2, top-route-3 |
 | top routing, DRC, LVS, drop, sign-off | statement of work | not finished: on the 70 um spine detailed routing ran out of memory (48,866 violations at 60% of its first iteration); on the 105 um spine not yet run | top-route-2, top-route-3 |
 
@@ -68,7 +73,8 @@ their targets (top-place-4); the partition through GDS and sign-off in both
 modes (band-route-2), with its scan shift simulation and flat timing;
 coverage; the top's scan stitching; CI.
 
-Open: the top's clock tree and detailed routing on the 105 um spine; then
+Open: the top's detailed routing on the 105 um spine, which needs more
+memory than this machine's 47 GB (a swap file served); then
 its GDS, whole sign-off run and drop; flat timing at the
 top, which needs the routed top, and the scan shift simulation on the
 routed top's netlist; the top's placed setup miss of 83 ps on the partition row
