@@ -22,7 +22,7 @@ band-route-2         wsl_band  sign-off        +190.7      0           +1.7     
 top-place-5          wsl_top   placement       -115.1      -18.8       -39.8      n/a       n/a    9,587 um2     89af108
 top-route-1          wsl_top   clock tree      -425.8      -128.5      -188.6     running   n/a    10,118 um2    da9c9e2
 top-route-2          wsl_top   clock tree      -184.7      -81.0       -6.6       0         n/a    10,996 um2    72273d3
-top-route-3          wsl_top   placement       -82.6       -8.2        -34.8      0         n/a    9,539 um2     779009e
+top-route-3          wsl_top   routed, GDS     -238.0      -86.1       -67.5      0         0      10,496 um2    779009e
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -46,4 +46,5 @@ overflow figure is global routing's.
 top-route-3 found the cause of that: the crossbar's vertical wiring filled
 81% of the vertical tracks of the 70 um spine. It is recorded in
 ``top-route-3.rst``, with the placement trials and the 105 um spine; its row
-gives the placement on the 105 um spine (top_w0), before the tree.
+gives the routed top on the 105 um spine (top_w0), from the route stage's
+own extraction; its DRC figure is the router's.

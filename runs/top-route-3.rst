@@ -152,27 +152,69 @@ landing 7, -157.9 ps). In aclk, ``s_axi_aresetn`` (input budget 0.9 ns) to
 =======================================
 
 ``make top-route`` on the tree, twelve threads (the flow of 779009e; the
-partitions set FIRM again by a one-off script before it, section 5). Global
-routing: no overflow, 1.93 m of wire, 2 minutes 51 seconds; setup -187.2 ps
-and hold -36.3 ps at FF on global-route parasitics. Detailed routing:
+partitions set FIRM again by a one-off script before it, section 5), 72
+minutes. Global routing: no overflow, 1.93 m of wire, 2 minutes 51 seconds;
+setup -187.2 ps and hold -36.3 ps at FF on global-route parasitics.
+Detailed routing, 56 minutes:
 
-=========  ==========  ===========  ==============
-iteration  violations  elapsed      memory at end
-=========  ==========  ===========  ==============
-0          46,885      19 min 32 s  43,360 MB
-1          13,201      18 min 58 s  42,332 MB
-=========  ==========  ===========  ==============
+=========  ==========  ===============
+iteration  violations  flow
+=========  ==========  ===============
+0          46,885      optimization
+1          13,201      optimization
+2          11,997      optimization
+3          625         optimization
+4          31          optimization
+5          6           guides tiles
+6          1           guides tiles
+7          1           guides tiles
+8          0           stubborn tiles
+=========  ==========  ===============
 
 The peak was 47,798 MB, above the machine's 47 GB: a 24 GB swap file was
 added by hand during iteration 0 (it is not part of the flow, and CI does not
-route the top). The memory is the same as on the 70 um spine although the
-violations are half, so it does not come from congestion; the router keeps
-the workers of a batch until the batch ends, and a batch over the spine
-holds about a thousand workers with their grid graphs. Routing was still
-running when this record was written.
+route the top; 1.6 GB of it was in use at the end). The memory is the same
+as on the 70 um spine although the violations are half, so it does not come
+from congestion; the router keeps the workers of a batch until the batch
+ends, and a batch over the spine holds about a thousand workers with their
+grid graphs. The router's DRC report is empty and check_antennas finds no
+violation (the kit has no antenna rules).
 
-8. Not run
-==========
+Timing from the extraction (``reports/8_route_summary.txt``, the stage's own
+reports, not sign-off's), at SS for setup and FF for hold; no repair ran on
+the routed database:
 
-The end of detailed routing; its figures follow in the next record. No GDS, whole sign-off run, drop or flat
-timing at the top.
+==============================  ==============================================
+figure                          value
+==============================  ==============================================
+setup WNS / TNS, func           -238.0 ps / -86.1 ns (aclk: s_axi_aresetn to
+                                ``u_axi_regs/mask_table``, -161.1 ps)
+hold WNS at FF / SS, func       -67.5 ps / -53.7 ps (s_axi_awaddr to
+                                ``u_axi_regs/address``; clk: -61.9 ps)
+hold WNS at FF / SS, shift      -29.5 ps / -67.1 ps (scan_in[34] to
+                                ``u_distributor/offset[5]``, -24.6 ps)
+setup WNS, shift                +1,134.4 ps
+top register skew, SS / FF      94.8 ps / 72.5 ps
+cells, utilization              74,232, 61.1%
+==============================  ==============================================
+
+8. Final stage
+==============
+
+``make top-final``, twelve threads, 3 minutes 19 seconds after one fault was
+fixed: the GDS merge read the partition's LEF macro, which names a FOREIGN
+cell, as an empty cell, so it found no outline to check the partition's GDS
+against ("no abstract outline for wsl_band"); the outline now comes from the
+LEF's SIZE. Fill placed 346,419 fill and decap cells; the GDS holds the
+eight partitions' layouts (13 cells of wsl_band merged; the history banks
+stay black boxes, as in the partition's own GDS); the top's LEF, netlist,
+SPEF, constraints and the SS and FF Liberty views (one corner a session) are
+in ``build/wsl_top/views``. The picture ``doc/images/wsl_top_routed.png``
+is drawn from the routed database by ``flow/scripts/picture.py``.
+
+9. Not run in this record
+=========================
+
+The whole sign-off run on this database was started after this record; its
+result is in the README or the next record. No ECO on the routed database,
+no drop, flat timing or scan shift simulation on the routed top yet.

@@ -40,6 +40,28 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         abstracts[cell.name] = cell.bbox()
         cell.clear()
+# A macro whose LEF names a FOREIGN cell is read as an empty cell, so its
+# outline comes from the LEF's SIZE (and ORIGIN) instead
+lef_sizes = {}
+for lef in args.lef:
+    macro = None
+    with open(lef) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, origin = words[1], (0.0, 0.0)
+            elif macro and words[:1] == ["ORIGIN"]:
+                origin = (float(words[1]), float(words[2]))
+            elif macro and words[:1] == ["SIZE"]:
+                width, height = float(words[1]), float(words[3])
+                lef_sizes[macro] = db.Box(db.DBox(-origin[0], -origin[1],
+                                                  width - origin[0], height - origin[1]) * (1 / layout.dbu))
+            elif words[:1] == ["END"] and macro and words[1:2] == [macro]:
+                macro = None
+for name, box in abstracts.items():
+    if box.empty() and name in lef_sizes:
+        abstracts[name] = lef_sizes[name]
+
 kit_cells = set()
 for gds in args.gds:
     kit = db.Layout()

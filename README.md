@@ -8,10 +8,14 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 `doc/specification.rst`, the ports and registers in `doc/interface.rst`.
 
 ![wsl_band placed](doc/images/wsl_band_placed.png)
+![wsl_top routed](doc/images/wsl_top_routed.png)
 
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
-generator red; ports on the spine edge to the west.
+generator red; ports on the spine edge to the west. The top after routing
+(run top-route-3, drawn from its routed database): partitions grey, the
+crossbar's landing buffers and ports the dense column in the lower spine,
+ingress and AXI in the north strip.
 
 ## Status
 
@@ -26,10 +30,15 @@ adjustments the peak beside the crossbar is 58% of M3 and 67% of M5. On the
 wider spine the top places at -82.6 ps setup at SS (limit -50 ps), on the
 partition row tag to landing buffer paths; after its clock tree (102.9 ps
 of skew between top registers) setup is -157.9 ps and hold -11.1 ps at FF
-(top-route-3). Its detailed routing then passed its first iterations
-(46,885 and 13,201 violations) at a peak of 47.8 GB, which took a 24 GB swap
-file beside this machine's 47 GB; it was still running at this commit, so
-there is still no routed top, top GDS or top sign-off run. The figures of the tree on the 70 um spine (top-route-2: 154
+(top-route-3). The top is now routed: detailed routing ended with no
+violation after eight iterations (a peak of 47.8 GB, which took a 24 GB
+swap file beside this machine's 47 GB), and the final stage wrote its GDS
+with the partitions' layouts and its views. On the route stage's own
+extraction, with no repair after routing, setup is -238.0 ps (the AXI
+reset input into the mask table) and hold -67.5 ps at FF (AXI address
+inputs), -29.5 ps in shift. The whole sign-off run of the routed top was
+started at this commit; its result is not yet recorded.
+The figures of the tree on the 70 um spine (top-route-2: 154
 ps of skew between top registers, setup -185 ps, hold within 7 ps at FF,
 48 of 48 chains shifting in simulation) no longer describe the current
 floorplan. The RTL is frozen at 89af108 (Specification, section 14).
@@ -62,7 +71,9 @@ rest on the partition's abstract, so they are estimates.
 | top after the clock tree, 105 um spine: setup WNS at SS, hold WNS at FF (func, shift) | >= 0 | -157.9 ps (TNS -50.5 ns), -11.1 ps, +5.0 ps | top-route-3, 779009e |
 | top clock skew between top registers at SS, 105 um spine | none set; tree report | 102.9 ps (branch means 1,016.1 to 1,041.4 ps) | top-route-3, 779009e |
 | top global routing, peak vertical demand beside the crossbar | none set; routability | 70 um spine: 92% of M3; 105 um with per-layer adjustments: 58% of M3, 67% of M5, 39% of M7 | top-route-2, top-route-3 |
-| top routing, DRC, LVS, drop, sign-off | statement of work | not finished: on the 70 um spine detailed routing ran out of memory (48,866 violations at 60% of its first iteration); on the 105 um spine not yet run | top-route-2, top-route-3 |
+| top routed on the 105 um spine: router DRC, antenna | 0 | 0 violations after 8 iterations (70 um spine: out of memory); no antenna rules in the kit | top-route-3, 779009e |
+| top routed: setup WNS at SS, hold WNS at FF, func and shift (route stage's extraction) | >= 0 | -238.0 ps (TNS -86.1 ns), -67.5 ps, shift -29.5 ps | top-route-3, 779009e |
+| top sign-off, whole; drop; flat timing | statement of work | not yet recorded | none |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
@@ -73,9 +84,10 @@ their targets (top-place-4); the partition through GDS and sign-off in both
 modes (band-route-2), with its scan shift simulation and flat timing;
 coverage; the top's scan stitching; CI.
 
-Open: the top's detailed routing on the 105 um spine, which needs more
-memory than this machine's 47 GB (a swap file served); then
-its GDS, whole sign-off run and drop; flat timing at the
+Open: the top's timing after routing (an ECO stage on the routed
+database for setup and hold); its whole sign-off run and drop; the memory
+of the top's detailed routing, which needs more than this machine's 47 GB
+(a swap file served); flat timing at the
 top, which needs the routed top, and the scan shift simulation on the
 routed top's netlist; the top's placed setup miss of 83 ps on the partition row
 tag to landing buffer paths (185 ps after the tree on the 70 um spine); the planned cell counts, which the
