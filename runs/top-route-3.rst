@@ -212,9 +212,59 @@ SPEF, constraints and the SS and FF Liberty views (one corner a session) are
 in ``build/wsl_top/views``. The picture ``doc/images/wsl_top_routed.png``
 is drawn from the routed database by ``flow/scripts/picture.py``.
 
-9. Not run in this record
-=========================
+9. Sign-off of the routed top
+=============================
 
-The whole sign-off run on this database was started after this record; its
-result is in the README or the next record. No ECO on the routed database,
-no drop, flat timing or scan shift simulation on the routed top yet.
+``signoff run signoff/wsl_top.toml`` whole (ten jobs) on top_w0's final
+database, then, after two faults it showed were fixed in the final stage,
+``--only lvs,parasitics,power,ir,rtl,structure,crossings,equiv,gatesim,slack,electrical,clocks,routing,levels``
+on a second final database built from the same routed database (build
+folder top_f). Neither run had finished every check when this record was
+written; the layout checks (drc) and the drop run had not reported.
+
+Faults found by the whole run and fixed:
+
+- The netlist named 1,170 scan enable buffers like the nets they drive.
+  Yosys stopped on it ("Cannot add cell scan_enable_0_0"), so rtl,
+  structure, crossings, equiv, gatesim, power and ir could not run, and the
+  same names left 1,170 nets without parasitics. The final stage now gives
+  such instances a suffix and extracts again. On the second database
+  parasitics (3 of 3), rtl (6 of 6) and power (4 of 4) pass.
+- The GDS merge placed the four mirrored (MY) partitions one width west of
+  their place, so lvs found the cells apart. The merge now moves each
+  partition instance onto its DEF outline; lvs passes 7 of 7 on the second
+  database.
+- structure listed the AXI byte-offset address bits as unread and the fixed
+  response bits as constant; they are now allowed with their reasons.
+
+Checks that pass on the routed top: lock, size, design, placement, bench,
+coverage, grid, macros, mutants, corners, exceptions, constrained, sdc,
+crossings, power, parasitics, rtl, lvs (the last four on the second
+database). Misses, each in ``signoff/pending`` with its figure:
+
+=============  ==============================================================
+check          figure
+=============  ==============================================================
+slack          setup -238.0 ps at SS (row_tag to freed_registered, 1,292
+               endpoints); hold -53.7 ps SS, -49.6 ps FF in func, -65.0 ps SS
+               in shift
+electrical     121 pins over the 0.32 ns slew at SS (worst 0.637 ns); one pin
+               0.9 fF over its capacitance; 47 AXI inputs without a buffer
+clocks         port register skew 95.9 ps at SS (limit 50 ps); clock slew
+               213.6 ps at TT on 865 AXI register pins (limit 60 ps)
+gatesim        shift test on the final netlist: dec_valid changes while
+               scan_en is high (the output flops shift scan data onto the
+               ports)
+=============  ==============================================================
+
+Own checks on the routed top: the scan shift simulation passes 48 of 48
+chains (2,022 shift cycles, 17 minutes, on top_w0's netlist with its names
+renamed in the simulation's copy). Flat timing on top_w0's netlist and SPEF
+failed to annotate 3,689 drivers (the same names), so it has no figure; it
+was started again on the second database at the end of this record.
+
+10. Not run
+===========
+
+An ECO stage on the routed database for setup, hold, slew and clock skew;
+the drop result; the layout checks' result; flat timing's figures.

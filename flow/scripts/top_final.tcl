@@ -48,11 +48,36 @@ if {$step eq "final"} {
   # Database, netlist, DEF and parasitics
   # ==========================================================================
 
+  # The scan enable tree names its buffers like the nets they drive, which
+  # Yosys and Icarus reject in a netlist (a cell and a wire of one name):
+  # sign-off's power and drop runs stopped on it. Such instances get a
+  # suffix, and the parasitics are extracted again so that the SPEF names
+  # them as the netlist does.
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+      set new "${name}_cell"
+      if {[$block findInst $new] ne "NULL"} {
+        error "final: $new exists already"
+      }
+      $inst rename $new
+      incr renamed
+    }
+  }
+  puts "final: $renamed instances named like a net renamed"
+
   write_db $::env(STAGE_OUTPUT)
   write_db $prefix.odb
   write_verilog $prefix.v
   write_def $prefix.def
-  file copy -force $::env(SPEF_INPUT) $prefix.spef
+  if {$renamed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $prefix.spef
+  } else {
+    file copy -force $::env(SPEF_INPUT) $prefix.spef
+  }
 
   # ==========================================================================
   # GDS

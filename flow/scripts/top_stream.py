@@ -125,6 +125,31 @@ for gds in args.partition_gds:
     print(f"[INFO] top_stream: {gds}: {copied} cells of {root.name} merged")
 
 # ============================================================================
+# Partition placement
+# ============================================================================
+
+# The DEF reader places a mirrored instance of an empty (FOREIGN) macro by
+# its location alone, so the west partitions (MY) landed one width to the
+# west of their place. A DEF location is the placed outline's lower left
+# corner: each partition instance is moved so that its outline starts there.
+partition_names = set()
+for gds in args.partition_gds:
+    source = db.Layout()
+    source.read(gds)
+    partition_names.update(cell.name for cell in source.each_cell() if cell.parent_cells() == 0)
+moved = 0
+for instance in top.each_inst():
+    if instance.cell.name not in partition_names:
+        continue
+    trans = instance.dcplx_trans
+    outline = abstracts[instance.cell.name].to_dtype(layout.dbu).transformed(trans)
+    shift = db.DVector(trans.disp.x - outline.left, trans.disp.y - outline.bottom)
+    if shift.x or shift.y:
+        instance.dcplx_trans = db.DCplxTrans(shift) * trans
+        moved += 1
+print(f"[INFO] top_stream: {moved} partition instances moved onto their DEF outline")
+
+# ============================================================================
 # Output
 # ============================================================================
 

@@ -36,8 +36,12 @@ swap file beside this machine's 47 GB), and the final stage wrote its GDS
 with the partitions' layouts and its views. On the route stage's own
 extraction, with no repair after routing, setup is -238.0 ps (the AXI
 reset input into the mask table) and hold -67.5 ps at FF (AXI address
-inputs), -29.5 ps in shift. The whole sign-off run of the routed top was
-started at this commit; its result is not yet recorded.
+inputs), -29.5 ps in shift. Sign-off of the routed top (top-route-3) passes lock,
+design, bench, coverage, grid, macros, mutants, placement, parasitics,
+power, lvs and the timing set-up checks, and misses slack, electrical,
+clock skew and slew and the shift gate-level test; the layout checks and
+the drop had not reported at this commit. Each miss stands in
+`signoff/pending` with its figure.
 The figures of the tree on the 70 um spine (top-route-2: 154
 ps of skew between top registers, setup -185 ps, hold within 7 ps at FF,
 48 of 48 chains shifting in simulation) no longer describe the current
@@ -73,7 +77,9 @@ rest on the partition's abstract, so they are estimates.
 | top global routing, peak vertical demand beside the crossbar | none set; routability | 70 um spine: 92% of M3; 105 um with per-layer adjustments: 58% of M3, 67% of M5, 39% of M7 | top-route-2, top-route-3 |
 | top routed on the 105 um spine: router DRC, antenna | 0 | 0 violations after 8 iterations (70 um spine: out of memory); no antenna rules in the kit | top-route-3, 779009e |
 | top routed: setup WNS at SS, hold WNS at FF, func and shift (route stage's extraction) | >= 0 | -238.0 ps (TNS -86.1 ns), -67.5 ps, shift -29.5 ps | top-route-3, 779009e |
-| top sign-off, whole; drop; flat timing | statement of work | not yet recorded | none |
+| top sign-off, whole | SIGNOFF PASS | not passed: slack, electrical, clocks, gatesim miss (signoff/pending); drc and ir not reported | top-route-3, 760143d and the final-stage fixes after it |
+| top scan shift simulation on the routed netlist | every chain | 48 of 48 | top-route-3 |
+| top flat timing; top drop | statement of work | no figure (flat timing could not annotate the old netlist's names); drop not reported | top-route-3 |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
@@ -85,7 +91,8 @@ modes (band-route-2), with its scan shift simulation and flat timing;
 coverage; the top's scan stitching; CI.
 
 Open: the top's timing after routing (an ECO stage on the routed
-database for setup and hold); its whole sign-off run and drop; the memory
+database for setup, hold, slew and port skew); the decoder outputs that
+follow scan data in shift; its layout checks and drop; flat timing; the memory
 of the top's detailed routing, which needs more than this machine's 47 GB
 (a swap file served); flat timing at the
 top, which needs the routed top, and the scan shift simulation on the
