@@ -260,11 +260,16 @@ gatesim        shift test on the final netlist: dec_valid changes while
 Own checks on the routed top: the scan shift simulation passes 48 of 48
 chains (2,022 shift cycles, 17 minutes, on top_w0's netlist with its names
 renamed in the simulation's copy). Flat timing on top_w0's netlist and SPEF
-failed to annotate 3,689 drivers (the same names), so it has no figure; it
-was started again on the second database at the end of this record.
+failed to annotate 3,689 drivers (the same names). On the second database
+(renamed instances, new SPEF) it still fails in all four runs (func and
+shift, SS and FF): 2,525 top drivers are only partly annotated, about the
+number of nets that cross into the partitions, so the script's check of its
+own annotation does not yet allow for a net split between the top's SPEF
+and a partition's. It gives no slack figure; the script is to be fixed.
 
 10. Not run
 ===========
 
 An ECO stage on the routed database for setup, hold, slew and clock skew;
-the drop result; the layout checks' result; flat timing's figures.
+the drop result; the layout checks' result (the first whole run's layout
+checks were stopped to free the cores for CI); flat timing's figures.

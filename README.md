@@ -79,7 +79,7 @@ rest on the partition's abstract, so they are estimates.
 | top routed: setup WNS at SS, hold WNS at FF, func and shift (route stage's extraction) | >= 0 | -238.0 ps (TNS -86.1 ns), -67.5 ps, shift -29.5 ps | top-route-3, 779009e |
 | top sign-off, whole | SIGNOFF PASS | not passed: slack, electrical, clocks, gatesim miss (signoff/pending); drc and ir not reported | top-route-3, 760143d and the final-stage fixes after it |
 | top scan shift simulation on the routed netlist | every chain | 48 of 48 | top-route-3 |
-| top flat timing; top drop | statement of work | no figure (flat timing could not annotate the old netlist's names); drop not reported | top-route-3 |
+| top flat timing; top drop | statement of work | flat timing fails its own annotation check (2,525 drivers partly annotated, the nets split at the partitions), no slack figure; drop not reported | top-route-3 |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
