@@ -237,6 +237,10 @@ Faults found by the whole run and fixed:
 - structure listed the AXI byte-offset address bits as unread and the fixed
   response bits as constant; they are now allowed with their reasons.
 
+The drop run on the second database passes (ir, 2 of 2): static, with the
+432 VDD and 432 VSS feed points of the bumps, 103 mW in all, worst drop
+7.58 mV (1.08%) on VDD and 9.21 mV (1.32%) on VSS, against 1.9%.
+
 Checks that pass on the routed top: lock, size, design, placement, bench,
 coverage, grid, macros, mutants, corners, exceptions, constrained, sdc,
 crossings, power, parasitics, rtl, lvs (the last four on the second
@@ -271,5 +275,5 @@ and a partition's. It gives no slack figure; the script is to be fixed.
 ===========
 
 An ECO stage on the routed database for setup, hold, slew and clock skew;
-the drop result; the layout checks' result (the first whole run's layout
+the layout checks' result (the first whole run's layout
 checks were stopped to free the cores for CI); flat timing's figures.

@@ -39,8 +39,8 @@ reset input into the mask table) and hold -67.5 ps at FF (AXI address
 inputs), -29.5 ps in shift. Sign-off of the routed top (top-route-3) passes lock,
 design, bench, coverage, grid, macros, mutants, placement, parasitics,
 power, lvs and the timing set-up checks, and misses slack, electrical,
-clock skew and slew and the shift gate-level test; the layout checks and
-the drop had not reported at this commit. Each miss stands in
+clock skew and slew and the shift gate-level test; its static drop passes
+(VDD 1.08%, VSS 1.32% against 1.9%); the layout checks had not reported. Each miss stands in
 `signoff/pending` with its figure.
 The figures of the tree on the 70 um spine (top-route-2: 154
 ps of skew between top registers, setup -185 ps, hold within 7 ps at FF,
@@ -79,7 +79,8 @@ rest on the partition's abstract, so they are estimates.
 | top routed: setup WNS at SS, hold WNS at FF, func and shift (route stage's extraction) | >= 0 | -238.0 ps (TNS -86.1 ns), -67.5 ps, shift -29.5 ps | top-route-3, 779009e |
 | top sign-off, whole | SIGNOFF PASS | not passed: slack, electrical, clocks, gatesim miss (signoff/pending); drc and ir not reported | top-route-3, 760143d and the final-stage fixes after it |
 | top scan shift simulation on the routed netlist | every chain | 48 of 48 | top-route-3 |
-| top flat timing; top drop | statement of work | flat timing fails its own annotation check (2,525 drivers partly annotated, the nets split at the partitions), no slack figure; drop not reported | top-route-3 |
+| top flat timing | statement of work | fails its own annotation check (2,525 drivers partly annotated, the nets split at the partitions), no slack figure | top-route-3 |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.08%, VSS 1.32% at 103 mW | top-route-3 (second database) |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
@@ -92,7 +93,7 @@ coverage; the top's scan stitching; CI.
 
 Open: the top's timing after routing (an ECO stage on the routed
 database for setup, hold, slew and port skew); the decoder outputs that
-follow scan data in shift; its layout checks and drop; flat timing; the memory
+follow scan data in shift; its layout checks; flat timing; the memory
 of the top's detailed routing, which needs more than this machine's 47 GB
 (a swap file served); flat timing at the
 top, which needs the routed top, and the scan shift simulation on the
