@@ -1719,6 +1719,18 @@ module wsl_tb;
     traffic(16, 4000);
   endtask
 
+  // Scan outputs pass an AND with test_mode. scan_in is left at its last
+  // random value, which func must ignore.
+  task automatic check_scan_out_off(input string when);
+    repeat (8) begin
+      scan_in = CHAINS'({$urandom, $urandom});
+      #1.0;
+      if (scan_out != '0) begin
+        fail($sformatf("scan_out %h with test_mode low %s", scan_out, when));
+      end
+    end
+  endtask
+
   task automatic run_shift();
     start_clean();
 
@@ -1726,31 +1738,40 @@ module wsl_tb;
     @(posedge clk);
     core_clock_on = 1'b0;
     #20.0;
-    test_mode     = 1'b1;
-    scan_en       = 1'b1;
+    check_scan_out_off("before shift");
+    test_mode = 1'b1;
+    #10.0;
+    scan_en = 1'b1;
     #20.0;
+
+    // No output is judged in shift, because stitched chains shift their
+    // data through the port flops and onto scan_out
     scan_clock_on = 1'b1;
     for (int step = 0; step < 400; step++) begin
       #1.0;
       scan_in = CHAINS'({$urandom, $urandom} ^ {$urandom, $urandom});
       #1.5;
-      if (dec_valid != '0 || syn_ready) begin
-        fail($sformatf("dec_valid %b syn_ready %b in shift", dec_valid, syn_ready));
-      end
-      if (scan_out != '0) begin
-        fail($sformatf("scan_out %h in shift, chains are not stitched in RTL", scan_out));
-      end
     end
     scan_clock_on = 1'b0;
     #20.0;
     scan_en   = 1'b0;
     test_mode = 1'b0;
-    scan_in   = '0;
+    check_scan_out_off("after shift");
     #20.0;
-    core_clock_on = 1'b1;
 
-    // Both resets after test_mode falls, then a configuration in func
-    start_clean();
+    // Both resets after test_mode falls. The port checks restart when rst_n
+    // falls, because until then the flops hold scan data as at power-up.
+    checks_on     = 1'b0;
+    core_clock_on = 1'b1;
+    fork
+      begin
+        wait (!rst_n);
+        checks_on = 1'b1;
+      end
+      start_clean();
+    join
+
+    // Configuration in func
     configure(4, 2, 32'h2D1E_0F00, 1'b1, 8);
 
     // Test clocks on one edge with scan_en low: every register then runs
