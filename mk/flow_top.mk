@@ -111,8 +111,8 @@ $(top_dir)/5_place.odb: $(top_dir)/4_scan.odb flow/scripts/top_regions.py flow/s
 	  $(top_dir)/reports/4_regions.txt > $(top_log)/4_regions.log 2>&1 \
 	  || { tail -20 $(top_log)/4_regions.log; exit 1; }
 	@$(top_run) SLOW_LIBS='$(TOP_PLACE_SLOW_LIBS)' FAST_LIBS='$(TOP_PLACE_FAST_LIBS)' \
-	  STAGE_NAME=5_place STAGE_INPUT=$(top_dir)/4_regions.odb STAGE_OUTPUT=$@.tmp \
-	  $(top_openroad) flow/scripts/top_place.tcl \
+	  FLOW_THREADS=$(TOP_PLACE_THREADS) STAGE_NAME=5_place STAGE_INPUT=$(top_dir)/4_regions.odb STAGE_OUTPUT=$@.tmp \
+	  openroad -exit -no_init -threads $(TOP_PLACE_THREADS) flow/scripts/top_place.tcl \
 	  > $(top_log)/5_place.log 2>&1 || { grep -m 40 -E "CHECK FAIL|ERROR" $(top_log)/5_place.log; exit 1; }
 	@cat $(top_dir)/reports/5_place_summary.txt
 	@mv $@.tmp $@

@@ -46,6 +46,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "place: $anchors south anchors freed"
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every switching input gets a buffer at its pin. buffer_ports leaves out
+# clocks and dont_touch nets: scan_en gets its own tree below, and the
+# scan inputs get their buffers when the chains are stitched.
+if {$::env(PORT_BUFFER) ne ""} {
+  set held_nets [get_nets {scan_en scan_in[*]}]
+  set_dont_touch $held_nets
+  buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+  unset_dont_touch $held_nets
+}
+
+# ============================================================================
 # Scan enable tree
 # ============================================================================
 

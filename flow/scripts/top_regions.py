@@ -145,6 +145,27 @@ def capture_flops(bterm, depth):
     return found
 
 
+def anchor(targets, rows):
+    # Each flop as near its pins' mean x as the rows allow, held FIRM
+    site = rows[0].getSite().getWidth()
+    free = [row.getBBox().xMin() for row in rows]
+    order = sorted(targets, key=lambda inst: (sum(targets[inst]) / len(targets[inst]), inst.getName()))
+    for inst in order:
+        width = inst.getMaster().getWidth()
+        want = int(sum(targets[inst]) / len(targets[inst])) - width // 2
+        index = next((i for i, edge in enumerate(free) if edge <= want + 2 * dbu),
+                     min(range(len(rows)), key=lambda i: free[i]))
+        row = rows[index]
+        origin = row.getBBox().xMin()
+        x = origin + -(-(max(want, free[index]) - origin) // site) * site
+        x = min(x, row.getBBox().xMax() - width)
+        inst.setOrient(row.getOrient())
+        inst.setLocation(x, row.getBBox().yMin())
+        inst.setPlacementStatus("FIRM")
+        free[index] = x + width
+    return order, free
+
+
 anchor_depth = int(env.get("SOUTH_ANCHOR_DEPTH", "0"))
 if anchor_depth:
     targets = {}
@@ -164,29 +185,60 @@ if anchor_depth:
             flops = capture_flops(bterm, anchor_depth)
         for inst in flops:
             targets.setdefault(inst, []).append(x)
-    rows = sorted((row for row in block.getRows()
-                   if row.getBBox().yMax() <= south_top), key=lambda row: row.getBBox().yMin())
+    rows = sorted((row for row in block.getRows() if row.getBBox().yMax() <= south_top),
+                  key=lambda row: row.getBBox().yMin())
     if not rows or not targets:
         sys.exit("regions: no south rows or no decoder port flops to anchor")
-    site = rows[0].getSite().getWidth()
-    free = [row.getBBox().xMin() for row in rows]
-    order = sorted(targets, key=lambda inst: (sum(targets[inst]) / len(targets[inst]), inst.getName()))
-    for inst in order:
-        width = inst.getMaster().getWidth()
-        want = int(sum(targets[inst]) / len(targets[inst])) - width // 2
-        index = next((i for i, edge in enumerate(free) if edge <= want + 2 * dbu),
-                     min(range(len(rows)), key=lambda i: free[i]))
-        row = rows[index]
-        origin = row.getBBox().xMin()
-        x = origin + -(-(max(want, free[index]) - origin) // site) * site
-        x = min(x, row.getBBox().xMax() - width)
-        inst.setOrient(row.getOrient())
-        inst.setLocation(x, row.getBBox().yMin())
-        inst.setPlacementStatus("FIRM")
-        free[index] = x + width
+    order, free = anchor(targets, rows)
     used = sum(1 for edge, row in zip(free, rows) if edge > row.getBBox().xMin())
     note(f"south anchors: {len(order)} decoder port flops in {used} of {len(rows)} south rows, "
          f"inputs followed through {anchor_depth} gates")
+
+# ============================================================================
+# North anchors: AXI registers under their pins
+# ============================================================================
+
+# Unguided, global placement drew the AXI registers 500 um south, next to
+# the configuration they feed, and every AXI input then crossed the die:
+# the AXI reset missed its 0.9 ns input budget by 237 ps after placement.
+# Their flops are set in the north strip's rows under the AXI pins and held
+# there (FIRM) through global placement, like the south anchors.
+north_units = env.get("NORTH_ANCHOR_UNITS", "").split()
+if north_units:
+    prefixes = tuple(f"{unit}/" for unit in north_units)
+    pins = [bterm.getBBox() for bterm in block.getBTerms()
+            if bterm.getName().startswith(env["NORTH_ANCHOR_PINS"])]
+    flops = [inst for inst in block.getInsts()
+             if inst.getName().startswith(prefixes) and inst.getMaster().isSequential()]
+    rows = sorted((row for row in block.getRows() if row.getBBox().yMin() >= north_bottom),
+                  key=lambda row: row.getBBox().yMin())
+    if not pins or not flops or not rows:
+        sys.exit("regions: no pins, flops or north rows for the north anchors")
+    x = sum((box.xMin() + box.xMax()) // 2 for box in pins) // len(pins)
+    order, free = anchor({inst: [x] for inst in flops}, rows)
+    used = sum(1 for edge, row in zip(free, rows) if edge > row.getBBox().xMin())
+    note(f"north anchors: {len(order)} flops of {' '.join(north_units)} in {used} of {len(rows)} "
+         f"north rows, about x = {x / dbu:.1f} um")
+
+# The units that the AXI registers feed are held in the spine at a set
+# height, or global placement draws them after the anchored registers and
+# the crossbar's configuration inputs with them
+spine_units = env.get("SPINE_ANCHOR_UNITS", "").split()
+if spine_units:
+    prefixes = tuple(f"{unit}/" for unit in spine_units)
+    flops = [inst for inst in block.getInsts()
+             if inst.getName().startswith(prefixes) and inst.getMaster().isSequential()]
+    centre = int(float(env["SPINE_ANCHOR_Y_UM"]) * dbu)
+    rows = sorted((row for row in block.getRows()
+                   if abs(row.getBBox().yMin() - centre) <= 15 * dbu
+                   and row.getBBox().xMin() <= spine_left and row.getBBox().xMax() >= spine_right),
+                  key=lambda row: row.getBBox().yMin())
+    if not flops or not rows:
+        sys.exit("regions: no flops or spine rows for the spine anchors")
+    x = (spine_left + spine_right) // 2
+    order, free = anchor({inst: [x] for inst in flops}, rows)
+    note(f"spine anchors: {len(order)} flops of {' '.join(spine_units)} in {len(rows)} spine rows "
+         f"about y = {centre / dbu:.1f} um")
 
 # ============================================================================
 # Spine keep-out beside the southern partition rows

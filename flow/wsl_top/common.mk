@@ -8,7 +8,7 @@
 
 TOP_DESIGN_NAME       := wsl_top
 TOP_BUILD_DIR         := build/wsl_top
-TOP_FLOW_THREADS      := 6
+TOP_FLOW_THREADS      := 14
 TOP_RTL_FILES         := rtl/wsl_pkg.sv \
                          rtl/wsl_clock_gate.sv \
                          rtl/wsl_clock_mux.sv \

@@ -49,3 +49,17 @@ TOP_SPINE_KEEPOUT_ROWS := 0
 # from -190.7 to -311.7 ps: the ports' grant logic followed the credit
 # flops south, away from the landing buffers (top-route-3)
 TOP_SOUTH_ANCHOR_DEPTH := 0
+
+# Units whose flops are set in the north strip under the named pins before
+# global placement. Unguided, the AXI registers followed the configuration
+# they feed 500 um south, and the AXI reset missed its input budget by
+# 237 ps after placement (top-route-4).
+TOP_NORTH_ANCHOR_UNITS := u_axi_regs
+TOP_NORTH_ANCHOR_PINS  := s_axi_
+
+# Units whose flops are set in the spine at the given height before global
+# placement. With the AXI registers alone held north, the configuration
+# synchronizer followed them and drew half of each landing buffer's cells
+# north after it: -499 ps on the ports' grant registers (top-route-4).
+TOP_SPINE_ANCHOR_UNITS := u_config_sync
+TOP_SPINE_ANCHOR_Y_UM  := 200

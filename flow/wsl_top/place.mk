@@ -2,6 +2,9 @@
 # place.mk: wsl_top placement and repair
 # ----------------------------------------------------------------------------
 
+# Global placement's result follows the thread count
+TOP_PLACE_THREADS     := 7
+
 # Placement and repair time the partitions by their views
 TOP_PLACE_SLOW_LIBS   := $(TOP_KIT_SLOW_LIBS) $(TOP_BAND_LIB_SLOW)
 TOP_PLACE_FAST_LIBS   := $(TOP_KIT_FAST_LIBS) $(TOP_BAND_LIB_FAST)
@@ -19,6 +22,9 @@ TOP_SCAN_ENABLE_BRANCH_LOADS  := 8
 TOP_SCAN_ENABLE_ROOT_LOADS    := 4
 TOP_SCAN_ENABLE_LEAF_BUFFER   := BUFx4f_ASAP7_75t_L
 TOP_SCAN_ENABLE_BRANCH_BUFFER := BUFx12f_ASAP7_75t_L
+
+# Input port buffers at placement (empty: none, the ECO stage adds them)
+TOP_PORT_BUFFER       :=
 
 TOP_SETUP_MARGIN_NS   := 0.0
 TOP_WNS_TARGET_NS     := -0.050
