@@ -87,7 +87,7 @@ signoff:
 	exit $$status
 
 post-checks: scan-shift-band scan-shift-selftest scan-shift-top flat-timing-band flat-timing \
-             flat-timing-selftest fourstate checks handoff
+             flat-timing-selftest flat-timing-selftest-top fourstate checks handoff
 
 # ============================================================================
 # Continuous integration

@@ -203,9 +203,12 @@ Row 0 is the northern row. The west copies are mirrored about the vertical
 axis, so the banks of every copy face the die edge and every port faces the
 spine. The plain channels between partitions are at most 12 um wide.
 
-The spine is about 105 um wide (see below). A north strip holds ingress, distributor, AXI
-slave and configuration logic, with the syndrome and AXI ports on the north
-edge. The crossbar, landing buffers, window sequencer and scoreboard sit in
+The spine is about 105 um wide (see below). A north strip holds ingress,
+distributor and the AXI slave's registers, with the syndrome and AXI ports on
+the north edge. The operating copy of the configuration (``wsl_config_sync``)
+sits in the spine beside the crossbar that reads it, so that the long wires
+between the two run from AXI register to synchronizer, where the clock
+crossing leaves a full core cycle. The crossbar, landing buffers, window sequencer and scoreboard sit in
 the spine between partition rows 1 and 2, so every row link and the window
 start span at most about 350 um in one cycle. A thin south strip holds the
 decoder output registers and the credit and acknowledge capture flops under

@@ -29,7 +29,7 @@ POST_FAST_LIBS      ?= $(TOP_KIT_FAST_LIBS) $(TOP_SRAM_LIB)
 POST_MODEL_LIBS     ?= $(TOP_KIT_SLOW_LIBS)
 
 .PHONY: scan-shift-band scan-shift-top scan-shift-selftest
-.PHONY: flat-timing flat-timing-band flat-timing-selftest
+.PHONY: flat-timing flat-timing-band flat-timing-selftest flat-timing-selftest-top
 
 # ============================================================================
 # Scan shift simulation
@@ -124,3 +124,13 @@ flat-timing-selftest:
 	  echo "flat timing self-test: a SPEF without most nets passed"; exit 1; fi
 	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad/flat_func_slow.log
 	@echo "flat timing self-test: a missing, a cut and a short SPEF fail as they must"
+
+# A top SPEF that lost one load of a net outside the partitions must stop
+# the run, while the nets split at the partition pins pass
+flat-timing-selftest-top:
+	mkdir -p $(POST_DIR)/flat_bad_top
+	$(POST_PYTHON) tests/flat/partial_spef.py $(POST_TOP_SPEF) $(POST_DIR)/flat_bad_top/partial.spef u_band
+	if $(call flat_run,func,slow,wsl_top,$(POST_DIR)/flat_bad_top,$(POST_TOP_NETLIST) $(POST_BAND_NETLIST),wsl_band,$(POST_BAND_SPEF),$(POST_DIR)/flat_bad_top/partial.spef,constraints/wsl_top_func.sdc); then \
+	  echo "flat timing self-test: a top SPEF with a cut load passed"; exit 1; fi
+	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad_top/flat_func_slow.log
+	@echo "flat timing self-test: a top SPEF with a cut load fails as it must"

@@ -5,20 +5,23 @@
 include flow/wsl_top/stitch.mk
 include flow/wsl_top/cts.mk
 include flow/wsl_top/route.mk
+include flow/wsl_top/eco.mk
 include flow/wsl_top/final.mk
 
 top_stitch_config = $(top_config) flow/wsl_top/stitch.mk
 top_cts_config    = $(top_config) flow/wsl_top/cts.mk
 top_route_config  = $(top_config) flow/wsl_top/route.mk
+top_eco_config    = $(top_route_config) flow/wsl_top/cts.mk flow/wsl_top/eco.mk
 top_final_config  = $(top_config) flow/wsl_top/final.mk
 top_libs        = SLOW_LIBS='$(TOP_PLACE_SLOW_LIBS)' FAST_LIBS='$(TOP_PLACE_FAST_LIBS)'
 top_views       = $(TOP_VIEWS_DIR)
 
-.PHONY: top-stitch top-cts top-route top-final
+.PHONY: top-stitch top-cts top-route top-eco top-final
 
 top-stitch: $(top_dir)/6_stitch.odb
 top-cts:    $(top_dir)/7_cts.odb
 top-route:  $(top_dir)/8_route.odb
+top-eco:    $(top_dir)/8_eco.odb
 top-final:  $(top_dir)/9_final.odb $(top_dir)/6_final.gds $(top_views)/wsl_top_ss.lib \
             $(top_views)/wsl_top_ff.lib
 
@@ -97,15 +100,44 @@ $(top_dir)/8_route.odb: $(top_dir)/7_cts.odb flow/scripts/top_route.tcl flow/scr
 	@mv $@.tmp $@
 
 # ============================================================================
+# Repair on the routed database
+# ============================================================================
+
+# Func repair and its routing in one session, shift hold and its routing in
+# the next, each timed from the previous extraction; then the reports
+$(top_dir)/8_eco.odb: $(top_dir)/8_route.odb flow/scripts/top_eco.tcl flow/scripts/top_route.tcl \
+                      flow/scripts/clock_report.tcl flow/scripts/reports.tcl $(TOP_SDC_FILES) \
+                      $(top_eco_config)
+	@echo "$@"; $(top_run) $(top_libs) ECO_STEP=func STAGE_NAME=8_eco STAGE_INPUT=$< \
+	  SPEF_INPUT=$(top_dir)/8_route.spef STAGE_OUTPUT=$(top_dir)/8_eco_func.odb \
+	  SPEF_OUTPUT=$(top_dir)/8_eco_func.spef ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+	  $(top_openroad) flow/scripts/top_eco.tcl \
+	  > $(top_log)/8_eco_func.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco_func.log; exit 1; }
+	@grep -E "^eco|WNS|TNS" $(top_log)/8_eco_func.log
+	@$(top_run) $(top_libs) ECO_STEP=shift STAGE_NAME=8_eco STAGE_INPUT=$(top_dir)/8_eco_func.odb \
+	  SPEF_INPUT=$(top_dir)/8_eco_func.spef STAGE_OUTPUT=$@.tmp \
+	  SPEF_OUTPUT=$(top_dir)/8_eco.spef ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+	  $(top_openroad) flow/scripts/top_eco.tcl \
+	  > $(top_log)/8_eco_shift.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco_shift.log; exit 1; }
+	@grep -E "^eco|WNS|TNS" $(top_log)/8_eco_shift.log
+	@for mode in func shift; do \
+	  $(top_run) $(top_libs) ROUTE_STEP=$$mode STAGE_NAME=8_eco STAGE_INPUT=$@.tmp \
+	    BAND_INSERTION=$(top_dir)/reports/band_insertion.txt $(top_openroad) flow/scripts/top_route.tcl \
+	    > $(top_log)/8_eco_report_$$mode.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco_report_$$mode.log; exit 1; }; \
+	done
+	@cat $(top_dir)/reports/8_eco_summary.txt
+	@mv $@.tmp $@
+
+# ============================================================================
 # Fill, final database, GDS and views
 # ============================================================================
 
 # The sign-off configuration reads the 6_final names
-$(top_dir)/9_final.odb: $(top_dir)/8_route.odb flow/scripts/top_final.tcl flow/scripts/top_stream.py \
+$(top_dir)/9_final.odb: $(top_dir)/8_eco.odb flow/scripts/top_final.tcl flow/scripts/top_stream.py \
                         $(TOP_BAND_GDS) $(TOP_BAND_LEF) $(top_final_config)
 	@mkdir -p $(top_views)
 	@echo "$@"; $(top_run) FINAL_STEP=final STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp \
-	  FINAL_PREFIX=$(top_dir)/6_final SPEF_INPUT=$(top_dir)/8_route.spef \
+	  FINAL_PREFIX=$(top_dir)/6_final SPEF_INPUT=$(top_dir)/8_eco.spef \
 	  $(top_openroad) flow/scripts/top_final.tcl \
 	  > $(top_log)/9_final.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/9_final.log; exit 1; }
 	@grep -E "^\[(INFO|ERROR)\] top_stream|final:" $(top_log)/9_final.log

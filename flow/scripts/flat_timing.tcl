@@ -111,6 +111,8 @@ set section none
 set partition_misses 0
 set design_misses    0
 set partition_partial 0
+set boundary_partial  0
+set design_partial    0
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated drivers} $line]} {
     set section unannotated
@@ -124,11 +126,7 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set inside [expr {[lsearch -exact $instances [lindex [split $driver /] 0]] >= 0}]
-  if {$section eq "partial"} {
-    incr partition_partial $inside
-    continue
-  }
-  if {$section ne "unannotated" || (!$inside && $design_spef eq "")} {
+  if {$section eq "none" || (!$inside && $design_spef eq "")} {
     continue
   }
   set pin [get_pins -quiet $driver]
@@ -138,6 +136,31 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $driver]
     set loads [llength [get_pins -quiet -of_objects $net]]
+  }
+
+  # A net that crosses into a partition is split between the two SPEFs: the
+  # design's ends at the partition pin, and the partition's own SPEF, read
+  # under the instance, carries the rest. Its driver reads as partly
+  # annotated. A partly annotated driver whose net stays outside every
+  # partition is a miss.
+  if {$section eq "partial"} {
+    if {$inside} {
+      incr partition_partial
+      continue
+    }
+    set crosses 0
+    foreach load [get_pins -quiet -of_objects $net] {
+      if {[lsearch -exact $instances [lindex [split [get_full_name $load] /] 0]] >= 0} {
+        set crosses 1
+        break
+      }
+    }
+    if {$crosses} {
+      incr boundary_partial
+    } else {
+      incr design_partial
+    }
+    continue
   }
   if {$loads > 0} {
     if {$inside} {
@@ -150,8 +173,8 @@ foreach line [split $annotation "\n"] {
 if {$partition_misses > 0} {
   stop "$partition_misses partition drivers with loads have no parasitics"
 }
-if {$design_spef ne "" && ($design_misses > 0 || $partial > 0)} {
-  stop "$design_misses $design drivers with loads have no parasitics and $partial are partly annotated"
+if {$design_spef ne "" && ($design_misses > 0 || $design_partial > 0)} {
+  stop "$design_misses $design drivers with loads have no parasitics and $design_partial outside the partitions are partly annotated"
 }
 
 # ============================================================================
@@ -285,7 +308,7 @@ puts $handle "flat timing  $design  mode $mode  corner $corner"
 puts $handle "netlists     $netlists"
 puts $handle "partitions   [llength $instances] copies of $partition, SPEF $::env(FLAT_PARTITION_SPEF)"
 puts $handle "design SPEF  [expr {$design_spef eq "" ? "none" : $design_spef}]"
-puts $handle "unannotated  $unannotated drivers ($design_misses with loads at $design level), $partial partly ($partition_partial from partitions)"
+puts $handle "unannotated  $unannotated drivers ($design_misses with loads at $design level), $partial partly ($partition_partial from partitions, $boundary_partial on nets into partitions)"
 puts $handle ""
 puts $handle [format "%-7s %12s %14s %12s" check "WNS (ps)" "TNS (ps)" violations]
 puts $handle [format "%-7s %12.1f %14.1f %12d" setup $setup_wns $setup_tns $setup_violations]

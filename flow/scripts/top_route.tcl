@@ -8,7 +8,8 @@ source flow/scripts/libraries.tcl
 
 set step $::env(ROUTE_STEP)
 set report_dir [file join $::env(BUILD_DIR) reports]
-set spef [file join $::env(BUILD_DIR) 8_route.spef]
+set stage $::env(STAGE_NAME)
+set spef [file join $::env(BUILD_DIR) $stage.spef]
 set route_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source $::env(SET_RC_TCL)
@@ -162,7 +163,7 @@ if {$step eq "route"} {
 
 if {$step in {func shift}} {
   source flow/scripts/clock_report.tcl
-  set clock_file [file join $report_dir 8_route_clocks.txt]
+  set clock_file [file join $report_dir ${stage}_clocks.txt]
   set insertion [band_insertion $::env(BAND_INSERTION)]
 
   if {$step eq "func"} {
@@ -187,7 +188,7 @@ if {$step in {func shift}} {
     unset_case_analysis [get_ports scan_en]
     clock_report "shift, scan_en free" $clock_file $insertion
     report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 \
-      > [file join $report_dir 8_route_shift_hold_paths.txt]
+      > [file join $report_dir ${stage}_shift_hold_paths.txt]
     puts [format "%-34s %.1f" "hold WNS fast, shift, scan_en free (ps)" [sta::worst_slack -corner fast -min]]
   }
 }

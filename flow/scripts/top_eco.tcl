@@ -1,0 +1,325 @@
+# ----------------------------------------------------------------------------
+# top_eco.tcl: timing and clock repair on the routed top
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(STAGE_INPUT)
+source flow/scripts/libraries.tcl
+source flow/scripts/clock_report.tcl
+
+set step $::env(ECO_STEP)
+set stage $::env(STAGE_NAME)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set report_dir [file join $::env(BUILD_DIR) reports]
+set route_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_dont_use $::env(DONT_USE)
+set ::clock_tree_built 1
+
+# Sign-off's mode constraints, so that the repair sees its port budgets
+if {$step eq "func"} {
+  read_sdc [lindex $::env(MODE_SDCS) 0]
+} else {
+  read_sdc [lindex $::env(MODE_SDCS) 1]
+
+  # OpenSTA passes no clock edge through a clock gate whose test enable is
+  # held at 1, which would leave the gated registers out of the repair. The
+  # shift value is held on the scan flops' SE pins instead.
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
+    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  }
+  set_case_analysis 1 $scan_enables
+}
+read_spef -corner slow $::env(SPEF_INPUT)
+read_spef -corner fast $::env(SPEF_INPUT)
+
+proc report_slack {label} {
+  puts [format "%-34s %8.1f" "setup WNS slow, $label (ps)" [sta::worst_slack -corner slow -max]]
+  puts [format "%-34s %8.1f" "setup TNS slow, $label (ps)" [sta::total_negative_slack -corner slow -max]]
+  puts [format "%-34s %8.1f" "hold WNS fast, $label (ps)" [sta::worst_slack -corner fast -min]]
+  puts [format "%-34s %8.1f" "hold WNS slow, $label (ps)" [sta::worst_slack -corner slow -min]]
+}
+report_slack "routed"
+
+# ============================================================================
+# Instance record
+# ============================================================================
+
+# Master, place and the net on every pin of each instance. Whatever differs
+# after the repair marks the nets whose wires are routed again.
+proc instance_record {} {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set record [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $record
+}
+
+set before [instance_record]
+
+# ============================================================================
+# Incremental global routing
+# ============================================================================
+
+set_routing_layers -signal $route_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every switching input drives one buffer at its pin. Clocks, the scan
+# enable (its own tree) and the scan inputs (their gates at the pins) are
+# left out.
+if {$step eq "func" && $::env(ECO_PORT_BUFFER) ne ""} {
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|s_axi_aclk|scan_clk_p\d|scan_en|scan_in\[\d+\])$} $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [string match BUF* [$first getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $units, 1.0), [[$block getDieArea] yMax] / double($units) - 1.0)}]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_PORT_BUFFER) \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
+    incr buffered
+  }
+  puts "eco: $buffered input ports buffered"
+}
+
+# ============================================================================
+# Port register clocks
+# ============================================================================
+
+# Sign-off holds the registers on port paths within 50 ps of their mean
+# arrival at every corner. The decoder output flops sit on short branches
+# of the group trees, so each clock net's early port registers get a chain
+# of delay buffers on their own, up to the mean.
+proc port_registers {} {
+  set skip [get_ports {clk s_axi_aclk scan_clk_p* scan_en scan_in* test_mode}]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $skip $port] < 0} {
+      lappend inputs $port
+    }
+  }
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+  }
+  set pins [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || ![dict exists $clock_pins [$inst getName]]} continue
+    dict set pins [$inst getName] [dict get $clock_pins [$inst getName]]
+  }
+  return [dict values $pins]
+}
+
+proc clock_location {inst} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+if {$step eq "func" && $::env(ECO_PORT_CLOCKS)} {
+  set port_pins [port_registers]
+  puts "eco: [llength $port_pins] port register clock pins"
+  set added 0
+  for {set round 1} {$round <= $::env(ECO_PORT_CLOCK_ROUNDS)} {incr round} {
+    sta::worst_slack -max
+    set arrival [dict create]
+    set clock_of [dict create]
+    set sums [dict create]
+    foreach pin $port_pins {
+      dict for {key ps} [clock_pin_arrivals $pin] {
+        lassign $key clock corner side
+        if {$corner eq "slow" && $side eq "max"} {
+          dict set arrival [get_full_name $pin] $ps
+          dict set clock_of [get_full_name $pin] $clock
+          dict lappend sums $clock $ps
+        }
+      }
+    }
+    set means [dict create]
+    dict for {clock values} $sums {
+      lassign [clock_statistics $values] count low mean high
+      dict set means $clock $mean
+      puts [format "eco port clocks round %d: %s, %d pins, mean %.1f ps, %.1f to %.1f ps" \
+              $round $clock $count $mean $low $high]
+    }
+
+    # Early pins grouped by their clock net
+    set groups [dict create]
+    foreach pin $port_pins {
+      set name [get_full_name $pin]
+      if {![dict exists $arrival $name]} continue
+      set mean [dict get $means [dict get $clock_of $name]]
+      if {$mean - [dict get $arrival $name] > $::env(ECO_PORT_CLOCK_PS)} {
+        dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+      }
+    }
+    set inserted 0
+    dict for {net_name pins} $groups {
+      set latest -1.0
+      foreach pin $pins {
+        set latest [expr {max($latest, [dict get $arrival [get_full_name $pin]])}]
+        set mean [dict get $means [dict get $clock_of [get_full_name $pin]]]
+      }
+      set count [expr {int(round(($mean - $latest) / $::env(CLOCK_DELAY_STEP_PS)))}]
+      set driver [[$block findNet $net_name] getFirstOutput]
+      if {$count < 1 || $driver eq "NULL"} continue
+      for {set index 0} {$index < $count} {incr index} {
+        incr added
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pins \
+          -location [clock_location [$driver getInst]] \
+          -buffer_name port_clock_$added -net_name port_clock_net_$added
+      }
+      incr inserted $count
+    }
+    puts "eco port clocks round $round: $inserted buffers on [dict size $groups] nets"
+    if {$inserted == 0} break
+  }
+  puts "eco: $added port clock buffers"
+}
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# Sign-off holds register clock pins to 60 ps of slew at TT. The leaves of
+# the port output clocks and the delay chains' last buffers drive flops
+# spread along the south strip, where the wire sets most of the slew, so
+# SS and TT read nearly alike and the slow corner stands in for TT. Each
+# buffer that drives a pin over the limit moves one size up.
+if {$step eq "func" && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  set ladder $::env(ECO_CLOCK_BUFFERS)
+  set resized 0
+  for {set round 1} {$round <= [llength $ladder]} {incr round} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] 1
+      }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $ladder] - 1} continue
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]]
+      incr count
+    }
+    puts "eco clock slew round $round: [dict size $drivers] drivers over the limit, $count resized"
+    incr resized $count
+    if {$count == 0} break
+  }
+  puts "eco: $resized clock buffers resized"
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+if {$step eq "func"} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+report_slack "repaired, estimated"
+
+# New and changed cells are legalized around the others, which stay put
+set after [instance_record]
+set changed {}
+dict for {name row} $after {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $row 0 2]} {
+    lappend changed $name
+  }
+}
+set changed [lsort $changed]
+puts "eco: [llength $changed] instances new or changed"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [file join $report_dir ${stage}_${step}_congestion.rpt]
+
+# ============================================================================
+# Wires of the changed nets
+# ============================================================================
+
+set after [instance_record]
+set nets [dict create]
+foreach record [list $before $after] other [list $after $before] {
+  dict for {name row} $record {
+    if {[dict exists $other $name] && [dict get $other $name] eq $row} continue
+    foreach {pin net_name} [lindex $row 3] {
+      dict set nets $net_name 1
+    }
+  }
+}
+set destroyed 0
+foreach net_name [dict keys $nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $nets] nets changed, $destroyed wires removed"
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+detailed_route -output_drc [file join $report_dir ${stage}_${step}_drc.rpt] \
+  -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1
+check_antennas -report_file [file join $report_dir ${stage}_${step}_antennas.txt]
+write_db $::env(STAGE_OUTPUT)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(SPEF_OUTPUT)

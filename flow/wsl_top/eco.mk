@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# eco.mk: wsl_top repair on the routed database
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Inputs that drive anything but one buffer get one at the pin
+TOP_ECO_PORT_BUFFER       := BUFx4_ASAP7_75t_L
+
+# ============================================================================
+# Port register clocks
+# ============================================================================
+
+# Early port registers get delay buffers on their clock pins, up to the
+# mean arrival of their clock's port registers. One round, because the new
+# clock nets have no extracted parasitics until they are routed.
+TOP_ECO_PORT_CLOCKS       := 1
+TOP_ECO_PORT_CLOCK_PS     := 20
+TOP_ECO_PORT_CLOCK_ROUNDS := 1
+
+# ============================================================================
+# Clock slew
+# ============================================================================
+
+# Clock buffers that drive a register clock pin over this slew at SS move
+# one size up the ladder
+TOP_ECO_CLOCK_SLEW_PS     := 55
+TOP_ECO_CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+                             BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Margins and the hold buffer share as after the tree
+TOP_ECO_ROUTE_ITERATIONS  := 64
