@@ -85,14 +85,13 @@ global_route -start_incremental
 # Port buffers
 # ============================================================================
 
-# Every switching input drives one buffer at its pin. Clocks, the scan
-# enable (its own tree) and the scan inputs (their gates at the pins) are
-# left out.
+# Every switching input drives one buffer at its pin. Clocks and the scan
+# enable, whose tree starts at the pin, are left out.
 if {$step eq "func" && $::env(ECO_PORT_BUFFER) ne ""} {
   set buffered 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|s_axi_aclk|scan_clk_p\d|scan_en|scan_in\[\d+\])$} $name]} {
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|s_axi_aclk|scan_clk_p\d|scan_en)$} $name]} {
       continue
     }
     set net [$bterm getNet]
