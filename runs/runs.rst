@@ -23,6 +23,7 @@ top-place-5          wsl_top   placement       -115.1      -18.8       -39.8    
 top-route-1          wsl_top   clock tree      -425.8      -128.5      -188.6     running   n/a    10,118 um2    da9c9e2
 top-route-2          wsl_top   clock tree      -184.7      -81.0       -6.6       0         n/a    10,996 um2    72273d3
 top-route-3          wsl_top   routed, GDS     -238.0      -86.1       -67.5      0         0      10,496 um2    779009e
+top-route-4          wsl_top   routed, GDS     -270.0      -164.5      -41.6      0         0      10,352 um2    6d48311
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -48,3 +49,9 @@ top-route-3 found the cause of that: the crossbar's vertical wiring filled
 ``top-route-3.rst``, with the placement trials and the 105 um spine; its row
 gives the routed top on the 105 um spine (top_w0), from the route stage's
 own extraction; its DRC figure is the router's.
+top-route-4 rebuilt both levels on a new machine, held the AXI registers
+under their pins and the configuration synchronizer in the spine through
+global placement, routed the top again and ran sign-off whole on its
+routed database before any repair; it also ran the first ECO stage. It is
+recorded in ``top-route-4.rst``; its row gives the route stage's own
+extraction, its cell area is that after the tree.

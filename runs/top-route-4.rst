@@ -109,6 +109,10 @@ repository whose build folder points at it). Checks that pass: lock, size,
 design, structure, crossings, placement, equiv, bench, coverage, grid,
 gatesim, parasitics, corners, macros, power and lvs; structure, equiv and
 gatesim fail only because their pending rows no longer match a miss. The
+static drop passes with the bumps (ir): 8.18 mV (1.17%) on VDD and 8.78 mV
+(1.25%) on VSS against 1.9%. The layout checks (drc, 110 of 459 windows
+done after 45 minutes), routing, rtl and mutants had not reported when this
+record was written; they stand in ``signoff/pending`` as not reported. The
 shift run of the testbench now passes on the final netlist (gatesim 24 of
 25, the 25th being the stale pending row). Misses:
 
@@ -186,9 +190,9 @@ nets changed, wires removed            8,517, 2,343
 
 The incremental detailed routing that follows did not stay incremental:
 its first iteration ended with 18,870 violations over the whole die (the
-cause was not looked into), and its second iteration, sharing the machine with the sign-off
-run above, had not finished after 30 minutes. The run was stopped when
-this record was written, so the ECO stage has no routed result and no
+cause was not looked into), and its second iteration, sharing the machine
+with the sign-off run above, stood at 80% with 5,098 violations after 30
+minutes. It was stopped there to give the sign-off run the machine, so the ECO stage has no routed result and no
 sign-off figure, and its shift session has not run. The scan inputs need
 port buffers too (sign-off's port check lists them); the stage now
 buffers every input but the clocks and the scan enable.

@@ -13,39 +13,35 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
 generator red; ports on the spine edge to the west. The top after routing
-(run top-route-3, drawn from its routed database): partitions grey, the
-crossbar's landing buffers and ports the dense column in the lower spine,
-ingress and AXI in the north strip.
+(run top-route-4, drawn from its routed database by `flow/scripts/picture.py`):
+partitions grey, the crossbar's ports and landing buffers the dense column
+in the lower spine, the AXI registers under their pins in the north-west
+corner, ingress and distributor in the north-east.
 
 ## Status
 
-The design is not signed off. The partition meets placed timing at SS
-(+292 ps) and has been taken to GDS and passes sign-off whole in both modes
-(band-route-2). The top's detailed routing ran out of this machine's 47 GB
-in top-route-2; top-route-3 found the cause: on the 70 um spine the
-crossbar's own wiring asked global routing for 81% of all vertical tracks
-beside it (90% of M3). The spine is now 105 um wide (die 284.256 x
-788.130 um, Specification, section 3.2), and with per-layer routing
-adjustments the peak beside the crossbar is 58% of M3 and 67% of M5. On the
-wider spine the top places at -82.6 ps setup at SS (limit -50 ps), on the
-partition row tag to landing buffer paths; after its clock tree (102.9 ps
-of skew between top registers) setup is -157.9 ps and hold -11.1 ps at FF
-(top-route-3). The top is now routed: detailed routing ended with no
-violation after eight iterations (a peak of 47.8 GB, which took a 24 GB
-swap file beside this machine's 47 GB), and the final stage wrote its GDS
-with the partitions' layouts and its views. On the route stage's own
-extraction, with no repair after routing, setup is -238.0 ps (the AXI
-reset input into the mask table) and hold -67.5 ps at FF (AXI address
-inputs), -29.5 ps in shift. Sign-off of the routed top (top-route-3) passes lock,
-design, bench, coverage, grid, macros, mutants, placement, parasitics,
-power, lvs and the timing set-up checks, and misses slack, electrical,
-clock skew and slew and the shift gate-level test; its static drop passes
-(VDD 1.08%, VSS 1.32% against 1.9%); the layout checks had not reported. Each miss stands in
-`signoff/pending` with its figure.
-The figures of the tree on the 70 um spine (top-route-2: 154
-ps of skew between top registers, setup -185 ps, hold within 7 ps at FF,
-48 of 48 chains shifting in simulation) no longer describe the current
-floorplan. The RTL is frozen at 89af108 (Specification, section 14).
+The design is not signed off. The partition passes sign-off whole in both
+modes (band-route-2, rebuilt and signed off again in top-route-4 with the
+same figures). The top is placed, has its clock tree and is routed without
+violations (top-route-4): placed setup -224.3 ps at SS (limit -50 ps),
+after the tree -239.0 ps with 98.3 ps of skew between top registers, after
+routing -270.0 ps. The worst paths run from a partition's row tag through
+its landing buffer and a port's arbitration into another landing buffer's
+``freed_registered``; the tag alone spends about 235 ps between the
+partition pin and its landing buffer. Sign-off of the routed top before any
+repair (top-route-4) passes lock, size, design, structure, crossings,
+placement, equiv, bench, coverage, gatesim, grid, parasitics, corners,
+macros, power, ir (VDD 1.17%, VSS 1.25%) and lvs, and misses slack (setup -270.0 ps, hold -41.6 ps at
+FF), electrical (156 slew pins, 37 scan inputs without a port buffer) and
+clocks (clock pin slew 149 ps at TT against 60 ps, port register skew 52.5
+ps against 50 ps); its drc, routing, rtl and mutant checks had not
+reported when these figures were written. The ECO
+stage on the routed database (`make top-eco`) repaired setup to -212.8 ps
+and hold to +5.0 ps on its estimate; its incremental detailed routing had
+not finished when these figures were written, so no sign-off figure rests
+on it. Each miss stands in `signoff/pending` with its figure. The RTL is
+frozen at 89af108 (Specification, section 14); the testbench changed after
+it (cae80be) so that no port is judged while the chains shift.
 
 The targets against the figures measured so far are given below. Figures
 after placement rest on estimated parasitics and ideal clocks, and the top's
@@ -81,26 +77,38 @@ rest on the partition's abstract, so they are estimates.
 | top scan shift simulation on the routed netlist | every chain | 48 of 48 | top-route-3 |
 | top flat timing | statement of work | fails its own annotation check (2,525 drivers partly annotated, the nets split at the partitions), no slack figure | top-route-3 |
 | top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.08%, VSS 1.32% at 103 mW | top-route-3 (second database) |
+| partition rebuilt on a new machine, sign-off whole | SIGNOFF PASS | PASS (28 checks; setup +190.7 ps, hold +1.7 ps) | top-route-4, 6d48311 |
+| top placed with the AXI and synchronizer anchors: setup WNS at SS (estimate) | WNS >= -0.050 ns | -224.3 ps (TNS -96.1 ns) | top-route-4, 6d48311 |
+| top after the clock tree: setup WNS at SS, hold WNS at FF (func, shift), skew between top registers | >= 0; none set | -239.0 ps, -8.9 ps, +5.0 ps; 98.3 ps | top-route-4, 6d48311 |
+| top routed: router DRC; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0 after 8 iterations; -270.0 ps (TNS -164.5 ns), -41.6 ps | top-route-4, 6d48311 |
+| top sign-off, whole, before the ECO | SIGNOFF PASS | not passed: slack and electrical miss; see `runs/top-route-4.rst` for every check | top-route-4, b9b0337 |
+| top static drop (sign-off ir, bumps as pad footprints on M9), before the ECO | 1.9% | PASS: VDD 1.17%, VSS 1.25% | top-route-4, b9b0337 |
+| top scan shift simulation on the routed netlist, before the ECO | every chain | 48 of 48 | top-route-4, b9b0337 |
+| top ECO stage, func session: setup WNS at SS, hold WNS at FF (estimate before its routing) | >= 0 | -212.8 ps, +5.0 ps | top-route-4, b9b0337 |
+| top flat timing (own script), func at SS and FF, before the ECO | >= 0 | setup -235.5 ps, hold -87.7 ps at SS and -57.3 ps at FF (partition row data into the landing buffers) | top-route-4, b9b0337 |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
 and golden vectors; full-size RTL of both levels, frozen; the testbench's
-twelve runs at both levels under sign-off; the four-state check;
-constraints for both levels and modes; both levels through placement at
-their targets (top-place-4); the partition through GDS and sign-off in both
-modes (band-route-2), with its scan shift simulation and flat timing;
-coverage; the top's scan stitching; CI.
+twelve runs at both levels under sign-off, now passing on the top's final
+netlist too; the four-state check; constraints for both levels and modes;
+both levels through placement; the partition through GDS and sign-off in
+both modes, with its scan shift simulation and flat timing; coverage; the
+top's scan stitching; the top routed without violations, with its GDS and
+views; flat timing across the hierarchy, whose annotation check now passes
+the nets split at the partition pins; CI.
 
-Open: the top's timing after routing (an ECO stage on the routed
-database for setup, hold, slew and port skew); the decoder outputs that
-follow scan data in shift; its layout checks; flat timing; the memory
-of the top's detailed routing, which needs more than this machine's 47 GB
-(a swap file served); flat timing at the
-top, which needs the routed top, and the scan shift simulation on the
-routed top's netlist; the top's placed setup miss of 83 ps on the partition row
-tag to landing buffer paths (185 ps after the tree on the 70 um spine); the planned cell counts, which the
-specification corrects (the partition is smaller and the top's crossbar
-larger than planned). The runs are in `runs/`.
+Open: the top's setup (-270 ps after routing, the row tag through the
+crossbar's arbitration) and hold (-42 ps at FF); the ECO stage's first run
+on the routed top, whose incremental routing had not finished; the top's
+clock pin slew at TT and port register skew (the ECO stage's clock steps,
+not yet judged by sign-off); the scan inputs without a port buffer (the
+ECO stage's port step now buffers them, not yet run); the flat hold misses
+of 57 to 88 ps on the partition row data into the landing buffers, which
+sign-off at the top, timing the partitions by their views, reads as 30 ps;
+the memory of the top's detailed routing, which needs more than this
+machine's 47 GB (a swap file served, added by hand); the planned cell
+counts, which the specification corrects. The runs are in `runs/`.
 
 Known weaknesses, found by reading the runs and not yet acted on: the
 partition abstract's routing blockage covers its spine-edge pins and leaves
@@ -135,7 +143,8 @@ every result and is never committed.
 | `make band-final` | partition: scan stitching, clock tree, routing, fill and GDS (about 40 minutes) |
 | `make band-views top-place` | partition views, then the top through placement |
 | `make checks` | floorplan, layer, Vt and scan targets on the placed partition |
-| `make top-final` | top: scan stitching by shift group, clock tree, routing, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
+| `make top-eco` | top: the ECO stage on the routed database (port buffers, port register clocks, clock slew, setup and hold in func, hold in shift, incremental routing) |
+| `make top-final` | top: scan stitching by shift group, clock tree, routing, the ECO stage, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
 | `make scan-shift-band scan-shift-top` | scan shift simulation of every chain on the routed netlists (Icarus) |
 | `make flat-timing-band flat-timing` | flat timing in sta with each partition copy's SPEF, func and shift at SS and FF |
 | `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level |
