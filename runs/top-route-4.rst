@@ -112,7 +112,9 @@ gatesim fail only because their pending rows no longer match a miss. The
 static drop passes with the bumps (ir): 8.18 mV (1.17%) on VDD and 8.78 mV
 (1.25%) on VSS against 1.9%. The layout checks (drc, 110 of 459 windows
 done after 45 minutes), routing, rtl and mutants had not reported when this
-record was written; they stand in ``signoff/pending`` as not reported. The
+record was written; the first three stand in ``signoff/pending`` as not
+reported. The mutant check passes in CI on the same testbench (30 of 30
+and 19 of 20, survivor 90), so it has no pending row. The
 shift run of the testbench now passes on the final netlist (gatesim 24 of
 25, the 25th being the stale pending row). Misses:
 
