@@ -95,5 +95,5 @@ post-checks: scan-shift-band scan-shift-selftest scan-shift-top flat-timing-band
 
 .PHONY: test
 
-test: model-test vectors signoff-bench signoff-mutants fourstate band-place band-check checks band-views signoff-early
+test: model-test flat-spef-test vectors signoff-bench signoff-mutants fourstate band-place band-check checks band-views signoff-early
 	@echo "make test: every step passed"

@@ -22,6 +22,8 @@ POST_TOP_NETLIST    ?= build/wsl_top/6_final.v
 POST_TOP_SPEF       ?= build/wsl_top/6_final.spef
 POST_TOP_CHAINS     ?= build/wsl_top/reports/scan_chains.csv
 
+POST_BAND_INSTANCES ?= u_band0 u_band1 u_band2 u_band3 u_band4 u_band5 u_band6 u_band7
+
 POST_SLOW_LIBS      ?= $(TOP_KIT_SLOW_LIBS) $(TOP_SRAM_LIB)
 POST_FAST_LIBS      ?= $(TOP_KIT_FAST_LIBS) $(TOP_SRAM_LIB)
 
@@ -76,7 +78,7 @@ scan-shift-selftest:
 # fails if any did
 flat_run = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DESIGN=$(3) FLAT_OUT=$(4) \
 	  FLAT_LIBS="$$( [ $(2) = slow ] && echo '$(POST_SLOW_LIBS)' || echo '$(POST_FAST_LIBS)' )" \
-	  FLAT_NETLISTS="$(5)" FLAT_PARTITION=$(6) FLAT_PARTITION_SPEF=$(7) FLAT_SPEF=$(8) FLAT_SDC="$(9)" \
+	  FLAT_NETLISTS="$(5)" FLAT_PARTITION=$(6) FLAT_SPEF=$(7) FLAT_SDC="$(8)" \
 	  $(POST_STA) -no_init -threads $(POST_THREADS) -exit flow/scripts/flat_timing.tcl \
 	  > $(4)/flat_$(1)_$(2).log 2>&1
 
@@ -84,13 +86,22 @@ flat_report = if grep -q "^flat timing: PASS" $(1)/flat_$(2)_$(3).log; then \
 	  echo "PASS  $(2) $(3)"; else echo "FAIL  $(2) $(3)  ($(1)/flat_$(2)_$(3).log)"; failed=1; fi; \
 	  grep -hE "^(setup|hold|into|out_of|chain|incomplete|status)|FAIL" $(1)/flat_$(2)_$(3).log | sed 's/^/      /' || true
 
+# The stitcher on a toy design of two levels, in CI
+.PHONY: flat-spef-test
+flat-spef-test:
+	PYTHONPYCACHEPREFIX=build/pytest/pycache $(POST_PYTHON) -m pytest -p no:cacheprovider -q tests/flat/test_flat_spef.py
+
+# The top's and the partition's SPEF, joined at the partition pins
+flat_stitch = $(POST_PYTHON) flow/scripts/flat_spef.py $(1) $(POST_BAND_SPEF) wsl_band $(2) $(POST_BAND_INSTANCES)
+
 flat-timing:
 	mkdir -p $(POST_DIR)/flat_top
+	$(call flat_stitch,$(POST_TOP_SPEF),$(POST_DIR)/flat_top/flat.spef)
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    start=$$(date +%s); \
-	    $(call flat_run,$${mode},$${corner},wsl_top,$(POST_DIR)/flat_top,$(POST_TOP_NETLIST) $(POST_BAND_NETLIST),wsl_band,$(POST_BAND_SPEF),$(POST_TOP_SPEF),constraints/wsl_top_$$mode.sdc) || true; \
+	    $(call flat_run,$${mode},$${corner},wsl_top,$(POST_DIR)/flat_top,$(POST_TOP_NETLIST) $(POST_BAND_NETLIST),wsl_band,$(POST_DIR)/flat_top/flat.spef,constraints/wsl_top_$$mode.sdc) || true; \
 	    $(call flat_report,$(POST_DIR)/flat_top,$${mode},$${corner}); \
 	    echo "      $$(( $$(date +%s) - start )) s"; \
 	  done; \
@@ -102,7 +113,7 @@ flat-timing-band:
 	failed=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    $(call flat_run,$${mode},$${corner},wsl_band,$(POST_DIR)/flat_band,$(POST_BAND_NETLIST),,,$(POST_BAND_SPEF),constraints/wsl_band_$$mode.sdc) || true; \
+	    $(call flat_run,$${mode},$${corner},wsl_band,$(POST_DIR)/flat_band,$(POST_BAND_NETLIST),,$(POST_BAND_SPEF),constraints/wsl_band_$$mode.sdc) || true; \
 	    $(call flat_report,$(POST_DIR)/flat_band,$${mode},$${corner}); \
 	  done; \
 	done; \
@@ -113,24 +124,31 @@ flat-timing-band:
 flat-timing-selftest:
 	mkdir -p $(POST_DIR)/flat_bad
 	head -c 2000000 $(POST_BAND_SPEF) > $(POST_DIR)/flat_bad/cut.spef
-	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,,$(POST_DIR)/flat_bad/none.spef,constraints/wsl_band_func.sdc); then \
+	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,$(POST_DIR)/flat_bad/none.spef,constraints/wsl_band_func.sdc); then \
 	  echo "flat timing self-test: a missing SPEF passed"; exit 1; fi
 	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad/flat_func_slow.log
-	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,,$(POST_DIR)/flat_bad/cut.spef,constraints/wsl_band_func.sdc); then \
+	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,$(POST_DIR)/flat_bad/cut.spef,constraints/wsl_band_func.sdc); then \
 	  echo "flat timing self-test: a cut SPEF passed"; exit 1; fi
 	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad/flat_func_slow.log
 	awk '/^\*D_NET/ { nets++ } nets < 2000' $(POST_BAND_SPEF) > $(POST_DIR)/flat_bad/short.spef
-	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,,$(POST_DIR)/flat_bad/short.spef,constraints/wsl_band_func.sdc); then \
+	if $(call flat_run,func,slow,wsl_band,$(POST_DIR)/flat_bad,$(POST_BAND_NETLIST),,$(POST_DIR)/flat_bad/short.spef,constraints/wsl_band_func.sdc); then \
 	  echo "flat timing self-test: a SPEF without most nets passed"; exit 1; fi
 	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad/flat_func_slow.log
 	@echo "flat timing self-test: a missing, a cut and a short SPEF fail as they must"
 
 # A top SPEF that lost one load of a net outside the partitions must stop
-# the run, while the nets split at the partition pins pass
+# the run once stitched; so must the top's SPEF unstitched, and the
+# stitcher itself on a partition that the top does not hold
 flat-timing-selftest-top:
 	mkdir -p $(POST_DIR)/flat_bad_top
 	$(POST_PYTHON) tests/flat/partial_spef.py $(POST_TOP_SPEF) $(POST_DIR)/flat_bad_top/partial.spef u_band
-	if $(call flat_run,func,slow,wsl_top,$(POST_DIR)/flat_bad_top,$(POST_TOP_NETLIST) $(POST_BAND_NETLIST),wsl_band,$(POST_BAND_SPEF),$(POST_DIR)/flat_bad_top/partial.spef,constraints/wsl_top_func.sdc); then \
+	$(call flat_stitch,$(POST_DIR)/flat_bad_top/partial.spef,$(POST_DIR)/flat_bad_top/flat.spef)
+	if $(call flat_run,func,slow,wsl_top,$(POST_DIR)/flat_bad_top,$(POST_TOP_NETLIST) $(POST_BAND_NETLIST),wsl_band,$(POST_DIR)/flat_bad_top/flat.spef,constraints/wsl_top_func.sdc); then \
 	  echo "flat timing self-test: a top SPEF with a cut load passed"; exit 1; fi
 	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad_top/flat_func_slow.log
-	@echo "flat timing self-test: a top SPEF with a cut load fails as it must"
+	if $(call flat_run,func,slow,wsl_top,$(POST_DIR)/flat_bad_top,$(POST_TOP_NETLIST) $(POST_BAND_NETLIST),wsl_band,$(POST_TOP_SPEF),constraints/wsl_top_func.sdc); then \
+	  echo "flat timing self-test: an unstitched top SPEF passed"; exit 1; fi
+	grep "^flat timing: FAIL" $(POST_DIR)/flat_bad_top/flat_func_slow.log
+	if $(POST_PYTHON) flow/scripts/flat_spef.py $(POST_TOP_SPEF) $(POST_BAND_SPEF) wsl_band $(POST_DIR)/flat_bad_top/none.spef u_nowhere; then \
+	  echo "flat timing self-test: the stitcher passed a partition that the top does not hold"; exit 1; fi
+	@echo "flat timing self-test: a top SPEF with a cut load, an unstitched top SPEF and a missing partition fail as they must"

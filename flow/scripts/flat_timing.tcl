@@ -86,15 +86,24 @@ proc read_parasitics {args} {
   }
 }
 
-# A partition's SPEF is read once for every copy, under its instance path
-foreach instance $instances {
-  read_parasitics -path $instance $::env(FLAT_PARTITION_SPEF)
-}
-
+# With partitions, the design's SPEF must be the stitched one that
+# flow/scripts/flat_spef.py writes: OpenSTA keeps one parasitic network for
+# each flat net, so a partition's SPEF read under its instance path beside
+# the top's would leave every net across a partition pin with only one of
+# its two halves.
 set design_spef $::env(FLAT_SPEF)
 if {$design_spef eq ""} {
   lappend incomplete "no parasitics for the $design level (FLAT_SPEF empty), so its own wires are timed as ideal"
 } else {
+  must_exist $design_spef
+  if {$instances ne ""} {
+    set handle [open $design_spef r]
+    set header [read $handle 2000]
+    close $handle
+    if {![string match {*PROGRAM "flat_spef.py"*} $header]} {
+      stop "$design_spef is not stitched at the partition pins (flat_spef.py)"
+    }
+  }
   read_parasitics $design_spef
 }
 
@@ -104,14 +113,13 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   stop "report_parasitic_annotation gave no counts"
 }
 
-# A driver without parasitics counts only where its net has a load. One
-# inside a partition means that the partition's SPEF does not match its
-# netlist.
+# A driver without parasitics counts only where its net has a load. Any
+# partly annotated driver is a miss: a net that crosses a partition pin is
+# one net in the stitched SPEF.
 set section none
 set partition_misses 0
 set design_misses    0
 set partition_partial 0
-set boundary_partial  0
 set design_partial    0
 foreach line [split $annotation "\n"] {
   if {[regexp {^Found \d+ unannotated drivers} $line]} {
@@ -129,6 +137,14 @@ foreach line [split $annotation "\n"] {
   if {$section eq "none" || (!$inside && $design_spef eq "")} {
     continue
   }
+  if {$section eq "partial"} {
+    if {$inside} {
+      incr partition_partial
+    } else {
+      incr design_partial
+    }
+    continue
+  }
   set pin [get_pins -quiet $driver]
   if {$pin ne ""} {
     set net [get_nets -of_objects $pin]
@@ -136,31 +152,6 @@ foreach line [split $annotation "\n"] {
   } else {
     set net [get_nets -quiet $driver]
     set loads [llength [get_pins -quiet -of_objects $net]]
-  }
-
-  # A net that crosses into a partition is split between the two SPEFs: the
-  # design's ends at the partition pin, and the partition's own SPEF, read
-  # under the instance, carries the rest. Its driver reads as partly
-  # annotated. A partly annotated driver whose net stays outside every
-  # partition is a miss.
-  if {$section eq "partial"} {
-    if {$inside} {
-      incr partition_partial
-      continue
-    }
-    set crosses 0
-    foreach load [get_pins -quiet -of_objects $net] {
-      if {[lsearch -exact $instances [lindex [split [get_full_name $load] /] 0]] >= 0} {
-        set crosses 1
-        break
-      }
-    }
-    if {$crosses} {
-      incr boundary_partial
-    } else {
-      incr design_partial
-    }
-    continue
   }
   if {$loads > 0} {
     if {$inside} {
@@ -170,11 +161,11 @@ foreach line [split $annotation "\n"] {
     }
   }
 }
-if {$partition_misses > 0} {
-  stop "$partition_misses partition drivers with loads have no parasitics"
+if {$partition_misses > 0 || $partition_partial > 0} {
+  stop "$partition_misses partition drivers with loads have no parasitics and $partition_partial are partly annotated"
 }
 if {$design_spef ne "" && ($design_misses > 0 || $design_partial > 0)} {
-  stop "$design_misses $design drivers with loads have no parasitics and $design_partial outside the partitions are partly annotated"
+  stop "$design_misses $design drivers with loads have no parasitics and $design_partial are partly annotated"
 }
 
 # ============================================================================
@@ -306,9 +297,9 @@ if {$incomplete ne ""} {
 set handle [open $summary w]
 puts $handle "flat timing  $design  mode $mode  corner $corner"
 puts $handle "netlists     $netlists"
-puts $handle "partitions   [llength $instances] copies of $partition, SPEF $::env(FLAT_PARTITION_SPEF)"
-puts $handle "design SPEF  [expr {$design_spef eq "" ? "none" : $design_spef}]"
-puts $handle "unannotated  $unannotated drivers ($design_misses with loads at $design level), $partial partly ($partition_partial from partitions, $boundary_partial on nets into partitions)"
+puts $handle "partitions   [llength $instances] copies of $partition"
+puts $handle "SPEF         [expr {$design_spef eq "" ? "none" : $design_spef}]"
+puts $handle "unannotated  $unannotated drivers ($design_misses with loads at $design level, $partition_misses in partitions), $partial partly"
 puts $handle ""
 puts $handle [format "%-7s %12s %14s %12s" check "WNS (ps)" "TNS (ps)" violations]
 puts $handle [format "%-7s %12.1f %14.1f %12d" setup $setup_wns $setup_tns $setup_violations]
