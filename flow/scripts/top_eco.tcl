@@ -268,6 +268,18 @@ dict for {name row} $after {
 }
 set changed [lsort $changed]
 puts "eco: [llength $changed] instances new or changed"
+
+# A session that changed nothing keeps the routed database as it is: each
+# detailed routing run goes over the whole die, however small the change
+if {![llength $changed]} {
+  global_route -end_incremental
+  puts "eco: nothing changed, routing kept"
+  write_db $::env(STAGE_OUTPUT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(SPEF_OUTPUT)
+  exit
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -sorted $changed [$inst getName]] < 0} {
