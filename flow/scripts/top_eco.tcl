@@ -308,10 +308,15 @@ foreach record [list $before $after] other [list $after $before] {
     }
   }
 }
+
+# Every signal wire is removed, and the detailed router works from the
+# global routes. Removing only the changed nets' wires left the router
+# (top-route-4's first ECO run) rerouting the whole die anyway, and then
+# stopping in its third iteration on a pin of an untouched register with no
+# access point left (DRT-1231).
 set destroyed 0
-foreach net_name [dict keys $nets] {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} continue
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
