@@ -170,6 +170,14 @@ the worst of them as 30 ps. The views' clock-to-output on these ports is
 therefore later than the flat netlist's, and the top's hold repair does
 not see the difference.
 
+Correction (top-eco-1): these flat figures are wrong. Flat timing read the
+partition's SPEF under each instance path beside the top's, and OpenSTA
+then kept only one half of each net across a partition pin; the "split
+nets" that the annotation check let through were exactly those. With one
+SPEF stitched at the partition pins, the same database reads setup -280.0
+ps and hold -30.1 ps at SS, hold -41.6 ps at FF, as sign-off does; the
+views were not at fault.
+
 7. ECO stage on the routed top
 ==============================
 

@@ -13,7 +13,7 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
 generator red; ports on the spine edge to the west. The top after routing
-(run top-route-4, drawn from its routed database by `flow/scripts/picture.py`):
+(run top-eco-1, drawn from its final database by `flow/scripts/picture.py`):
 partitions grey, the crossbar's ports and landing buffers the dense column
 in the lower spine, the AXI registers under their pins in the north-west
 corner, ingress and distributor in the north-east.
@@ -22,26 +22,25 @@ corner, ingress and distributor in the north-east.
 
 The design is not signed off. The partition passes sign-off whole in both
 modes (band-route-2, rebuilt and signed off again in top-route-4 with the
-same figures). The top is placed, has its clock tree and is routed without
-violations (top-route-4): placed setup -224.3 ps at SS (limit -50 ps),
-after the tree -239.0 ps with 98.3 ps of skew between top registers, after
-routing -270.0 ps. The worst paths run from a partition's row tag through
-its landing buffer and a port's arbitration into another landing buffer's
-``freed_registered``; the tag alone spends about 235 ps between the
-partition pin and its landing buffer. Sign-off of the routed top before any
-repair (top-route-4) passes lock, size, design, structure, crossings,
-placement, equiv, bench, coverage, gatesim, grid, parasitics, corners,
-macros, power, ir (VDD 1.17%, VSS 1.25%) and lvs, and misses slack (setup -270.0 ps, hold -41.6 ps at
-FF), electrical (156 slew pins, 37 scan inputs without a port buffer) and
-clocks (clock pin slew 149 ps at TT against 60 ps, port register skew 52.5
-ps against 50 ps); its drc, routing, rtl and mutant checks had not
-reported when these figures were written. The ECO
-stage on the routed database (`make top-eco`) repaired setup to -212.8 ps
-and hold to +5.0 ps on its estimate; its incremental detailed routing had
-not finished when these figures were written, so no sign-off figure rests
-on it. Each miss stands in `signoff/pending` with its figure. The RTL is
+same figures). The top is routed, repaired by its ECO stage, filled and
+streamed (top-eco-1, database built from the ECO stage's func session), and
+`signoff` has run whole on it in both modes at every corner: it passes
+lock, size, design, structure, crossings, placement, equiv, bench,
+coverage, grid, macros, gatesim, parasitics, power (102.6 mW), corners,
+mutants, lvs, exceptions, constrained, sdc, ir (VDD 1.28%, VSS 1.39%
+against 1.9%), drc (no marker outside the rules that stock blocks break,
+459 of 2,291 windows), routing and rtl. It misses slack, electrical and
+clocks, each in `signoff/pending` with its figure: setup -261.5 ps at SS
+(the partition row tag through its landing buffer and a port's arbitration
+into another landing buffer's `freed_registered`: the tag crosses up to
+600 um of spine to the crossbar at its south end before the arbitration), hold -24.4 ps at SS and -12.4 ps
+at FF on the row data into the landing entries; 47 pins over the slew
+limit and 20 outputs without a port buffer; clock pin slew 126 ps at TT
+against 60 ps on 251 register pins. The ECO stage's shift session (71 hold
+buffers) and its second routing were not in that database. The RTL is
 frozen at 89af108 (Specification, section 14); the testbench changed after
-it (cae80be) so that no port is judged while the chains shift.
+it (cae80be) so that no port is judged while the chains shift. Figures
+below name their run and commit; top-eco-1 ran the flow of ad44207.
 
 The targets against the figures measured so far are given below. Figures
 after placement rest on estimated parasitics and ideal clocks, and the top's
@@ -85,30 +84,42 @@ rest on the partition's abstract, so they are estimates.
 | top static drop (sign-off ir, bumps as pad footprints on M9), before the ECO | 1.9% | PASS: VDD 1.17%, VSS 1.25% | top-route-4, b9b0337 |
 | top scan shift simulation on the routed netlist, before the ECO | every chain | 48 of 48 | top-route-4, b9b0337 |
 | top ECO stage, func session: setup WNS at SS, hold WNS at FF (estimate before its routing) | >= 0 | -212.8 ps, +5.0 ps | top-route-4, b9b0337 |
-| top flat timing (own script), func at SS and FF, before the ECO | >= 0 | setup -235.5 ps, hold -87.7 ps at SS and -57.3 ps at FF (partition row data into the landing buffers) | top-route-4, b9b0337 |
+| top flat timing (own script), func at SS and FF, before the ECO | >= 0 | figures withdrawn: that run read the nets across the partition pins with half their parasitics; stitched (a8ca93a) on the same database, setup -280.0 ps, hold -30.1 ps at SS and -41.6 ps at FF | top-route-4, top-eco-1 |
+| top ECO stage, func session routed: setup WNS at SS, hold WNS at SS and FF (stage's extraction) | >= 0 | -261.5 ps (TNS -134.5 ns), -17.6 ps, -6.9 ps; router 0 violations after 8 iterations | top-eco-1, ad44207 |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | not passed: slack, electrical and clocks open (signoff/pending); the 23 other checks pass, drc, routing and rtl among them | top-eco-1, ad44207 |
+| top setup and hold slack (sign-off) | >= 0 | setup -261.5 ps SS, -45.7 ps TT; hold -24.4 ps SS, -12.4 ps FF in func, -24.1 ps SS in shift | top-eco-1, ad44207 |
+| top clock pin slew at TT (sign-off) | 60 ps | 126.3 ps on 251 of 9,224 pins; port register skew passes (33.7 ps for clk at SS) | top-eco-1, ad44207 |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.28%, VSS 1.39% at 102.6 mW | top-eco-1, ad44207 |
+| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (260,158 markers in 18 rules that stock blocks break) | top-eco-1, ad44207 |
+| top scan shift simulation on the routed netlist | every chain | 48 of 48 | top-eco-1, ad44207 |
+| top flat timing (own script, stitched SPEF), after the ECO | >= 0 | setup -271.5 ps, hold -27.1 ps at SS in func; hold -14.3 ps FF in func, -38.8 ps SS and -30.8 ps FF in shift | top-eco-1, ad44207 |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
 and golden vectors; full-size RTL of both levels, frozen; the testbench's
-twelve runs at both levels under sign-off, now passing on the top's final
+twelve runs at both levels under sign-off, passing on the top's final
 netlist too; the four-state check; constraints for both levels and modes;
 both levels through placement; the partition through GDS and sign-off in
 both modes, with its scan shift simulation and flat timing; coverage; the
-top's scan stitching; the top routed without violations, with its GDS and
-views; flat timing across the hierarchy, whose annotation check now passes
-the nets split at the partition pins; CI.
+top's scan stitching; the top routed, repaired and streamed with the
+partitions, and signed off whole in both modes with drc, routing, lvs and
+ir passing; the top's scan shift simulation; flat timing across the
+hierarchy on one SPEF stitched at the partition pins; CI.
 
-Open: the top's setup (-270 ps after routing, the row tag through the
-crossbar's arbitration) and hold (-42 ps at FF); the ECO stage's first run
-on the routed top, whose incremental routing had not finished; the top's
-clock pin slew at TT and port register skew (the ECO stage's clock steps,
-not yet judged by sign-off); the scan inputs without a port buffer (the
-ECO stage's port step now buffers them, not yet run); the flat hold misses
-of 57 to 88 ps on the partition row data into the landing buffers, which
-sign-off at the top, timing the partitions by their views, reads as 30 ps;
-the memory of the top's detailed routing, which needs more than this
-machine's 47 GB (a swap file served, added by hand); the planned cell
-counts, which the specification corrects. The runs are in `runs/`.
+Open: the top's setup (-261.5 ps, the row tag's way to the crossbar at the
+south end of the spine ahead of the arbitration; the flow has no remedy
+for it, and a change of floorplan or of the RTL's row link is the next
+step) and hold (-24.4
+ps at SS, -12.4 ps at FF after the ECO); the ECO stage's shift session,
+whose 71 hold buffers were not in the signed-off database; 20 outputs
+(scan_out among them) without a port buffer, which the ECO stage does not
+yet add; 47 slew pins; clock pin slew at TT on the leaves of the ports'
+output clocks, which the ECO's upsizing left at 126 ps (46 drivers already
+at the largest buffer); the ECO stage routes the whole die again (57
+minutes, 47.7 GB peak, with a swap file added by hand), and its estimate
+counts changed nets by wire load models, 49 ps short of the routed setup;
+the planned cell counts, which the specification corrects. The runs are in
+`runs/`.
 
 Known weaknesses, found by reading the runs and not yet acted on: the
 partition abstract's routing blockage covers its spine-edge pins and leaves
@@ -146,7 +157,7 @@ every result and is never committed.
 | `make top-eco` | top: the ECO stage on the routed database (port buffers, port register clocks, clock slew, setup and hold in func, hold in shift, incremental routing) |
 | `make top-final` | top: scan stitching by shift group, clock tree, routing, the ECO stage, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
 | `make scan-shift-band scan-shift-top` | scan shift simulation of every chain on the routed netlists (Icarus) |
-| `make flat-timing-band flat-timing` | flat timing in sta with each partition copy's SPEF, func and shift at SS and FF |
+| `make flat-timing-band flat-timing` | flat timing in sta, func and shift at SS and FF; at the top on one SPEF in which `flow/scripts/flat_spef.py` joins the top's and each partition copy's halves of every net at the partition pin |
 | `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the own checks and the hand-off views |
 
