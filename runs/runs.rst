@@ -24,7 +24,7 @@ top-route-1          wsl_top   clock tree      -425.8      -128.5      -188.6   
 top-route-2          wsl_top   clock tree      -184.7      -81.0       -6.6       0         n/a    10,996 um2    72273d3
 top-route-3          wsl_top   routed, GDS     -238.0      -86.1       -67.5      0         0      10,496 um2    779009e
 top-route-4          wsl_top   routed, GDS     -270.0      -164.5      -41.6      0         0      10,352 um2    6d48311
-top-eco-1            wsl_top   sign-off        -261.5      -132.1      -12.4      0         0      10,496 um2    ad44207
+top-eco-1            wsl_top   sign-off        -272.0      -133.0      -12.2      0         0      10,501 um2    ad44207
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -59,5 +59,6 @@ extraction, its cell area is that after the tree.
 top-eco-1 fixed flat timing (one SPEF stitched at the partition pins), ran
 the ECO stage on top-route-4's routed top, and ran sign-off whole on the
 result; it is recorded in ``top-eco-1.rst``. Its row gives sign-off's
-figures (setup at SS, hold at FF in func); the database is the ECO stage's
-func session, since its shift session was stopped.
+figures (setup at SS, hold at FF in func) on database B, the result of both
+of the ECO stage's sessions (SIGNOFF OPEN); database A, the func session
+alone, is recorded there too.

@@ -23,15 +23,15 @@ wsl_top,bench_stream_end_ns,2967
 wsl_top,bench_stream_start_ns,1368
 wsl_top,bench_window_cycles,128
 wsl_top,bench_workload_window_cycles,160
-wsl_top,cell_area_um2,10496
+wsl_top,cell_area_um2,10501.2
 wsl_top,core_area_um2,222059
 wsl_top,die_area_um2,224031
 wsl_top,excepted_endpoints,0
 wsl_top,exceptions,4
-wsl_top,hold_slack_ns,-0.024381
+wsl_top,hold_slack_ns,-0.019783
 wsl_top,period_ns,1
-wsl_top,power_mw,102.624
-wsl_top,setup_slack_ns,-0.261455
+wsl_top,power_mw,102.635
+wsl_top,setup_slack_ns,-0.272001
 wsl_top,synth_cells,52061
 wsl_top,timed_endpoints,42488
-wsl_top,wire_length_um,1.89049e+06
+wsl_top,wire_length_um,1.89059e+06

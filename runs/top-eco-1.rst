@@ -14,9 +14,11 @@ band-route-2 as rebuilt there), this run:
 - ran the ECO stage (``make top-eco``) twice: the first run stopped in its
   detailed routing, the second removed every signal wire first and routed
   from the global routes (section 3);
-- built the final database, GDS and views from the ECO's result
-  (``make top-final``) and ran ``signoff`` whole on it (sections 4 and 5);
-- ran the scan shift simulation and flat timing on that final database
+- built the final database, GDS and views and ran ``signoff`` whole,
+  first on the ECO stage's func session alone (database A), then on the
+  result of both its sessions (database B, the stage as committed)
+  (sections 4 and 5);
+- ran the scan shift simulation and flat timing on both final databases
   (section 6).
 
 Flow commits: a8ca93a (flat timing), 7716637 and ad44207 (ECO stage); RTL
@@ -103,26 +105,35 @@ and the router works from the global routes: eight iterations, 49,305,
 
 Its shift session then found hold -11.6 ps at FF and -18.6 ps at SS on
 70 scan-in endpoints and inserted 71 hold buffers, which started another
-routing of the whole die. That routing was stopped at 50% of its first
-iteration, to leave time for sign-off in this session. The final database
-was therefore built from the func session's routed output: ``8_eco_func.odb``
-and its SPEF were copied by hand to ``8_eco.odb`` and ``8_eco.spef``, and
-the stage's two report sessions were run on them by hand with the stage's
-own commands. The shift session's 71 hold buffers are not in this
-database, and its shift hold misses stand as measured.
+routing of the whole die. That routing was first stopped at 50% of its
+first iteration, to be sure of one sign-off run in this session: database
+A was built from the func session's routed output (``8_eco_func.odb`` and
+its SPEF copied by hand to ``8_eco.odb`` and ``8_eco.spef``, the stage's
+two report sessions run on them by hand with the stage's own commands).
 
-From the func session's extraction (``reports/8_eco_summary.txt``):
+The shift session was then run again on its own, by hand, with the stage's
+command and inputs (only its output names differed, and were copied to
+``8_eco.odb`` and ``8_eco.spef``): the same 71 hold buffers, all 75,983
+signal wires removed, eight iterations to 0 violations in 48 minutes
+(43.7 GB peak). Its result, database B, is what ``make top-eco`` gives from
+the committed files; the report sessions were run on it as above.
 
-=====================================  ==============  ==============
-figure                                 routed          after the ECO
-=====================================  ==============  ==============
-setup WNS at SS, func                  -270.0 ps       -261.5 ps
-setup TNS at SS, func                  -164.5 ns       -134.5 ns
-hold WNS at SS / FF, func              -29.0 / -41.6   -17.6 / -6.9 ps
-top register skew at SS (clk)          129.0 ps        117.3 ps
-cells                                  73,266          74,324
-detailed-routed wire                   1.887 m         1.890 m
-=====================================  ==============  ==============
+From the stage's extraction (``reports/8_eco_summary.txt`` and the
+report sessions' logs):
+
+=====================================  ================  ================  ================
+figure                                 routed            database A        database B
+=====================================  ================  ================  ================
+setup WNS at SS, func                  -270.0 ps         -261.5 ps         -272.0 ps
+setup TNS at SS, func                  -164.5 ns         -134.5 ns         -134.3 ns
+hold WNS at SS / FF, func              -29.0 / -41.6     -17.6 / -6.9      -5.6 / -7.4 ps
+hold WNS at SS / FF, shift             n/a / -41.6       -18.6 / -11.6     +21.4 / +4.9 ps
+top register skew at SS (clk)          129.0 ps          117.3 ps          126.7 ps
+cells                                  73,266            74,324            74,395
+=====================================  ================  ================  ================
+
+Routing the whole die again for 71 buffers moved setup by 10.5 ps, which
+is the noise of a full detailed route on this die.
 
 The worst setup path is still the partition row tag through its landing
 buffer and a port's arbitration into another landing buffer's
@@ -136,94 +147,103 @@ northern partitions' row ports.
 4. Final database
 =================
 
-``make top-final`` on the database above, ten threads, 5 minutes:
+``make top-final`` on each database, ten threads, 5 minutes each:
 346,356 fill and decap cells, 12,633 taps, the eight partitions, no
 unplaced instance; the GDS streamed with the partition's GDS merged (184
 cells); the top's SS and FF views. ``doc/images/wsl_top_routed.png`` is
-drawn from this final database by ``flow/scripts/picture.py``.
+drawn from database B's final database by ``flow/scripts/picture.py``.
 
 5. Sign-off, whole
 ==================
 
-``signoff run signoff/wsl_top.toml -j 14 --record`` on the final database
-above, 44 minutes (drc 31 minutes, routing 44). Verdict: SIGNOFF FAIL,
-23 checks passed; slack, clocks and electrical open (on the pending list);
-drc, routing and rtl failed only because their pending rows, written when
-those checks had not reported, matched no miss: all three pass, and the
-rows are removed. The report lines that matter::
+``signoff run signoff/wsl_top.toml -j 14 --record`` ran whole on each final
+database, 44 minutes (A) and 48 minutes (B), drc taking 31 minutes and
+routing 41 to 44.
+
+On database A the verdict was SIGNOFF FAIL: 23 checks passed, slack,
+clocks and electrical open, and drc, routing and rtl failed only because
+their pending rows, written in top-route-4 when those checks had not
+reported, matched no miss. All three passed; the rows were removed.
+
+On database B (the stage as committed) the verdict is **SIGNOFF OPEN**: 26
+checks pass, and slack, clocks and electrical are open, each on the
+pending list with its figure. The report lines that matter::
 
     PASS  drc          the deck ran on 459 of the die's 2291 windows;
-                       260158 markers lie in 18 rules that stock blocks
+                       259712 markers lie in 18 rules that stock blocks
                        break too, and are not judged
-    PASS  routing      6 of 7 items passed (the 7th: the stale pending row)
+    PASS  routing      6 of 6 items passed
     PASS  lvs          7 of 7 items passed
-    PASS  ir           VDD 1.2764 % (at most 1.9), VSS 1.3943 %
+    PASS  ir           VDD 1.2761 % (at most 1.9), VSS 1.394 %
     PASS  power        102.6 mW (banks 73.7 mW, clock 7.2 mW)
-    OPEN  slack        setup/func/SS -0.26145 ns, u_band4/row_tag[8] to
+    OPEN  slack        setup/func/SS -0.272 ns, u_band4/row_tag[8] to
                        u_crossbar/g_landing[4].u_landing/freed_registered[1];
-                       1376 of 19829 endpoints, 132.1 ns in all
-                       setup/func/TT -0.045676 ns, dec_ack[7] to
+                       1315 of 19829 endpoints, 133 ns in all
+                       setup/func/TT -0.042232 ns, dec_ack[7] to
                        u_release_scoreboard/ack_captured[7]
-                       hold/func/SS -0.024381 ns, u_band3/row_data[39] to
-                       landing 3's entry_data[525]; 18 endpoints
-                       hold/func/FF -0.012375 ns, 56 endpoints
-                       hold/shift/SS -0.02406 ns, hold/shift/FF -0.014163 ns
-    OPEN  electrical   slew/func/SS 47 pins over, worst wire46285/A 0.6625 ns;
+                       hold/func/SS -0.01161 ns, u_band6/row_data[104] to
+                       landing 6's entry_data[590]; 9 endpoints
+                       hold/func/FF -0.012174 ns, 40 endpoints
+                       hold/shift/SS -0.019783 ns, hold/shift/FF -0.006015 ns
+    OPEN  electrical   slew/func/SS 40 pins over, worst wire46285/A 0.6641 ns;
                        port_buffers: 20 ports meet logic with no buffer
                        (scan_out[0], scan_out[1], ...)
-    OPEN  clocks       slew/func/TT 126.28 ps (at most 60) on 251 of 9224
-                       pins; port skew passes (clk 33.7 ps at SS)
+    OPEN  clocks       slew/func/TT 128.44 ps (at most 60) on 252 of 9224
+                       pins; port skew passes (clk 34.5 ps at SS)
 
-Against the whole run of the routed top before the ECO (top-route-4):
+=============================  ======================  ======================  ======================
+figure                         top-route-4, routed     top-eco-1, A            top-eco-1, B
+=============================  ======================  ======================  ======================
+verdict                        FAIL (3 not reported)   FAIL (stale rows)       OPEN
+setup WNS SS / TT              -270.0 / -47.1 ps       -261.5 / -45.7 ps       -272.0 / -42.2 ps
+setup endpoints missing        1,543 (160 ns)          1,376 (132 ns)          1,315 (133 ns)
+hold WNS SS / FF, func         -29.0 / -41.6 ps        -24.4 / -12.4 ps        -11.6 / -12.2 ps
+hold WNS SS / FF, shift        -30.2 / -41.6 ps        -24.1 / -14.2 ps        -19.8 / -6.0 ps
+slew pins over at SS           156                     47                      40
+inputs without a buffer        37                      0 (20 outputs remain)   0 (20 outputs remain)
+clock pin slew at TT           149.2 ps, 973 pins      126.3 ps, 251 pins      128.4 ps, 252 pins
+port register skew, clk SS     52.5 ps (1 over)        33.7 ps                 34.5 ps
+drc, routing, rtl              not reported            pass                    pass
+static drop VDD / VSS          1.17% / 1.25%           1.28% / 1.39%           1.28% / 1.39%
+=============================  ======================  ======================  ======================
 
-==========================  =========================  =========================
-figure                      top-route-4, routed        top-eco-1, after the ECO
-==========================  =========================  =========================
-setup WNS SS / TT           -270.0 / -47.1 ps          -261.5 / -45.7 ps
-setup endpoints missing     1,543 (160 ns)             1,376 (132 ns)
-hold WNS SS / FF, func      -29.0 / -41.6 ps           -24.4 / -12.4 ps
-hold WNS SS, shift          -30.2 ps                   -24.1 ps
-slew pins over at SS        156                        47
-inputs without a buffer     37                         0 (20 outputs remain)
-clock pin slew at TT        149.2 ps, 973 pins         126.3 ps, 251 pins
-port register skew, clk SS  52.5 ps (1 over)           33.7 ps (passes)
-drc, routing, rtl           not reported               pass
-static drop VDD / VSS       1.17% / 1.25%              1.28% / 1.39%
-==========================  =========================  =========================
+The top has now run through every sign-off check in both modes at every
+corner, and only slack, electrical and clocks miss.
 
-With drc, routing and rtl passing, the top has now run through every
-sign-off check in both modes at every corner.
+6. Own checks on the final databases
+====================================
 
-6. Own checks on the final database
-===================================
+On each final database, ``make flat-timing scan-shift-top`` (one thread
+each, beside the sign-off runs):
 
-On the same final database, ``make flat-timing scan-shift-top`` (one
-thread each, beside the sign-off run):
+- Scan shift simulation: 48 of 48 chains shift a pattern in and out on
+  both (2,022 shift cycles, 12 and 13 minutes of simulation).
+- Flat timing on the stitched SPEF (76,053 top nets in A, 2,520 joined at
+  the partition pins, 0 drivers partly annotated). Worst boundary paths:
+  the row tag into the crossbar for setup, the row data into the landing
+  entries for hold.
 
-- Scan shift simulation: 48 of 48 chains shift a pattern in and out (2,022
-  shift cycles, 12 minutes of simulation).
-- Flat timing on the stitched SPEF (76,053 top nets, 2,520 joined at the
-  partition pins, 0 drivers partly annotated):
-
-=========  ==================  ==================  =============================================
-run        setup WNS (ps)      hold WNS (ps)       worst boundary path
-=========  ==================  ==================  =============================================
-func, SS   -271.5 (1,426)      -27.1 (41)          both: row tag and row data into the crossbar
-func, FF   +22.6               -14.3 (111)         hold: ``u_band3`` row_data[39] to landing 3
-shift, SS  -3,925.7 (142)      -38.8 (158)         hold: ``u_band6`` row_data[104] to landing 6
-shift, FF  -3,485.7 (142)      -30.8 (46)          hold: ``u_band6`` row_data[104] to landing 6
-=========  ==================  ==================  =============================================
+=========  ==================  ==================  ==================  ==================
+run        A: setup WNS (ps)   A: hold WNS (ps)    B: setup WNS (ps)   B: hold WNS (ps)
+=========  ==================  ==================  ==================  ==================
+func, SS   -271.5 (1,426)      -27.1 (41)          -282.0 (1,353)      -15.1 (25)
+func, FF   +22.6               -14.3 (111)         +25.8               -14.8 (79)
+shift, SS  -3,925.7 (142)      -38.8 (158)         -3,929.0 (142)      -23.3 (155)
+shift, FF  -3,485.7 (142)      -30.8 (46)          -3,489.7 (142)      -26.1 (36)
+=========  ==================  ==================  ==================  ==================
 
 The shift setup figure is the kit's scan flops' setup check on D, which no
 SE value turns off, between shift phases (as in top-route-4); sign-off's
-shift setup passes. Hold reads 3 to 10 ps worse in flat timing than in
-sign-off on the same paths.
+shift setup passes. Hold reads 3 to 20 ps worse in flat timing than in
+sign-off on the same paths, setup 10 ps worse.
 
 7. Not run or not finished
 ==========================
 
-- The ECO stage's shift session on this database (71 hold buffers on the
-  scan inputs' paths, then the whole die routed again); see section 3.
+- ``make top-eco`` itself end to end: its two sessions ran as one make
+  run for the func session and by hand for the shift session (section 3).
+- ``make signoff`` from a clean checkout (both levels, about six hours
+  on this machine).
 - Output port buffers: the ECO stage buffers inputs only.
 - Any change for the row tag's setup path; the flow alone has no remedy
   for up to 600 um of wire from the partition pin to the crossbar ahead of

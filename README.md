@@ -23,24 +23,23 @@ corner, ingress and distributor in the north-east.
 The design is not signed off. The partition passes sign-off whole in both
 modes (band-route-2, rebuilt and signed off again in top-route-4 with the
 same figures). The top is routed, repaired by its ECO stage, filled and
-streamed (top-eco-1, database built from the ECO stage's func session), and
-`signoff` has run whole on it in both modes at every corner: it passes
-lock, size, design, structure, crossings, placement, equiv, bench,
-coverage, grid, macros, gatesim, parasitics, power (102.6 mW), corners,
-mutants, lvs, exceptions, constrained, sdc, ir (VDD 1.28%, VSS 1.39%
-against 1.9%), drc (no marker outside the rules that stock blocks break,
-459 of 2,291 windows), routing and rtl. It misses slack, electrical and
-clocks, each in `signoff/pending` with its figure: setup -261.5 ps at SS
-(the partition row tag through its landing buffer and a port's arbitration
+streamed (top-eco-1, database B: both sessions of the ECO stage), and
+`signoff` has run whole on it in
+both modes at every corner: SIGNOFF OPEN, 26 checks passing, among them
+drc (no marker outside the rules that stock blocks break, 459 of 2,291
+windows), routing, lvs, rtl, gatesim, mutants, power (102.6 mW) and ir
+(VDD 1.28%, VSS 1.39% against 1.9%). Three checks miss, each in
+`signoff/pending` with its figure: slack, with setup -272.0 ps at SS (the
+partition row tag through its landing buffer and a port's arbitration
 into another landing buffer's `freed_registered`: the tag crosses up to
-600 um of spine to the crossbar at its south end before the arbitration), hold -24.4 ps at SS and -12.4 ps
-at FF on the row data into the landing entries; 47 pins over the slew
-limit and 20 outputs without a port buffer; clock pin slew 126 ps at TT
-against 60 ps on 251 register pins. The ECO stage's shift session (71 hold
-buffers) and its second routing were not in that database. The RTL is
-frozen at 89af108 (Specification, section 14); the testbench changed after
-it (cae80be) so that no port is judged while the chains shift. Figures
-below name their run and commit; top-eco-1 ran the flow of ad44207.
+600 um of spine to the crossbar at its south end before the arbitration)
+and hold -11.6 ps at SS and -12.2 ps at FF on the row data into the
+landing entries; electrical, with 40 pins over the slew limit and 20
+outputs without a port buffer; clocks, with clock pin slew 128 ps at TT
+against 60 ps on 252 register pins. The RTL is frozen at 89af108
+(Specification, section 14); the testbench changed after it (cae80be) so
+that no port is judged while the chains shift. Figures below name their
+run and commit; top-eco-1 ran the flow of ad44207.
 
 The targets against the figures measured so far are given below. Figures
 after placement rest on estimated parasitics and ideal clocks, and the top's
@@ -85,14 +84,14 @@ rest on the partition's abstract, so they are estimates.
 | top scan shift simulation on the routed netlist, before the ECO | every chain | 48 of 48 | top-route-4, b9b0337 |
 | top ECO stage, func session: setup WNS at SS, hold WNS at FF (estimate before its routing) | >= 0 | -212.8 ps, +5.0 ps | top-route-4, b9b0337 |
 | top flat timing (own script), func at SS and FF, before the ECO | >= 0 | figures withdrawn: that run read the nets across the partition pins with half their parasitics; stitched (a8ca93a) on the same database, setup -280.0 ps, hold -30.1 ps at SS and -41.6 ps at FF | top-route-4, top-eco-1 |
-| top ECO stage, func session routed: setup WNS at SS, hold WNS at SS and FF (stage's extraction) | >= 0 | -261.5 ps (TNS -134.5 ns), -17.6 ps, -6.9 ps; router 0 violations after 8 iterations | top-eco-1, ad44207 |
-| top sign-off, whole, both modes, every corner | SIGNOFF PASS | not passed: slack, electrical and clocks open (signoff/pending); the 23 other checks pass, drc, routing and rtl among them | top-eco-1, ad44207 |
-| top setup and hold slack (sign-off) | >= 0 | setup -261.5 ps SS, -45.7 ps TT; hold -24.4 ps SS, -12.4 ps FF in func, -24.1 ps SS in shift | top-eco-1, ad44207 |
-| top clock pin slew at TT (sign-off) | 60 ps | 126.3 ps on 251 of 9,224 pins; port register skew passes (33.7 ps for clk at SS) | top-eco-1, ad44207 |
-| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.28%, VSS 1.39% at 102.6 mW | top-eco-1, ad44207 |
-| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (260,158 markers in 18 rules that stock blocks break) | top-eco-1, ad44207 |
-| top scan shift simulation on the routed netlist | every chain | 48 of 48 | top-eco-1, ad44207 |
-| top flat timing (own script, stitched SPEF), after the ECO | >= 0 | setup -271.5 ps, hold -27.1 ps at SS in func; hold -14.3 ps FF in func, -38.8 ps SS and -30.8 ps FF in shift | top-eco-1, ad44207 |
+| top ECO stage routed, func and shift sessions: setup WNS at SS, hold WNS at SS and FF in func, at FF in shift (stage's extraction) | >= 0 | -272.0 ps (TNS -134.3 ns), -5.6 ps, -7.4 ps, +4.9 ps; router 0 violations after 8 iterations | top-eco-1 (database B), ad44207 |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical and clocks open (signoff/pending); 26 checks pass, drc, routing, lvs and rtl among them | top-eco-1 (database B), ad44207 |
+| top setup and hold slack (sign-off) | >= 0 | setup -272.0 ps SS, -42.2 ps TT; hold -11.6 ps SS, -12.2 ps FF in func, -19.8 ps SS, -6.0 ps FF in shift | top-eco-1 (database B), ad44207 |
+| top clock pin slew at TT (sign-off) | 60 ps | 128.4 ps on 252 of 9,224 pins; port register skew passes (34.5 ps for clk at SS) | top-eco-1 (database B), ad44207 |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.28%, VSS 1.39% at 102.6 mW | top-eco-1 (database B), ad44207 |
+| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (259,712 markers in 18 rules that stock blocks break) | top-eco-1 (database B), ad44207 |
+| top scan shift simulation on the routed netlist | every chain | 48 of 48 | top-eco-1 (databases A and B), ad44207 |
+| top flat timing (own script, stitched SPEF), after the ECO | >= 0 | setup -282.0 ps, hold -15.1 ps at SS in func; hold -14.8 ps FF in func, -23.3 ps SS and -26.1 ps FF in shift | top-eco-1 (database B), ad44207 |
 
 Closed: specification, interface and review table; Murphi models of the
 release protocol and the crossbar pipeline; reference model with its tests
@@ -106,20 +105,21 @@ partitions, and signed off whole in both modes with drc, routing, lvs and
 ir passing; the top's scan shift simulation; flat timing across the
 hierarchy on one SPEF stitched at the partition pins; CI.
 
-Open: the top's setup (-261.5 ps, the row tag's way to the crossbar at the
+Open: the top's setup (-272.0 ps, the row tag's way to the crossbar at the
 south end of the spine ahead of the arbitration; the flow has no remedy
 for it, and a change of floorplan or of the RTL's row link is the next
-step) and hold (-24.4
-ps at SS, -12.4 ps at FF after the ECO); the ECO stage's shift session,
-whose 71 hold buffers were not in the signed-off database; 20 outputs
-(scan_out among them) without a port buffer, which the ECO stage does not
-yet add; 47 slew pins; clock pin slew at TT on the leaves of the ports'
-output clocks, which the ECO's upsizing left at 126 ps (46 drivers already
-at the largest buffer); the ECO stage routes the whole die again (57
-minutes, 47.7 GB peak, with a swap file added by hand), and its estimate
-counts changed nets by wire load models, 49 ps short of the routed setup;
-the planned cell counts, which the specification corrects. The runs are in
-`runs/`.
+step) and hold (-11.6 ps at SS, -12.2 ps at FF in func, -19.8 ps at SS in
+shift, after the ECO); 20 outputs (scan_out among them) without a port
+buffer, which the ECO stage does not yet add; 40 slew pins; clock pin
+slew at TT on the leaves of the ports' output clocks, which the ECO's
+upsizing left at 128 ps (46 drivers already at the largest buffer); the
+ECO stage routes the whole die again in each of its two sessions (48 to
+57 minutes, up to 47.7 GB, with a swap file added by hand), and its
+estimate counts changed nets by wire load models, 49 ps short of the
+routed setup; `make top-eco` and `make signoff` have not run end to end
+in one make run (top-eco-1 ran the ECO stage's shift session by hand with
+its own command); the planned cell counts, which the specification
+corrects. The runs are in `runs/`.
 
 Known weaknesses, found by reading the runs and not yet acted on: the
 partition abstract's routing blockage covers its spine-edge pins and leaves
