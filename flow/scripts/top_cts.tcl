@@ -68,6 +68,8 @@ if {$step eq "tree"} {
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_UM) \
+    -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_UM) \
     -balance_levels \
     -repair_clock_nets \
     -dont_use_dummy_load

@@ -31,9 +31,18 @@ add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -off
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.800 -offset 2.000
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.200 -pitch 25.000 -offset 21.800
+# A second M8 pair midway between the mesh pairs. The first pair lies at
+# y = 21.8 um, above the south strip, whose cells then drew their current
+# up 20 um of M7 alone: 3.40% drop on VSS at the functional peak
+# (ir-maps-1). M8 carries no signals.
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.200 -pitch 25.000 -offset $::env(PDN_M8_MID_OFFSET_UM)
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 3.200 -pitch 25.000 -offset 21.800
 
-add_pdn_connect -grid top -layers {M1 M2}
+# Rail vias at a set pitch: at the minimum one, pdngen's arrays put 9.7
+# million V1 cuts under the rails, the largest shape set the detailed
+# router loaded (V1 9,874,359 shapes against M1's 1,798,522), while the
+# rails carry the current of a few cells between two M2 to M5 vias
+add_pdn_connect -grid top -layers {M1 M2} -cut_pitch [list $::env(PDN_RAIL_CUT_PITCH_UM) $::env(PDN_RAIL_CUT_PITCH_UM)]
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # Wider cut pitches on V6 and V8, where pdngen's default arrays break the

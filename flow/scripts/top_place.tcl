@@ -83,11 +83,16 @@ set_dont_touch $clock_muxes
 estimate_parasitics -placement
 repair_design
 
-detailed_placement
+# Repair can drop a buffer of a long net over a partition, further from the
+# nearest row than legalization's default search (DPL-0036 on one wire
+# buffer with the clock multiplexers held), so the search reaches across
+# half a partition
+set displacement [list $::env(PLACE_MAX_DISPLACEMENT_UM) $::env(PLACE_MAX_DISPLACEMENT_UM)]
+detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
 
-detailed_placement
+detailed_placement -max_displacement $displacement
 optimize_mirroring
 global_connect
 estimate_parasitics -placement

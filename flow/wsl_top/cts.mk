@@ -28,6 +28,14 @@ TOP_CTS_ROOT_BUFFER       := BUFx12_ASAP7_75t_L
 # (top-route-5).
 TOP_CTS_CLUSTER_SIZE      := 10
 TOP_CTS_CLUSTER_UM        := 20
+# The builder counts each clock gate and partition as a macro sink, and by
+# default clusters them four to a leaf within up to 357 um: the ingress
+# clock gate at the north edge then hung on a leaf 340 um away, whose wire
+# repair buffered into a path 126 ps later than the port registers' mean at
+# FF while balanced at SS (top-route-5, the syn_data capture flops, 3,044
+# hold buffers). Clock gates are clustered within the leaf diameter.
+TOP_CTS_MACRO_CLUSTER_SIZE := 4
+TOP_CTS_MACRO_CLUSTER_UM  := 20
 
 # Register clock pin slew is reported against sign-off's TT limit, at the
 # slowest loaded corner, which bounds it

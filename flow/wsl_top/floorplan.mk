@@ -25,6 +25,11 @@ TOP_SPINE_UNITS       := u_crossbar u_spine_pipe u_window_seq u_release_scoreboa
 TOP_BUMP_PITCH_UM     := 50.0
 TOP_BUMP_PAD_UM       := 16.0
 
+# Power grid: M1 to M2 rail via pitch, and the offset of the second M8 pair
+# that lies midway between the mesh pairs (and over the south strip)
+TOP_PDN_RAIL_CUT_PITCH_UM := 0.432
+TOP_PDN_M8_MID_OFFSET_UM  := 9.300
+
 # Units held in the east half of the north strip, under the syndrome pins
 TOP_NORTH_UNITS       := u_ingress
 

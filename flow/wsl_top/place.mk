@@ -30,6 +30,10 @@ TOP_PORT_BUFFER       :=
 # repair so that none is cloned
 TOP_CLOCK_MUXES       := 13
 
+# Legalization's search after repair, in um each way: half a partition's
+# height, so that a buffer dropped over a partition finds a row
+TOP_PLACE_MAX_DISPLACEMENT_UM := 90
+
 TOP_SETUP_MARGIN_NS   := 0.0
 TOP_WNS_TARGET_NS     := -0.050
 TOP_SLVT_SHARE_MAX    := 0.32
