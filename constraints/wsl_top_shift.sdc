@@ -20,6 +20,22 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan flops take their scan inputs
 set_case_analysis 1 [get_ports scan_en]
 
+# Functional data pins of the scan flops. With scan_en at 1 every scan
+# flop's SE pin is 1, since the scan enable reaches it through buffers
+# only, and the flop then takes SI: its D pin is not selected. The kit's
+# scan flop keeps one setup and one hold check on D with no condition,
+# which would time the functional inputs against the shift clocks and
+# have hold repair add shift delay to paths that are critical in func
+# (the decoder credit inputs, top-route-6). The clock tree stage fails if
+# any scan flop's SE pin is not 1 under these constraints.
+set scan_data_pins {}
+foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
+  lappend scan_data_pins [get_pins [get_full_name $cell]/D]
+}
+if {[llength $scan_data_pins]} {
+  set_false_path -to $scan_data_pins
+}
+
 source constraints/wsl_top_common.sdc
 
 # ============================================================================

@@ -56,6 +56,14 @@ if {$step eq "tree"} {
   # Clock tree
   # ==========================================================================
 
+  # Placement held the clock multiplexers from repair. The tree builder and
+  # the balance below reconnect their pins (ODB-0370 on a held one), and
+  # repair after the tree must buffer their select inputs (RSZ-3006), so
+  # they are released. Repair leaves clock nets, and so the multiplexers,
+  # single.
+  set clock_muxes [get_cells u_clock_reset/*/u_select_gate]
+  unset_dont_touch $clock_muxes
+
   repair_clock_inverters
 
   # The tree builder counts each partition's insertion from its view and
@@ -309,6 +317,18 @@ if {$step eq "tree"} {
 if {$step eq "shift"} {
   set ::clock_tree_built 1
   read_sdc $::env(SHIFT_SDC)
+
+  # The shift constraints leave the scan flops' D pins out, on the ground
+  # that scan_en sets every SE pin to 1
+  set scan_flops 0
+  foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
+    set enable [get_pins [get_full_name $cell]/SE]
+    if {[sta::pin_sim_logic_value $enable] ne "1"} {
+      error "top_cts: [get_full_name $enable] is not 1 in shift"
+    }
+    incr scan_flops
+  }
+  puts "shift: SE is 1 on all $scan_flops scan flops"
   unset_case_analysis [get_ports scan_en]
   estimate_parasitics -placement
 
@@ -317,6 +337,8 @@ if {$step eq "shift"} {
   # would then delay port paths that are critical in func. Buffers at each
   # multiplexer's shift clock input bring every branch to the latest of its
   # phase. The branches below the multiplexers were balanced in func.
+  set clock_muxes [get_cells u_clock_reset/*/u_select_gate]
+  unset_dont_touch $clock_muxes
   set buffer_delay $::env(CLOCK_DELAY_STEP_PS)
   set added 0
   for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
