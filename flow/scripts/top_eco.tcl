@@ -257,6 +257,80 @@ if {$step eq "func" && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
 }
 
 # ============================================================================
+# Clock net slew
+# ============================================================================
+
+# The tree builder's clones of the group multiplexers and some clock gates
+# drive their subtree's first buffer over a long wire: 536 ps of slew at
+# SS on the distributor gate's output, against the 320 ps limit
+# (top-route-6). Neither repair_design nor the resize above reaches them.
+# Each clock net whose loads see more than the limit gets a strong buffer
+# at its driver, or its driver moves one size up when it is a ladder
+# buffer.
+if {$step eq "func" && $::env(ECO_CLOCK_NET_SLEW_PS) ne ""} {
+  set ladder $::env(ECO_CLOCK_BUFFERS)
+
+  # Clock nets, from the clock ports to the register and partition pins
+  set clock_nets {}
+  set queue {}
+  foreach name {clk s_axi_aclk scan_clk_p0 scan_clk_p1 scan_clk_p2 scan_clk_p3} {
+    lappend queue [[$block findBTerm $name] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      set out [$inst getFirstOutput]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+
+  set buffered 0
+  set resized 0
+  foreach net $clock_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} continue
+      set worst [expr {max($worst, [get_property $pin slew_max] * [sta::unit_scale time] / 1e-12)}]
+    }
+    if {$worst <= $::env(ECO_CLOCK_NET_SLEW_PS)} continue
+    set inst [$driver getInst]
+    set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder end]]
+      incr resized
+    } else {
+      set box [$inst getBBox]
+      insert_buffer -buffer_cell $::env(ECO_CLOCK_NET_BUFFER) -net [get_nets [$net getName]] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                        [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]] \
+        -buffer_name eco_clock_[incr buffered]
+    }
+    puts [format "eco clock net %s: %.1f ps, driver %s" [$net getName] $worst [$inst getName]]
+  }
+  puts "eco: [llength $clock_nets] clock nets, $buffered buffered, $resized drivers resized"
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 

@@ -29,6 +29,11 @@ TOP_ECO_PORT_CLOCK_ROUNDS := 1
 TOP_ECO_CLOCK_SLEW_PS     := 55
 TOP_ECO_CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
                              BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# Clock nets whose loads see more than this slew at SS (the limit is 320
+# ps) get a buffer of this size at their driver, or the driver the
+# ladder's largest size
+TOP_ECO_CLOCK_NET_SLEW_PS := 280
+TOP_ECO_CLOCK_NET_BUFFER  := BUFx12_ASAP7_75t_L
 
 # ============================================================================
 # Timing repair
