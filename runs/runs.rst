@@ -28,6 +28,7 @@ top-eco-1            wsl_top   sign-off        -272.0      -133.0      -12.2    
 band-route-3         wsl_band  sign-off        +193.6      0           +0.6       0         0      2,612 um2     30ad29d
 top-place-6          wsl_top   placement       +3.7        0           -32.1      n/a       n/a    11,155 um2    81c4562
 top-route-5          wsl_top   clock tree      -252.9      -7.7        +1.7       n/a       n/a    12,410 um2    f912b03
+top-route-6          wsl_top   detail route    -67.5       -14.8       -94.5      0         90     n/a           3507af0
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -72,3 +73,8 @@ row link and its routed views, and is recorded in ``top-place-6.rst``.
 top-route-5 built the clock tree on top-place-6 and found the ingress's move
 to shift group 2 and the cloned clock multiplexers behind 6,703 hold buffers
 and the credit inputs' setup miss; it is recorded in ``top-route-5.rst``.
+top-route-6 placed the top again with the ingress back in the distributor's
+shift group, built the tree with the scan flops' D pins out of shift, and
+stopped in detailed routing when the machine was shut down; it is recorded
+in ``top-route-6.rst``. Its row gives global routing's figures and the
+router's violations after its fifth iteration.
