@@ -338,6 +338,52 @@ if {$step eq "func"} {
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 }
+
+# ============================================================================
+# Input hold
+# ============================================================================
+
+# Hold repair gave up on the inputs after 524 buffers in the tree stage
+# (RSZ-0064), with the ingress at -71.8 ps at FF and the decoder credit and
+# acknowledge inputs at -87.4 ps, although their setup at SS had 296 and
+# 104 ps to spare. Each input whose paths miss hold gets delay buffers at
+# its pin, one a round, while its setup slack keeps room for one more.
+if {$step eq "func" && $::env(ECO_INPUT_HOLD_BUFFER) ne ""} {
+  set hold_target $::env(HOLD_MARGIN_PS)
+  set setup_room [expr {$::env(SETUP_MARGIN_PS) + $::env(ECO_INPUT_HOLD_SETUP_PS)}]
+  set candidates {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|s_axi_aclk|scan_clk_p\d|scan_en|scan_in\d*|test_mode)$} $name]} {
+      continue
+    }
+    lappend candidates $bterm
+  }
+  set added 0
+  for {set round 1} {$round <= $::env(ECO_INPUT_HOLD_ROUNDS)} {incr round} {
+    set count 0
+    set held 0
+    foreach bterm $candidates {
+      set port [get_ports [$bterm getName]]
+      if {[get_property $port slack_min] >= $hold_target} continue
+      if {[get_property $port slack_max] < $setup_room} {
+        incr held
+        continue
+      }
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $units, 1.0), [[$block getDieArea] yMax] / double($units) - 1.0)}]
+      insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $::env(ECO_INPUT_HOLD_BUFFER) \
+        -location [list $x $y] -buffer_name input_hold_[incr added] -net_name input_hold_net_$added
+      incr count
+    }
+    puts "eco input hold round $round: $count buffers, $held inputs held by setup"
+    if {$count == 0} break
+  }
+  puts "eco: $added input hold buffers"
+}
+
+# Remaining hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 report_slack "repaired, estimated"
 

@@ -36,6 +36,16 @@ TOP_ECO_CLOCK_NET_SLEW_PS := 280
 TOP_ECO_CLOCK_NET_BUFFER  := BUFx12_ASAP7_75t_L
 
 # ============================================================================
+# Input hold
+# ============================================================================
+
+# Delay buffers at the pins of inputs that miss hold, one a round, while
+# setup keeps the margin and one more buffer (about 25 ps at SS)
+TOP_ECO_INPUT_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+TOP_ECO_INPUT_HOLD_SETUP_PS := 25
+TOP_ECO_INPUT_HOLD_ROUNDS := 12
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
