@@ -357,7 +357,7 @@ following table.
      - serious
      - The testbench cannot see a lost link credit. A landing buffer that never pays out its owed credits passes all twelve runs, because with 5 credits a band never loses its last one, so +test=barrier does not cover CE-2 as D8's row claimed.
      - The testbench checks that every partition's link credits come back to LINK_CREDITS whenever the crossbar is empty.
-     - Not yet run.
+     - +test=extremes and +test=starve. The testbench checks at the ports that a band streams one row a cycle to a port of its own, and that a band that cannot send has LINK_CREDITS rows in its landing buffer. The last part of +test=extremes sends one tile of each band to no port, so credits are owed in every window. Every run with rows makes 4 to 207 such checks, except +test=workload, whose masks give no band a port of its own. All twelve runs pass. A landing buffer that keeps its owed credits fails +test=extremes and +test=starve but still passes +test=barrier, and one that drops a single credit fails every run with rows.
    * - R3
      - minor
      - The Interface Specification still said that a grant can be formed from the arriving row and that LINK_CREDITS is 4.

@@ -512,6 +512,7 @@ module wsl_tb;
                      port, band, window + 1, window));
       return;
     end
+    link_row(port, band, tile, round, window);
 
     // Order within the band
     expected_round = next_round[port][band];
@@ -747,8 +748,232 @@ module wsl_tb;
       end
     end
     rounds_accepted = 0;
+    link_epoch();
     epoch_active    = 1'b1;
   endtask
+
+  // ==========================================================================
+  // Link credits
+  // ==========================================================================
+
+  // Link credits are judged from the ports alone, as on the netlists. A
+  // band with all LINK_CREDITS credits streams one row a cycle to a port
+  // that takes every row as it comes, and a band that cannot send has
+  // LINK_CREDITS rows in its landing buffer. A lost credit breaks both.
+  localparam int LINK_CREDITS = wsl_pkg::LINK_CREDITS;
+
+  // Cycles without a row of a band, with a port open for its next row,
+  // after which the band is held by its credits alone
+  localparam int LINK_HOLD = 40;
+
+  // Cycles that a tile must have taken every row before a stream is judged
+  localparam int STREAM_SETTLE = 8;
+
+  logic [7:0] link_seen         [BANDS][int];
+  int         link_waiting      [BANDS];
+  int         link_next         [BANDS];
+  int         link_last_row     [BANDS];
+  longint     link_last_edge    [BANDS];
+  bit         link_held_checked [BANDS];
+  int         own_port          [BANDS];
+  int         stream_window     [BANDS];
+  int         stream_first      [BANDS];
+  longint     stream_first_edge [BANDS];
+  bit         stream_judged     [BANDS];
+  int         port_credits      [PORTS];
+  logic [3:0] credit_history    [PORTS];
+  longint     port_open_since   [PORTS][BANDS];
+  longint     tile_free_since   [PORTS];
+  int         link_watched_rows;
+  int         link_stream_checks;
+  int         link_held_checks;
+
+  task automatic link_epoch();
+    int port;
+    bit single;
+    for (int band = 0; band < BANDS; band++) begin
+      link_seen[band].delete();
+      link_waiting[band]      = 0;
+      link_next[band]         = 0;
+      link_last_row[band]     = -1;
+      link_last_edge[band]    = cycle;
+      link_held_checked[band] = 1'b0;
+      stream_window[band]     = -1;
+      stream_judged[band]     = 1'b0;
+      while (link_next[band] < TILES && tile_mask[band][link_next[band]] == '0) begin
+        link_next[band]++;
+      end
+
+      // A band whose rows all go to one port that takes no other band
+      port   = -1;
+      single = 1'b1;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (tile_mask[band][tile] != '0) begin
+          if ($countones(tile_mask[band][tile]) != 1 || (port >= 0 && tile_mask[band][tile] != 8'(1 << port))) begin
+            single = 1'b0;
+          end
+          port = $clog2(tile_mask[band][tile]);
+        end
+      end
+      own_port[band] = (single && port >= 0 && port_bands[port] == 8'(1 << band)) ? port : -1;
+    end
+    for (int port_index = 0; port_index < PORTS; port_index++) begin
+      port_credits[port_index]   = credit_depth;
+      credit_history[port_index] = '0;
+      for (int band = 0; band < BANDS; band++) begin
+        port_open_since[port_index][band] = cycle;
+      end
+    end
+  endtask
+
+  // Rows in the landing buffers, and the stream of a band with a port of its own
+  task automatic link_row(input int port, input int band, input int tile, input int round, input int window);
+    int         row;
+    int         index;
+    int         next_row;
+    logic [7:0] mask;
+    logic [7:0] next_mask;
+    logic [7:0] taken_before;
+    logic [7:0] taken_after;
+    bit         last;
+
+    // Rows taken by some ports of their mask and not yet by all still hold
+    // their landing entries
+    row          = TILES * (window * window_rounds + round) + tile;
+    mask         = tile_mask[band][tile];
+    taken_before = link_seen[band].exists(row) ? link_seen[band][row] : 8'h00;
+    taken_after  = taken_before | 8'(1 << port);
+    link_seen[band][row] = taken_after;
+    link_waiting[band]  += int'(taken_after != mask) - int'(taken_before != '0 && taken_before != mask);
+    if (taken_after == mask && row < link_next[band]) begin
+      link_seen[band].delete(row);
+    end
+    if (row > link_last_row[band]) begin
+      link_last_row[band] = row;
+    end
+    link_last_edge[band]    = cycle;
+    link_held_checked[band] = 1'b0;
+
+    // Next row that no port has taken, past rows that no port takes. Rows
+    // that every port has taken are forgotten once passed.
+    forever begin
+      next_row  = link_next[band];
+      next_mask = tile_mask[band][next_row % TILES];
+      if (next_mask != '0 && !link_seen[band].exists(next_row)) begin
+        break;
+      end
+      if (next_mask != '0 && link_seen[band][next_row] == next_mask) begin
+        link_seen[band].delete(next_row);
+      end
+      link_next[band]++;
+    end
+
+    // Stream of a band at its own port. Rows that no port takes still use
+    // their cycle on the link, so rows are counted by their place in the window.
+    if (own_port[band] != port) begin
+      return;
+    end
+    if (TILES * window_rounds > LINK_CREDITS) begin
+      link_watched_rows++;
+    end
+    index = TILES * round + tile;
+    if (window != stream_window[band]) begin
+      stream_window[band]     = window;
+      stream_first[band]      = index;
+      stream_first_edge[band] = cycle;
+      stream_judged[band]     = 1'b1;
+    end
+    if (tile_free_since[port] > stream_first_edge[band] - STREAM_SETTLE) begin
+      stream_judged[band] = 1'b0;
+    end
+    if (stream_judged[band] && cycle - stream_first_edge[band] != index - stream_first[band]) begin
+      fail($sformatf("band %0d window %0d: round %0d tile %0d at port %0d %0d cycles after the first row, not %0d: link credit lost",
+                     band, window, round, tile, port, cycle - stream_first_edge[band], index - stream_first[band]));
+      link_stream_checks++;
+      stream_judged[band] = 1'b0;
+    end
+
+    // A stream of more than LINK_CREDITS rows counts
+    last = (round == window_rounds - 1);
+    for (int next = tile + 1; next < TILES; next++) begin
+      if (tile_mask[band][next] != '0) begin
+        last = 1'b0;
+      end
+    end
+    if (last && stream_judged[band] && index - stream_first[band] >= LINK_CREDITS) begin
+      link_stream_checks++;
+    end
+  endtask
+
+  // A band with nothing taken for LINK_HOLD cycles, whose next row has
+  // started and has a port with a credit and an open barrier all that time,
+  // cannot send. Every row it has sent is then seen at some port.
+  task automatic link_held(input int band);
+    int         row;
+    int         window;
+    int         last_round;
+    bit         open;
+    logic [7:0] mask;
+    row = link_next[band];
+    if (link_held_checked[band] || row <= link_last_row[band] || cycle - link_last_edge[band] < LINK_HOLD) begin
+      return;
+    end
+    window = row / (TILES * window_rounds);
+    if (window >= windows_for(rounds_accepted)) begin
+      return;
+    end
+    last_round = window * commit_rounds + window_rounds - 1;
+    if (rounds_accepted - last_round < ROUND_MEMORY
+        && cycle - round_last_edge[last_round % ROUND_MEMORY] < wsl_pkg::WIN_START_LATENCY + LINK_HOLD) begin
+      return;
+    end
+    mask = tile_mask[band][row % TILES];
+    open = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (mask[port] && cycle - port_open_since[port][band] >= LINK_HOLD) begin
+        open = 1'b1;
+      end
+    end
+    if (!open) begin
+      return;
+    end
+    link_held_checked[band] = 1'b1;
+    link_held_checks++;
+    if (link_waiting[band] != LINK_CREDITS) begin
+      fail($sformatf("band %0d held before window %0d round %0d tile %0d with %0d rows landed, not %0d: link credit lost",
+                     band, window, (row / TILES) % window_rounds, row % TILES, link_waiting[band], LINK_CREDITS));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    bit has_credit;
+    for (int port = 0; port < PORTS; port++) begin
+
+      // Decoder credits as the port counted them two cycles ago. A row seen
+      // now was granted then, and a returned credit counts a cycle after the
+      // port's pin register takes it.
+      credit_history[port] = {credit_history[port][2:0], credit_pulse[port]};
+      port_credits[port]  += int'(credit_history[port][3]) - int'(dec_valid[port]);
+      has_credit           = port_credits[port] != 0 || credit_history[port][2];
+      for (int band = 0; band < BANDS; band++) begin
+        if (!has_credit || band_finished[port][band]) begin
+          port_open_since[port][band] = cycle;
+        end
+      end
+
+      // Tile that takes each row as it comes, with a credit loop of four cycles
+      if (stall[port] || consume_percent[port] != 100 || withhold_left[port] != 0 || hold_rows[port] != 0
+          || manual_credits[port] != 0 || window_now[port] >= stall_window[port] || credit_depth < 4) begin
+        tile_free_since[port] = cycle;
+      end
+    end
+
+    if (epoch_active && checks_on && rst_n) begin
+      for (int band = 0; band < BANDS; band++) begin
+        link_held(band);
+      end
+    end
+  end
 
   // ==========================================================================
   // AXI4-Lite master
@@ -1556,6 +1781,20 @@ module wsl_tb;
     configure(1, 1, 32'h2D1E_0F00, 1'b0, 8);
     enable_block();
     traffic(300, 14000);
+    drain();
+
+    // One tile of each band sent to no port. Its rows are dropped as they
+    // land and free their entries in the same cycle as the row before them,
+    // which is granted at once, so the landing buffers owe link credits.
+    configure(4, 4, 32'h2D1E_0F00, 1'b0, 8);
+    for (int band = 0; band < BANDS; band++) begin
+      logic [31:0] mask;
+      mask = {4{8'(1 << band)}};
+      mask[8 * (band % TILES) +: 8] = 8'h00;
+      write_expect(MASK_BASE + 12'(4 * band), mask, OKAY);
+    end
+    enable_block();
+    traffic(16, 3000);
   endtask
 
   // Tile t of band b to port b and to port (b + step + 2t) mod 8
@@ -2153,6 +2392,12 @@ module wsl_tb;
     epoch_active    = 1'b0;
     core_reset_edges  = 0;
     axi_reset_before  = 1'b0;
+    link_watched_rows  = 0;
+    link_stream_checks = 0;
+    link_held_checks   = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      tile_free_since[port] = 0;
+    end
     mirror_axi_reset();
     tiles_default();
     for (int port = 0; port < PORTS; port++) begin
@@ -2194,6 +2439,12 @@ module wsl_tb;
     endcase
 
     clocks(20);
+    $display("link credits: %0d checks, %0d streams at one row a cycle and %0d held bands",
+             link_stream_checks + link_held_checks, link_stream_checks, link_held_checks);
+    if (link_watched_rows != 0 && link_stream_checks + link_held_checks == 0) begin
+      fail($sformatf("link credits never checked, though %0d rows reached ports that take one band alone",
+                     link_watched_rows));
+    end
     $display("run %s: %0d cycles, %0d errors", test, cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
