@@ -76,8 +76,11 @@ set before [instance_record]
 # ============================================================================
 
 # A session that leaves its routing to the next one (ECO_ROUTE none) only
-# legalizes its changes. The next session's global routing then starts
-# from every net, these changes included.
+# legalizes its changes. Incremental global routing routes only the nets
+# changed inside its own session, so the session that routes everything
+# (ECO_ROUTE always) runs global routing afresh on every net. Incremental
+# routing there left the func session's 4,536 changed nets without guides
+# and open after detailed routing (sign-off lvs, top-route-7).
 set route_mode $::env(ECO_ROUTE)
 if {$route_mode ni {none changed always}} {
   error "top_eco: ECO_ROUTE $route_mode is not none, changed or always"
@@ -86,7 +89,7 @@ set_routing_layers -signal $route_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(M
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {$route_mode ne "none"} {
+if {$route_mode eq "changed"} {
   global_route -start_incremental
 }
 
@@ -432,7 +435,12 @@ if {$route_mode eq "none"} {
   write_db $::env(STAGE_OUTPUT)
   exit
 }
-global_route -end_incremental -congestion_report_file [file join $report_dir ${stage}_${step}_congestion.rpt]
+set congestion_file [file join $report_dir ${stage}_${step}_congestion.rpt]
+if {$route_mode eq "always"} {
+  global_route -congestion_report_file $congestion_file
+} else {
+  global_route -end_incremental -congestion_report_file $congestion_file
+}
 
 # ============================================================================
 # Wires of the changed nets
