@@ -29,6 +29,7 @@ band-route-3         wsl_band  sign-off        +193.6      0           +0.6     
 top-place-6          wsl_top   placement       +3.7        0           -32.1      n/a       n/a    11,155 um2    81c4562
 top-route-5          wsl_top   clock tree      -252.9      -7.7        +1.7       n/a       n/a    12,410 um2    f912b03
 top-route-6          wsl_top   detail route    -67.5       -14.8       -94.5      0         90     n/a           3507af0
+top-route-7          wsl_top   sign-off        -51.9       -3.6        -61.0      0         0      12,600 um2    4d9280c
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -78,3 +79,8 @@ shift group, built the tree with the scan flops' D pins out of shift, and
 stopped in detailed routing when the machine was shut down; it is recorded
 in ``top-route-6.rst``. Its row gives global routing's figures and the
 router's violations after its fifth iteration.
+top-route-7 rebuilt both levels on a new machine, added the ECO stage's
+input hold buffers and ran sign-off whole at both levels; the partition
+passed, and the top's ECO routing left 4,536 nets open, as
+``top-route-7.rst`` records. Its row gives sign-off's figures on that
+database, which read the open nets without wire.

@@ -13,7 +13,7 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
 generator red; ports on the spine edge to the west. The top after routing
-(run top-eco-1, drawn from its final database by `flow/scripts/picture.py`):
+(run top-route-7, drawn from its final database by `flow/scripts/picture.py`):
 partitions grey, the crossbar's ports and landing buffers the dense column
 in the lower spine, the AXI registers under their pins in the north-west
 corner, ingress and distributor in the north-east.
@@ -30,23 +30,26 @@ freeze and frozen again at 30ad29d (Specification, section 14; design
 review D9 to D11, reviewed in its section 8): the row link is registered at
 the landing entry, the grants are out of the link credit loop, LINK_CREDITS
 is 5, the AXI registers read the core state through a stage beside them,
-and the four top shift groups are balanced (within 1% in top-place-6; the
-ingress returned to the distributor's group at 6a3670e, estimated within
-2%). The crossbar model follows the new loop (`make model`, no error).
+and the four top shift groups are balanced. The crossbar model follows the
+new loop (`make model`, no error).
 
-The partition was rebuilt on that RTL and passes sign-off whole again:
-SIGNOFF PASS, 28 checks (band-route-3, second run, on the testbench of
-8f31f88). Its first run had failed only on `design`, because of an
-activity dump then being added to the testbench and since moved to a
-harness of its own. The top was placed on the routed
-partition's views at +3.7 ps of setup at SS, against -224 ps before
-(top-place-6), with every credit and acknowledge capture flop under its
-pin. Its clock tree, routing, ECO and sign-off on this RTL have not yet
-run to the end: the tree stage of this placement left setup at -252.9 ps
-at SS on the credit and acknowledge inputs, where a cloned group clock
-multiplexer had clocked the capture flops 140 ps early and hold repair then
-filled their input paths; the multiplexers are held from cloning since
-f912b03, not yet run.
+Both levels were rebuilt from committed files on a new machine
+(top-route-7, RTL 6a3670e). The partition passes sign-off whole: SIGNOFF
+PASS, 29 checks (flow and testbench of 17b7f5b). The top was placed at
++8.2 ps of setup at SS, and the tree left setup at -1.1 ps and hold at
+-87.4 ps at FF. Every hold miss after the tree lies behind an input, and
+the decoder credit and acknowledge inputs cannot meet both setup and hold:
+their budgets count from a register at the mean clock arrival, which gets
+no reconvergence credit, so the 5% derates take about 10% of the 1,061 ps
+clock latency at SS from each side of their window. The route stage left setup at
+-161.9 ps at SS (decoder output flops behind the row multiplexer) and no
+router violation. The ECO stage then buffered the inputs for hold at their
+pins (4d9280c) and repaired setup and hold, but its single routing session
+routed only the nets that it changed itself: the func session's 4,536 new
+nets (hold, input hold and port buffers) stayed without wires. Sign-off of
+that database is therefore not a usable verdict: lvs and parasitics fail
+on those open nets, and the slack and electrical figures below read them
+without wire. The ECO stage routes every net since 506f15f, not yet run.
 
 The following table gives the targets against the figures of the present
 RTL. Figures after placement rest on estimated parasitics, ideal clocks and
@@ -57,21 +60,31 @@ the partition's abstract, so they are estimates.
 | window throughput | 128 cycles | 128 | bench unicast, 30ad29d |
 | first row after window start | 12 cycles | 8 | bench unicast, 30ad29d |
 | credit to next row | 4 cycles | 3 | bench unicast, 30ad29d |
-| partition sign-off, whole | SIGNOFF PASS | PASS (28 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | band-route-3, second run, 8f31f88 |
-| partition cells, synthesized | 14,000 setting, 21,000 ceiling | 9,958 | band-route-3, 30ad29d |
-| partition outline | 15,650 um2 | 15,614 um2 | band-route-3, 30ad29d |
-| partition power, workload at TT | none (estimate) | 9.18 mW | band-route-3, 30ad29d |
-| top outline | 227,800 um2 | 224,028 um2 (284.256 x 788.130 um) | top-place-6, 81c4562 |
-| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,223 | top-place-6, 81c4562 |
-| core clock at SS, top placed (estimate) | WNS >= -0.050 ns | +3.7 ps, TNS 0 | top-place-6, 81c4562 |
-| top shift groups, flops | within 5% | 2,645 to 2,689 (mean 2,666) | top-place-6, 81c4562 |
-| outputs driven by logic without a port buffer | 0 | 0 (20 buffers inserted at stitching) | top-place-6, 81c4562 |
-| top after the tree: setup WNS at SS, hold WNS at FF | >= 0 | -252.9 ps (credit and acknowledge inputs), +1.7 ps | top-route-5, tree stage of f912b03 on top-place-6 |
-| top clock pin slew after the tree, SS (sign-off's TT limit) | 60 ps | 159.2 ps on 72 of 10,674 pins (1,356 before the chain and cluster changes) | top-route-5, f912b03 |
-| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (90 proven unobservable at the outputs, 30 not proven) | mutants run, 8f31f88 |
-| coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, 8f31f88 |
-| static drop, sum of levels at 1.25 times, func and shift | 3% | VDD 1.57%, VSS 1.71% func; 1.25%, 1.43% shift | ir-maps-1 (top-eco-1 database B) |
-| static drop, top's own grid, func at 1.25 times | 2.375% (top's share) | VDD 2.95%, VSS 3.40%: miss, south strip under the crossbar | ir-maps-1 (top-eco-1 database B) |
+| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-7, 17b7f5b |
+| partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; hold +0.6 ps at FF | top-route-7, 17b7f5b |
+| partition cells, synthesized | 14,000 setting, 21,000 ceiling | 9,958 | top-route-7, 17b7f5b |
+| partition outline | 15,650 um2 | 15,614 um2 | top-route-7, 17b7f5b |
+| partition power, workload at TT | none (estimate) | 9.18 mW | top-route-7, 17b7f5b |
+| top outline | 227,800 um2 | 224,028 um2 (284.256 x 788.130 um) | top-route-7, 17b7f5b |
+| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,075 | top-route-7, 17b7f5b |
+| core clock at SS, top placed (estimate) | WNS >= -0.050 ns | +8.2 ps, TNS 0 | top-route-7, 17b7f5b |
+| top shift groups, flops | within 5% | 2,617 to 2,717 (within 1.9% of the mean 2,667) | top-route-7, 17b7f5b |
+| top after the tree: setup WNS at SS, hold WNS at FF (estimate) | >= 0 | -1.1 ps, -87.4 ps (the inputs) | top-route-7, 17b7f5b |
+| top clock skew among top registers after the tree, SS and FF | none set; tree report | 80.1 ps, 79.3 ps; every port register within 25 ps of their mean | top-route-7, 17b7f5b |
+| top clock pin slew after the tree, SS (sign-off's TT limit) | 60 ps | 136.8 ps on 21 of 10,674 pins | top-route-7, 17b7f5b |
+| top routed: router DRC, overflow; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0 after 7 iterations, 0; -161.9 ps (TNS -59.8 ns, decoder output flops), -78.9 ps | top-route-7, 17b7f5b |
+| top after the ECO (stage's extraction, 4,536 nets unrouted): setup WNS at SS, hold WNS at SS and FF in func, at FF in shift | >= 0 | -77.2 ps (TNS -6.6 ns), -16.5 ps, -43.1 ps, -0.2 ps | top-route-7, 4d9280c |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed routing, ir, lvs, parasitics, constrained, levels, record; open slack, clocks, electrical (signoff/pending) | top-route-7, ECO of 4d9280c, files of cea507f |
+| top setup and hold slack (sign-off, on the database with open nets) | >= 0 | setup -51.9 ps SS in func (199 endpoints, decoder output flops); hold -19.4 ps SS, -47.0 ps TT, -61.0 ps FF in func (dec_credit[0]), -7.8 ps FF in shift | top-route-7, 4d9280c |
+| top clock pin slew at TT (sign-off) | 60 ps | 148.5 ps on 72 of 10,666 pins (worst u_spine_pipe/band_wr_valid[0]) | top-route-7, 4d9280c |
+| top slew (sign-off) | 0.32 ns | 124 pins over at SS (worst 0.4975 ns, dec_data[43] of port 4) | top-route-7, 4d9280c |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | VDD 7.518% at one clock buffer in the first row above u_band0 (miss, cause not found); VSS passes | top-route-7, 4d9280c |
+| top scan shift simulation on the routed netlist | every chain | 48 of 48 chains (2,022 shift cycles); the capture step passes | top-route-7, 4d9280c |
+| top flat timing (own script) | >= 0 | no figure: fails its own annotation check, 4,536 top drivers without parasitics (the unrouted ECO nets) | top-route-7, 4d9280c |
+| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90) | CI run of cea507f |
+| coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, cea507f |
+| static drop, sum of levels at 1.25 times, func and shift | 3% | VDD 1.57%, VSS 1.71% func; 1.25%, 1.43% shift (previous RTL; not run on top-route-7) | ir-maps-1 (top-eco-1 database B) |
+| static drop, top's own grid, func at 1.25 times | 2.375% (top's share) | VDD 2.95%, VSS 3.40% (previous RTL and grid; not run on top-route-7) | ir-maps-1 (top-eco-1 database B) |
 
 The figures of the RTL before the change (89af108: top-eco-1's sign-off,
 SIGNOFF OPEN with 26 checks passing, drc, lvs, routing and ir among them)
@@ -134,36 +147,50 @@ Closed: specification, interface and review table (with the sign-off
 findings and their review); Murphi models of the release protocol and the
 crossbar pipeline on the new loop; reference model, golden vectors; the
 RTL of both levels, frozen again at 30ad29d; the testbench's twelve runs,
-with the age-order mutants caught; coverage; constraints of both modes for
-the new shift groups; the partition through GDS on the new RTL; the top
-through placement on it; the partition abstract blocking its whole
-outline; the chain order file traced from the final netlists with the
-scan shift and capture simulations reading it (48 of 48 chains and one
-capture on top-eco-1's netlists); `make handoff` for both levels; the
-integration notes; drop maps of both workloads; CI.
+with the age-order mutants caught and link credits judged at the ports
+(review finding R2: a landing buffer that keeps its owed credits fails
++test=extremes and +test=starve); coverage; constraints of both modes for
+the new shift groups; the partition through GDS and sign-off (SIGNOFF
+PASS, top-route-7); the top through placement, tree and routing on the new
+RTL; shift groups within 1.9%; the partition abstract blocking its whole
+outline; detailed routing's memory (34.4 GB after the rail via pitch,
+against 46.2 GB, with no swap file); the chain order file traced from the
+final netlists with the scan shift and capture simulations reading it;
+`make handoff` for both levels; the integration notes; CI.
 
-Open: the top's clock tree, routing (stopped at 60,413 violations after
-its first detailed iteration), ECO and sign-off on the new RTL (the
-tree left -252.9 ps on the credit and acknowledge inputs, see above, and
-6,703 hold buffers, 3,044 of them on the syndrome inputs, whose capture
-registers are clocked after the port registers' mean, and 263 on the beat
-bus, which D11 had moved across shift group trees; top-route-5); clock
-pin slew on 72 pins at SS after the tree, long leaf wires; hold margin of
-the partition at its pins (+0.6 ps at FF) for flat timing; the top's own
-grid in the south strip (VSS 3.40% in the functional peak on top-eco-1),
-which needs M8 straps over the strip; the ECO stage's single routing is
-committed but not yet run, and detailed routing's memory (46.2 GB on eight workers as on fourteen, so not
-the workers') is not understood; changed
-nets are still estimated by wire load models in the ECO; the testbench
-cannot see a lost link credit (review finding R2); `make signoff` has not
-run end to end from a clean checkout; release 1.0 is not made.
+Open: the top's sign-off. The ECO stage of top-route-7 left
+4,536 nets unrouted (fixed in 506f15f, not yet run), so that run's lvs,
+parasitics, slack and electrical results do not describe a finished
+layout. Behind them stand three open causes. The decoder credit and
+acknowledge inputs cannot meet setup and hold together, because their
+budgets count from a register at the mean clock arrival with no
+reconvergence credit, and the 5% derates of the 1,061 ps clock latency at
+SS take about 105 ps from each side of the window; the tree's latency
+(nine delay buffers near the root, 872 to 899 ps to the partition pins)
+must come down, or the budgets must be argued again. The decoder output
+flops miss setup by 52 ps at SS behind the row multiplexer, whose select
+fans out over the south strip to flops held under their pins. Slew on
+124 pins of those paths exceeds 0.32 ns. Also open: the clock pin slew at
+TT (136.8 ps after the tree on 21 pins, not yet read by sign-off on this
+run); the partition's hold margin at its pins (+0.6 ps at FF) for flat
+timing; static drop maps on this RTL (ir-maps-1 ran on top-eco-1); `make
+signoff` end to end from a clean checkout; release 1.0
 
-Known weaknesses: a stage must not be edited while make runs it (one tree
-stage here read a half-written script and stopped); mutant 30 (a landing
-buffer's occupied bits kept through reset) survives and is not proven
-equivalent; the functional-peak activity comes from a run that writes a
-round every 32 cycles, not one a microsecond; the top's scan enable slew at
-TT and FF was 0.29 to 0.31 ns against 0.32 ns on top-eco-1.
+Known weaknesses: a stage must not be edited while make runs it; the
+placer's result differs between machines on the same files (+8.2 ps here,
+-27.7 ps in top-route-6); mutant 30 (a landing buffer's occupied bits kept
+through reset) survives; by reading the RTL it cannot reach a port for
+any reset of three cycles or more (the pending bits still clear, which
+frees the stale entries within two cycles while the spine pipe and the
+partition are still in reset), against the specified 16, but this is
+neither proven nor simulated; +test=barrier does
+not see a landing buffer that keeps its owed credits (the losses fall after
+its only held moments); +test=workload makes no link credit check, since
+its masks give no band a port of its own; the functional-peak activity
+comes from a run that writes a round every 32 cycles, not one a
+microsecond; the ECO's shift session frees scan_en for hold repair, so its
+shift setup figure (-3,354.7 ps, scan_en into the clock gates' SE pins
+across phases) is not sign-off's, which holds scan_en at 1.
 
 ## Build and test
 
@@ -183,7 +210,7 @@ every result and is never committed.
 | `make band-final` | partition: scan stitching, clock tree, routing, fill and GDS (about 40 minutes) |
 | `make band-views top-place` | partition views, then the top through placement |
 | `make checks` | floorplan, layer, Vt and scan targets on the placed partition |
-| `make top-eco` | top: the ECO stage on the routed database (port buffers, port register clocks, clock slew, setup and hold in func, hold in shift, incremental routing) |
+| `make top-eco` | top: the ECO stage on the routed database (port buffers, port register clocks, clock slew, setup in func, input hold buffers, hold in func and shift, then global and detailed routing of every net) |
 | `make top-final` | top: scan stitching by shift group, clock tree, routing, the ECO stage, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
 | `make chain-order` | the chain order file for the test engineers, traced from both final netlists |
 | `make scan-shift-band scan-shift-top scan-capture-top` | scan shift simulation of every chain, and one capture under func, on the routed netlists (Icarus), reading the chain order file |
