@@ -22,7 +22,8 @@ partition, from a checkout of 17b7f5b::
 
     SIGNOFF PASS wsl_band: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Its figures equal band-route-3's: setup +193.6 ps at SS, hold +0.6 ps at
+The same run on 506f15f, with the testbench that judges link credits,
+passed again (29 checks). Its figures equal band-route-3's: setup +193.6 ps at SS, hold +0.6 ps at
 FF, 9.18 mW for the workload at TT, 15,614 um2. The project's flat timing
 of the partition alone (``make flat-timing-band``) passes in both modes at
 SS and FF, with the same +0.6 ps of hold at FF.

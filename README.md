@@ -35,7 +35,7 @@ new loop (`make model`, no error).
 
 Both levels were rebuilt from committed files on a new machine
 (top-route-7, RTL 6a3670e). The partition passes sign-off whole: SIGNOFF
-PASS, 29 checks (flow and testbench of 17b7f5b). The top was placed at
+PASS, 29 checks (17b7f5b, and again on 506f15f with the present testbench). The top was placed at
 +8.2 ps of setup at SS, and the tree left setup at -1.1 ps and hold at
 -87.4 ps at FF. Every hold miss after the tree lies behind an input, and
 the decoder credit and acknowledge inputs cannot meet both setup and hold:
@@ -60,7 +60,7 @@ the partition's abstract, so they are estimates.
 | window throughput | 128 cycles | 128 | bench unicast, 30ad29d |
 | first row after window start | 12 cycles | 8 | bench unicast, 30ad29d |
 | credit to next row | 4 cycles | 3 | bench unicast, 30ad29d |
-| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-7, 17b7f5b |
+| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-7, 17b7f5b and again on 506f15f (the testbench with the link credit checks) |
 | partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; hold +0.6 ps at FF | top-route-7, 17b7f5b |
 | partition cells, synthesized | 14,000 setting, 21,000 ceiling | 9,958 | top-route-7, 17b7f5b |
 | partition outline | 15,650 um2 | 15,614 um2 | top-route-7, 17b7f5b |
