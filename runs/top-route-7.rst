@@ -213,6 +213,12 @@ The checks that failed, in sign-off's words::
     FAIL  ir           1 of 2 items passed, 1102 s
             fail drop/VDD: 7.518 % (at most 1.9), 52.6 mV at clock_balance_252299 (34.749, 757.89)
 
+Sign-off's setup report at SS in func lists three groups of misses: the
+decoder output flops (-51.9 ps), the configuration synchronizer's state
+into the release scoreboard's ``windows_released`` (-51.2 ps), and
+``u_ingress/rounds_accepted[7]`` into the AXI mask table across the clocks
+(-1.3 ps, against -197 ps in top-eco-1).
+
 Slack, electrical and parasitics read the 4,536 open nets without wire,
 so their figures are optimistic on those nets and describe no finished
 layout. The VDD drop peaks on a clock balance buffer in the first row
