@@ -191,7 +191,11 @@ Besides the open nets, these items have causes of their own:
 - ``constrained``: the full false path to the scan flops' D pins in shift
   (3507af0) removed the bound on the paths between the shift phases
   (``shift_p0 to shift_p1: no bound on the paths to u_axi_regs/bresp[1]...``).
-  The shift constraints now drop only the hold check there.
+  The shift constraints now drop only the hold check there (51cfd29).
+  ``signoff run --only constrained,exceptions,sdc`` on the same database
+  then failed on another item: ``port_hold: 337 ports are timed against a
+  clock for setup, with hold cut``. The exception must leave the paths
+  from the input ports alone; that is not yet written.
 - ``levels``: the partition's passing run of this layout wrote its report
   to a folder of its own, so the top's run found none for the partition.
 - ``record``: the figures differ from those recorded for top-eco-1 and

@@ -170,7 +170,10 @@ SS take about 105 ps from each side of the window; the tree's latency
 must come down, or the budgets must be argued again. The decoder output
 flops miss setup by 52 ps at SS behind the row multiplexer, whose select
 fans out over the south strip to flops held under their pins. Slew on
-124 pins of those paths exceeds 0.32 ns. Also open: the clock pin slew at
+124 pins of those paths exceeds 0.32 ns. The shift constraints' exception on the scan flops' D pins
+fails sign-off's constrained check both as a full false path (crossings
+between the phases lose their bound) and as the hold-only one now
+committed (337 input ports lose their hold check). Also open: the clock pin slew at
 TT (136.8 ps after the tree on 21 pins, not yet read by sign-off on this
 run); the partition's hold margin at its pins (+0.6 ps at FF) for flat
 timing; static drop maps on this RTL (ir-maps-1 ran on top-eco-1); `make
