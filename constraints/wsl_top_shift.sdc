@@ -23,19 +23,19 @@ set_case_analysis 1 [get_ports scan_en]
 # Functional data pins of the scan flops. With scan_en at 1 every scan
 # flop's SE pin is 1, since the scan enable reaches it through buffers
 # only, and the flop then takes SI: its D pin is not selected. The kit's
-# scan flop keeps one setup and one hold check on D with no condition,
-# which would time the functional inputs against the shift clocks and
-# have hold repair add shift delay to paths that are critical in func
-# (the decoder credit inputs, top-route-6). Only their hold check is
+# scan flop keeps one setup and one hold check on D with no condition, so
+# register paths into D would get shift hold buffers on logic that is
+# critical in func. Only the hold check of paths from registers is
 # dropped: a full false path removed the bound on the paths between the
-# shift phases (sign-off's crossings, top-route-7). The clock tree stage
+# shift phases (sign-off's crossings, top-route-7), and each input port
+# keeps its hold check into D (sign-off's port_hold). The clock tree stage
 # fails if any scan flop's SE pin is not 1 under these constraints.
 set scan_data_pins {}
 foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
   lappend scan_data_pins [get_pins [get_full_name $cell]/D]
 }
 if {[llength $scan_data_pins]} {
-  set_false_path -hold -to $scan_data_pins
+  set_false_path -hold -from [all_registers -clock_pins] -to $scan_data_pins
 }
 
 source constraints/wsl_top_common.sdc

@@ -77,12 +77,16 @@ $(top_dir)/2_floorplan.odb: $(top_dir)/1_synth.v $(TOP_BAND_LEF) flow/scripts/to
 # ============================================================================
 
 $(top_dir)/3_pdn.odb: $(top_dir)/2_floorplan.odb flow/scripts/top_pdn.tcl flow/scripts/top_bumps.py \
+                      flow/scripts/rail_vias.py \
                       $(top_config)
 	@echo "$@"; $(top_run) STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp $(top_openroad) flow/scripts/top_pdn.tcl \
 	  > $(top_log)/3_pdn.log 2>&1 || { tail -20 $(top_log)/3_pdn.log; exit 1; }
 	@$(top_run) $(top_openroad_py) flow/scripts/top_bumps.py $@.tmp $(top_dir)/reports/3_bumps.toml \
 	  > $(top_log)/3_bumps.log 2>&1 || { tail -20 $(top_log)/3_bumps.log; exit 1; }
 	@tail -3 $(top_log)/3_bumps.log
+	@$(top_run) $(top_openroad_py) flow/scripts/rail_vias.py $@.tmp $(top_dir)/reports/3_rail_vias.txt \
+	  > $(top_log)/3_rail_vias.log 2>&1 || { tail -12 $(top_log)/3_rail_vias.log; exit 1; }
+	@grep -E "^(VDD|VSS|result)" $(top_dir)/reports/3_rail_vias.txt
 	@cmp -s $(top_dir)/reports/3_bumps.toml signoff/wsl_top.bumps.toml \
 	  || { echo "signoff/wsl_top.bumps.toml differs from $(top_dir)/reports/3_bumps.toml: copy it and commit"; exit 1; }
 	@mv $@.tmp $@

@@ -66,7 +66,7 @@ $(top_dir)/7_1_tree.odb: $(top_dir)/6_stitch.odb $(top_dir)/reports/band_inserti
 	@mv $@.tmp $@
 
 $(top_dir)/7_cts.odb: $(top_dir)/7_1_tree.odb flow/scripts/top_cts.tcl flow/scripts/clock_report.tcl \
-                      flow/scripts/reports.tcl $(TOP_SDC_FILES) $(top_cts_config)
+                      flow/scripts/reports.tcl flow/scripts/held_ports.tcl $(TOP_SDC_FILES) $(top_cts_config)
 	@echo "$@"; $(top_run) $(top_libs) CTS_STEP=shift STAGE_NAME=7_cts_shift STAGE_INPUT=$< \
 	  STAGE_OUTPUT=$@.tmp BAND_INSERTION=$(top_dir)/reports/band_insertion.txt \
 	  $(top_openroad) flow/scripts/top_cts.tcl \
@@ -108,7 +108,8 @@ $(top_dir)/8_route.odb: $(top_dir)/7_cts.odb flow/scripts/top_route.tcl flow/scr
 # read without wire, which is pessimistic for hold), and one detailed
 # routing of both sessions' changes; then the reports
 $(top_dir)/8_eco.odb: $(top_dir)/8_route.odb flow/scripts/top_eco.tcl flow/scripts/top_route.tcl \
-                      flow/scripts/clock_report.tcl flow/scripts/reports.tcl $(TOP_SDC_FILES) \
+                      flow/scripts/clock_report.tcl flow/scripts/reports.tcl flow/scripts/held_ports.tcl \
+                      $(TOP_SDC_FILES) \
                       $(top_eco_config)
 	@echo "$@"; $(top_run) $(top_libs) ECO_STEP=func ECO_ROUTE=none STAGE_NAME=8_eco STAGE_INPUT=$< \
 	  SPEF_INPUT=$(top_dir)/8_route.spef STAGE_OUTPUT=$(top_dir)/8_eco_func.odb \

@@ -318,8 +318,8 @@ if {$step eq "shift"} {
   set ::clock_tree_built 1
   read_sdc $::env(SHIFT_SDC)
 
-  # The shift constraints leave the scan flops' D pins out, on the ground
-  # that scan_en sets every SE pin to 1
+  # The shift constraints leave the hold check of register paths into the
+  # scan flops' D pins out, on the ground that scan_en sets every SE pin to 1
   set scan_flops 0
   foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
     set enable [get_pins [get_full_name $cell]/SE]
@@ -382,10 +382,15 @@ if {$step eq "shift"} {
   detailed_placement
   estimate_parasitics -placement
 
+  # The credit and acknowledge inputs' paths are held from the repair
+  # (held_ports.tcl)
+  source flow/scripts/held_ports.tcl
+  set held_nets [hold_port_nets $::env(SHIFT_HOLD_HELD_PORTS)]
   if {![info exists ::env(HOLD_REPAIR)] || $::env(HOLD_REPAIR)} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) \
       -max_buffer_percent $::env(HOLD_BUFFER_PCT)
   }
+  release_port_nets $held_nets
   detailed_placement
   check_placement -verbose
   global_connect

@@ -386,8 +386,15 @@ if {$step eq "func" && $::env(ECO_INPUT_HOLD_BUFFER) ne ""} {
   puts "eco: $added input hold buffers"
 }
 
-# Remaining hold
+# Remaining hold. In shift, the credit and acknowledge inputs' paths are
+# held from the repair (held_ports.tcl).
+set held_nets {}
+if {$step eq "shift"} {
+  source flow/scripts/held_ports.tcl
+  set held_nets [hold_port_nets $::env(SHIFT_HOLD_HELD_PORTS)]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+if {[llength $held_nets]} { release_port_nets $held_nets }
 report_slack "repaired, estimated"
 
 # New and changed cells are legalized around the others, which stay put

@@ -154,6 +154,40 @@ for band in bands:
 
 design.evalTclString(f"cut_rows -halo_width_x {halo} -halo_width_y {halo}")
 
+# The first row above each partition is cut over the partition too. pdngen
+# ends the M5 straps just outside the halo, and that row's lower rail lay
+# within 0.02 um of the strap end, where no via stack fits: the rail was fed
+# along M1 and M2 from the spine alone, 93 um away, and VDD dropped 7.5% at
+# one clock buffer above u_band0 at sign-off (top-route-7). cut_rows takes
+# the partitions' own halo and ignores a taller one, so the row is split
+# here. The rail check after the power grid finds any such rail.
+row_height_dbu = site.getHeight()
+for band in bands:
+    box = band.getBBox()
+    top = box.yMax() + to_dbu(halo)
+    left = box.xMin() - to_dbu(halo)
+    right = box.xMax() + to_dbu(halo)
+    for row in list(block.getRows()):
+        row_box = row.getBBox()
+        if not (top <= row_box.yMin() < top + row_height_dbu):
+            continue
+        if row_box.xMax() <= left or row_box.xMin() >= right:
+            continue
+        name, orient = row.getName(), row.getOrient()
+        row_site, spacing = row.getSite(), row.getSpacing()
+        y = row_box.yMin()
+        pieces = [(row_box.xMin(), left), (right, row_box.xMax())]
+        odb.dbRow_destroy(row)
+        for index, (x0, x1) in enumerate(pieces):
+            if x1 <= x0:
+                continue
+            x0 = row_box.xMin() + -(-(x0 - row_box.xMin()) // spacing) * spacing
+            count = (x1 - x0) // spacing
+            if count > 0:
+                odb.dbRow_create(block, f"{name}_{index}", row_site, x0, y, orient, "HORIZONTAL",
+                                 count, spacing)
+        note(f"row {name} above {band.getName()} cut from {um(left):.3f} to {um(right):.3f} um")
+
 minimum_row = 2.0
 for row in list(block.getRows()):
     if um(row.getBBox().dx()) < minimum_row:

@@ -56,6 +56,11 @@ TOP_CLOCK_TARGET_PCT      := 95
 TOP_CLOCK_BALANCE_PS      := 10
 TOP_CLOCK_BALANCE_ROUNDS  := 4
 
+# Input ports whose paths the shift sessions' hold repair leaves alone: in
+# shift each input keeps its hold check into the scan flops' D pins, and a
+# buffer there would cost the 650 ps func budget of these inputs
+TOP_SHIFT_HOLD_HELD_PORTS := dec_credit* dec_ack*
+
 # ============================================================================
 # Timing repair after the tree
 # ============================================================================

@@ -29,6 +29,9 @@ TOP_BUMP_PAD_UM       := 16.0
 # that lies midway between the mesh pairs (and over the south strip)
 TOP_PDN_RAIL_CUT_PITCH_UM := 0.432
 TOP_PDN_M8_MID_OFFSET_UM  := 9.300
+# Longest M2 rail stretch without a via stack to the straps that the rail
+# check after the grid accepts: two M5 strap pitches
+TOP_RAIL_VIA_GAP_UM       := 10.800
 
 # Units held in the east half of the north strip, under the syndrome pins
 TOP_NORTH_UNITS       := u_ingress
