@@ -44,20 +44,19 @@ proc held_port_nets {patterns} {
   return $nets
 }
 
+# Held on the database's nets: a name with brackets would be read as a
+# pattern by get_nets
 proc hold_port_nets {patterns} {
-  set names {}
-  foreach net [held_port_nets $patterns] {
-    lappend names [$net getName]
+  set nets [held_port_nets $patterns]
+  foreach net $nets {
+    $net setDoNotTouch 1
   }
-  if {[llength $names]} {
-    set_dont_touch [get_nets $names]
-  }
-  puts "held ports: [llength $names] nets from {$patterns} held from hold repair"
-  return $names
+  puts "held ports: [llength $nets] nets from {$patterns} held from hold repair"
+  return $nets
 }
 
-proc release_port_nets {names} {
-  if {[llength $names]} {
-    unset_dont_touch [get_nets $names]
+proc release_port_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
   }
 }
