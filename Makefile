@@ -89,7 +89,7 @@ signoff:
 
 post-checks: chain-order chain-order-selftest scan-shift-band scan-shift-selftest scan-shift-top \
              scan-capture-top scan-capture-selftest flat-timing-band flat-timing \
-             flat-timing-selftest flat-timing-selftest-top fourstate checks handoff
+             flat-timing-selftest flat-timing-selftest-top fourstate checks handoff band-density
 
 # ============================================================================
 # Continuous integration

@@ -222,3 +222,23 @@ flat-timing-selftest-top:
 	if $(POST_PYTHON) flow/scripts/flat_spef.py $(POST_TOP_SPEF) $(POST_BAND_SPEF) wsl_band $(POST_DIR)/flat_bad_top/none.spef u_nowhere; then \
 	  echo "flat timing self-test: the stitcher passed a partition that the top does not hold"; exit 1; fi
 	@echo "flat timing self-test: a top SPEF with a cut load, an unstitched top SPEF and a missing partition fail as they must"
+
+# ============================================================================
+# Placed density map of the partition
+# ============================================================================
+
+# Cell density in 2 um bins on the final partition, with the channel
+# between the bank columns reported on its own; the map is committed
+POST_DENSITY_BIN_UM ?= 2.0
+POST_DENSITY_IMAGE  ?= doc/images/wsl_band_density.png
+
+.PHONY: band-density
+
+band-density: $(POST_DIR)/band_density.txt
+
+$(POST_DIR)/band_density.txt: build/wsl_band/6_final.odb flow/scripts/density_map.py
+	@mkdir -p $(POST_DIR) $(dir $(POST_DENSITY_IMAGE))
+	openroad -python -exit flow/scripts/density_map.py -- $< $(POST_DENSITY_IMAGE) $@.tmp \
+	  $(POST_DENSITY_BIN_UM) > $(POST_DIR)/band_density.log 2>&1 || { tail -5 $(POST_DIR)/band_density.log; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
