@@ -102,7 +102,7 @@ The findings of the first review are listed in the following table.
      - minor
      - About five hold buffers per SRAM input for the outer bank pair had no room in the unbudgeted channel between the pairs, and only M6 crosses the inner pair.
      - Channel sized for the buffers, escape on M6.
-     - Placed density map of the partition, not yet run. make checks holds the channel widths to their limit.
+     - Placed density map of the partition (make band-density, doc/images/wsl_band_density.png), run on top-route-7's partition: the channel between the bank columns holds almost no cells (mean density 0.001, peak 0.080 in 2 um bins), so no buffer crowds it; the core peaks at 0.997 in 40 of 2,612 bins. make checks holds the channel widths to their limit.
    * - R16
      - minor
      - The kit's fakeram_256x128 model ORs each write into the old word, so a reused slot read two rounds ORed together.
@@ -112,7 +112,7 @@ The findings of the first review are listed in the following table.
      - minor
      - A registered scan_en at the partition ports would pipeline the scan enable.
      - clk, scan_en and the scan ports are not registered at the partition boundary.
-     - Scan shift simulation through every chain, not yet run.
+     - Scan shift simulation through every chain (make scan-shift-top on the routed netlists of top-route-7): 48 of 48 chains pass through both levels' scan ports.
    * - R18
      - minor
      - An offset above 45 cut past column 63, a mask naming a disabled port blocked its landing buffer, and a port in no mask never acknowledged.
@@ -167,7 +167,7 @@ The findings of the later reading are listed in the following table.
      - minor
      - Capture was undefined. With test_mode high the partitions would capture on staggered phases, and paths between partition and top would capture on different edges.
      - Capture in func mode, with clocks stopped around each change of test_mode and scan_en.
-     - +test=shift. The scan shift simulation is not yet run.
+     - +test=shift, and the capture step on the routed top netlist (make scan-capture-top, top-route-7): load, one capture in func with the clocks stopped around the mode change, unload; CAPTURE PASS.
 
 3. Findings from the specification
 ==================================
