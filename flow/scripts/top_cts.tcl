@@ -315,6 +315,12 @@ if {$step eq "tree"} {
 # scan_en is released so that the clock gates pass the shift clocks and
 # every chain path gets its hold check
 if {$step eq "shift"} {
+  # The timer's parallel arrival search crashed in its reconvergence
+  # pruning (Signal 11 in sta::ArrivalVisitor::pruneCrprArrivals) during
+  # this step's balance on 14 threads, with the shift constraints that keep
+  # the ports' hold checks into the scan D pins; the step runs on its own
+  # thread count
+  set_thread_count $::env(CTS_SHIFT_THREADS)
   set ::clock_tree_built 1
   read_sdc $::env(SHIFT_SDC)
 

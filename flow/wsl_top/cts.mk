@@ -60,6 +60,8 @@ TOP_CLOCK_BALANCE_ROUNDS  := 4
 # shift each input keeps its hold check into the scan flops' D pins, and a
 # buffer there would cost the 650 ps func budget of these inputs
 TOP_SHIFT_HOLD_HELD_PORTS := dec_credit* dec_ack*
+# Threads of the shift step (top_cts.tcl says why)
+TOP_CTS_SHIFT_THREADS     := 1
 
 # ============================================================================
 # Timing repair after the tree
