@@ -220,6 +220,7 @@ every result and is never committed.
 | `make ir-maps` | static drop maps of the functional peak and of full shift, with and without the stagger, at both levels (about an hour, outside CI) |
 | `make flat-timing-band flat-timing` | flat timing in sta, func and shift at SS and FF; at the top on one SPEF in which `flow/scripts/flat_spef.py` joins the top's and each partition copy's halves of every net at the partition pin |
 | `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level |
+| `make band-density` | the partition's placed density map (2 um bins, the channel between the bank columns on its own), drawn as `doc/images/wsl_band_density.png` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the own checks and the hand-off views |
 
 `.ci/run` installs the Debian packages and calls `make test`.
