@@ -173,24 +173,29 @@ pattern mirrors with the block.
 The following table gives the power and static drop of the two workloads.
 
 ==========================================  ===========================  =================================  ==================
-workload                                    power                        static drop at that power          source
+workload                                    power                        static drop                        source
 ==========================================  ===========================  =================================  ==================
-functional peak (every partition reading    102.6 mW at TT, of which     top VDD 1.28%, VSS 1.39%,           sign-off's power
-windows, every port streaming with          73.7 mW in the banks and     against the top's share of 1.9%     and drop checks,
-multicast, a round being written)           7.2 mW in the clocks                                             top-eco-1
-full shift of every chain at 50% toggle,    not yet recorded             not yet recorded                   drop map run of
-with the stagger applied                                                                                    the shift workload
+functional peak (every partition reading    106.6 mW at TT, of which     sign-off: VDD 1.31%, VSS 1.48%     sign-off's power
+windows, every port streaming with          73.5 mW in the macros and    at that power (top share 1.9%);    and drop checks;
+multicast, a round being written)           8.4 mW in the clocks         own maps at 1.25 times, sum of     make ir-maps;
+                                                                         levels: VDD 1.27%, VSS 1.56%       top-route-8
+full shift of every chain at 50% toggle,    66.8 to 72.7 mW at 1.25      own maps at 1.25 times, sum of     make ir-maps;
+with the stagger applied                    times in each phase's        levels: VDD 1.06%, VSS 1.27%;      top-route-8
+                                            2.5 ns window (154.4 mW      top's own VSS 1.19% with the
+                                            without the stagger)         stagger, 2.23% without
 ==========================================  ===========================  =================================  ==================
 
 The functional peak is 0.46 W/mm2 over the die. The limit is 3% of each rail
 at 1.25 times the worse workload, shared as 2.4% in the top and 0.6% in a
 partition at that scale (Fergusonite-WSL Specification, section 9.2).
 
-**The shift workload has no figure here.** Its power and drop come from the
-static drop map run of that workload (``make ir-maps``), whose result is not
-yet recorded. The specification expects the functional peak to be the worse
-workload, because shift runs at a tenth of the clock rate with every SRAM
-off, but that is not yet measured.
+The functional peak is the worse workload, as the specification expects:
+at 1.25 times its power the top's own grid drops VDD 3.20% and VSS 3.83%
+under the crossbar and the south strip (make ir-maps, top-route-8), over
+the top's 2.375% share, while every sum of the two levels stays within 3%.
+The shift workload's power is given per 2.5 ns window of a phase, in which
+that phase's cells draw their whole shift-cycle energy and the others
+their average (make ir-maps).
 
 5. Clocks
 =========
@@ -351,8 +356,8 @@ each flop in shift order with its instance name and its load and unload
 parity. The scan flops have only an inverted output, so a bit driven on
 ``scan_in[n]`` is stored inverted where the file gives load parity 1, and
 ``scan_out[n]`` shows a flop's state inverted where it gives unload parity 1.
-On top-eco-1 the file holds 40,296 flops, the partition chains 971 flops each
-and the top's chains 523 to 662.
+On top-route-8 the file holds 41,738 flops, the partition chains 971 flops
+each and the top's chains 654 to 680.
 
 A test pattern is applied as follows. The mode pins change only while every
 clock is stopped (Fergusonite-WSL Specification, section 6).
@@ -373,9 +378,9 @@ While ``scan_en`` is high every clock gate is open through its test enable and
 every SRAM is disabled. The banks are on no chain and their outputs are
 unknown in test, so a flop that captures a bank output (the read row register
 of a partition, 512 flops) captures an unknown value, which the patterns must
-mask. The capture simulation on the top-eco-1 netlists loads every chain,
-gives one capture pulse and unloads. In it 38,760 flops matched the state
-predicted from the netlist's own cells, and the other 1,536, in the three
+mask. The capture simulation on the top-route-8 netlists loads every chain,
+gives one capture pulse and unloads. In it 39,690 flops matched the state
+predicted from the netlist's own cells, and the other 2,048, in the four
 partitions whose loaded state started a bank read, captured unknown bank
 data.
 

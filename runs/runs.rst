@@ -30,6 +30,7 @@ top-place-6          wsl_top   placement       +3.7        0           -32.1    
 top-route-5          wsl_top   clock tree      -252.9      -7.7        +1.7       n/a       n/a    12,410 um2    f912b03
 top-route-6          wsl_top   detail route    -67.5       -14.8       -94.5      0         90     n/a           3507af0
 top-route-7          wsl_top   sign-off        -51.9       -3.6        -61.0      0         0      12,600 um2    4d9280c
+top-route-8          wsl_top   sign-off        -372.6      -28.6       -102.0     0         0      12,536 um2    897a4ce
 ===================  ========  ==============  ==========  ==========  =========  ========  =====  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -84,3 +85,8 @@ input hold buffers and ran sign-off whole at both levels; the partition
 passed, and the top's ECO routing left 4,536 nets open, as
 ``top-route-7.rst`` records. Its row gives sign-off's figures on that
 database, which read the open nets without wire.
+
+top-route-8, recorded in ``top-route-8.rst``, rebuilt the top from its
+floorplan with the first row above each partition cut, the shift
+constraints that keep every port's hold check, and the ECO stage routing
+every net; its figures are sign-off's on the final database.

@@ -13,7 +13,7 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
 generator red; ports on the spine edge to the west. The top after routing
-(run top-route-7, drawn from its final database by `flow/scripts/picture.py`):
+(run top-route-8, drawn from its final database by `flow/scripts/picture.py`):
 partitions grey, the crossbar's ports and landing buffers the dense column
 in the lower spine, the AXI registers under their pins in the north-west
 corner, ingress and distributor in the north-east.
@@ -33,23 +33,32 @@ is 5, the AXI registers read the core state through a stage beside them,
 and the four top shift groups are balanced. The crossbar model follows the
 new loop (`make model`, no error).
 
-Both levels were rebuilt from committed files on a new machine
-(top-route-7, RTL 6a3670e). The partition passes sign-off whole: SIGNOFF
-PASS, 29 checks (17b7f5b, and again on 506f15f with the present testbench). The top was placed at
-+8.2 ps of setup at SS, and the tree left setup at -1.1 ps and hold at
--87.4 ps at FF. Every hold miss after the tree lies behind an input, and
-the decoder credit and acknowledge inputs cannot meet both setup and hold:
-their budgets count from a register at the mean clock arrival, which gets
-no reconvergence credit, so the 5% derates take about 10% of the 1,061 ps
-clock latency at SS from each side of their window. The route stage left setup at
--161.9 ps at SS (decoder output flops behind the row multiplexer) and no
-router violation. The ECO stage then buffered the inputs for hold at their
-pins (4d9280c) and repaired setup and hold, but its single routing session
-routed only the nets that it changed itself: the func session's 4,536 new
-nets (hold, input hold and port buffers) stayed without wires. Sign-off of
-that database is therefore not a usable verdict: lvs and parasitics fail
-on those open nets, and the slack and electrical figures below read them
-without wire. The ECO stage routes every net since 506f15f, not yet run.
+The top was rebuilt from its floorplan on the same partition
+(top-route-8, flow of 897a4ce, RTL 6a3670e). Three faults of top-route-7
+were fixed at their cause. The first row above each partition had its
+lower rail without a via stack to the straps, which end at the partition's
+halo, so VDD dropped 7.5% at one clock buffer: that row is now cut over
+the partitions, and a rail check after the power grid fails any such rail
+(it finds four on top-route-7's grid, none now). The shift constraints keep
+every input port's hold check into the scan flops' D pins and drop only
+register paths' hold there. The ECO stage routes every net: no net is left
+open. Sign-off's lvs, parasitics, routing, ir and constrained items that
+failed on top-route-7 now pass.
+
+The top is not signed off. Setup misses by 372.6 ps at SS, worse than
+top-route-7's 51.9 ps: the ECO's func session repairs on nets that it
+times without wire, and once routed, its cloned gates and slew buffers on
+the row multiplexer's select tree drive long wires (513 ps on one net).
+The decoder credit and acknowledge inputs miss hold by up to 102 ps in
+func and 68 ps in shift: their window is narrowed by the derates on the
+1.1 ns clock latency, which the tree builder's own latency balancer builds
+from chains of up to 18 delay buffers below each clock multiplexer (two
+builder options tried in scratch runs changed nothing), and in shift by a
+scan clock branch that its balance matched only at SS. Slew, clock pin
+slew and the top's own share of the functional drop (VDD 3.20%, VSS 3.83%
+at 1.25 times, against 2.375%, under the crossbar and the south strip)
+miss too. The project's drop maps sum within 3% on both rails for both
+workloads, and the stagger halves the top's shift drop.
 
 The following table gives the targets against the figures of the present
 RTL. Figures after placement rest on estimated parasitics, ideal clocks and
@@ -60,31 +69,34 @@ the partition's abstract, so they are estimates.
 | window throughput | 128 cycles | 128 | bench unicast, 30ad29d |
 | first row after window start | 12 cycles | 8 | bench unicast, 30ad29d |
 | credit to next row | 4 cycles | 3 | bench unicast, 30ad29d |
-| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-7, 17b7f5b and again on 506f15f (the testbench with the link credit checks) |
-| partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; hold +0.6 ps at FF | top-route-7, 17b7f5b |
+| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-7's partition, on 17b7f5b, 506f15f and 002bdc3 |
+| partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; hold +0.6 ps at FF | top-route-7's partition, post-checks of top-route-8 |
 | partition cells, synthesized | 14,000 setting, 21,000 ceiling | 9,958 | top-route-7, 17b7f5b |
 | partition outline | 15,650 um2 | 15,614 um2 | top-route-7, 17b7f5b |
 | partition power, workload at TT | none (estimate) | 9.18 mW | top-route-7, 17b7f5b |
-| top outline | 227,800 um2 | 224,028 um2 (284.256 x 788.130 um) | top-route-7, 17b7f5b |
-| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,075 | top-route-7, 17b7f5b |
-| core clock at SS, top placed (estimate) | WNS >= -0.050 ns | +8.2 ps, TNS 0 | top-route-7, 17b7f5b |
-| top shift groups, flops | within 5% | 2,617 to 2,717 (within 1.9% of the mean 2,667) | top-route-7, 17b7f5b |
-| top after the tree: setup WNS at SS, hold WNS at FF (estimate) | >= 0 | -1.1 ps, -87.4 ps (the inputs) | top-route-7, 17b7f5b |
-| top clock skew among top registers after the tree, SS and FF | none set; tree report | 80.1 ps, 79.3 ps; every port register within 25 ps of their mean | top-route-7, 17b7f5b |
-| top clock pin slew after the tree, SS (sign-off's TT limit) | 60 ps | 136.8 ps on 21 of 10,674 pins | top-route-7, 17b7f5b |
-| top routed: router DRC, overflow; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0 after 7 iterations, 0; -161.9 ps (TNS -59.8 ns, decoder output flops), -78.9 ps | top-route-7, 17b7f5b |
-| top after the ECO (stage's extraction, 4,536 nets unrouted): setup WNS at SS, hold WNS at SS and FF in func, at FF in shift | >= 0 | -77.2 ps (TNS -6.6 ns), -16.5 ps, -43.1 ps, -0.2 ps | top-route-7, 4d9280c |
-| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; failed routing, ir, lvs, parasitics, constrained, levels, record; open slack, clocks, electrical (signoff/pending) | top-route-7, ECO of 4d9280c, files of cea507f |
-| top setup and hold slack (sign-off, on the database with open nets) | >= 0 | setup -51.9 ps SS in func (199 endpoints, decoder output flops); hold -19.4 ps SS, -47.0 ps TT, -61.0 ps FF in func (dec_credit[0]), -7.8 ps FF in shift | top-route-7, 4d9280c |
-| top clock pin slew at TT (sign-off) | 60 ps | 148.5 ps on 72 of 10,666 pins (worst u_spine_pipe/band_wr_valid[0]) | top-route-7, 4d9280c |
-| top slew (sign-off) | 0.32 ns | 124 pins over at SS (worst 0.4975 ns, dec_data[43] of port 4) | top-route-7, 4d9280c |
-| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | VDD 7.518% at one clock buffer in the first row above u_band0 (miss, cause not found); VSS passes | top-route-7, 4d9280c |
-| top scan shift simulation on the routed netlist | every chain | 48 of 48 chains (2,022 shift cycles); the capture step passes | top-route-7, 4d9280c |
-| top flat timing (own script) | >= 0 | no figure: fails its own annotation check, 4,536 top drivers without parasitics (the unrouted ECO nets) | top-route-7, 4d9280c |
+| top outline | 227,800 um2 | 224,031 um2 (284.256 x 788.130 um) | top-route-8, 897a4ce |
+| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,067 | top-route-8, 897a4ce |
+| top rails: longest M2 rail stretch without a via stack (own check after the grid) | 10.8 um | 5.40 um on both rails (top-route-7's grid: 93.2 um on 4 rails, fails as it must) | top-route-8, 81fe440 |
+| core clock at SS, top placed (estimate) | WNS >= -0.050 ns | +7.8 ps, TNS 0 | top-route-8, 81fe440 |
+| top shift groups, flops | within 5% | 2,617 to 2,717 (within 1.9% of the mean 2,667) | top-route-8, 81fe440 |
+| top after the tree: setup WNS at SS, hold WNS at FF in func and shift (estimate) | >= 0 | -41.7 ps, -105.1 ps, -140.1 ps (the held credit and acknowledge inputs) | top-route-8, 897a4ce |
+| top clock skew among top registers after the tree, SS and FF | none set; tree report | 80.4 ps, 74.7 ps | top-route-8, 897a4ce |
+| top clock latency at SS (sign-off's mean clk arrival) | none set | 1,089 ps; the tree builder's balancer adds chains of up to 18 BUFx12 below each multiplexer | top-route-8, 897a4ce |
+| top routed: router DRC, overflow; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0, 0; -225.5 ps (TNS -70.6 ns, decoder output flops), -103.9 ps | top-route-8, 897a4ce |
+| top after the ECO (stage's extraction, every net routed): setup WNS at SS, hold WNS at SS and FF in func, at FF in shift | >= 0 | -402.7 ps (TNS -39.2 ns), -81.3 ps, -73.8 ps, -45.4 ps | top-route-8, 897a4ce |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, lvs, parasitics and levels failed only on their old pending rows (every item of theirs passes); open slack, clocks, electrical, record | top-route-8, 897a4ce, files of c1e2feb |
+| top setup and hold slack (sign-off) | >= 0 | setup -372.6 ps SS, -93.5 ps TT in func (618 endpoints, decoder output flops); hold -102.0 ps SS, -97.9 ps TT, -96.2 ps FF in func, -57.8 ps SS, -65.4 ps TT, -67.9 ps FF in shift (dec_credit[0]) | top-route-8, 897a4ce |
+| top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 213.5 ps on 108 of 10,666 pins; 58.7 ps at SS on 3 of 1,604 port registers | top-route-8, 897a4ce |
+| top slew (sign-off) | 0.32 ns | 287 pins over at SS (worst 0.855 ns, a gate cloned by the ECO's setup repair) | top-route-8, 897a4ce |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.311%, VSS 1.481% at 106.6 mW | top-route-8, 897a4ce |
+| top routing, lvs, parasitics (sign-off) | 0 open nets | PASS: 0 of 90,696 signal nets open, 0 router violations, every loaded net annotated | top-route-8, 897a4ce |
+| top scan shift simulation on the routed netlist | every chain | 48 of 48 chains (2,022 shift cycles); the capture step passes | top-route-8, 897a4ce |
+| top flat timing (own script), func | >= 0 | setup -372.6 ps SS; hold -131.1 ps SS, -119.7 ps FF; out of the partitions -10.8 ps at FF | top-route-8, 897a4ce |
 | mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90) | CI run of cea507f |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, cea507f |
-| static drop, sum of levels at 1.25 times, func and shift | 3% | VDD 1.57%, VSS 1.71% func; 1.25%, 1.43% shift (previous RTL; not run on top-route-7) | ir-maps-1 (top-eco-1 database B) |
-| static drop, top's own grid, func at 1.25 times | 2.375% (top's share) | VDD 2.95%, VSS 3.40% (previous RTL and grid; not run on top-route-7) | ir-maps-1 (top-eco-1 database B) |
+| static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.27%, VSS 1.56% func; 1.06%, 1.27% shift with the stagger | top-route-8 (make ir-maps), 897a4ce |
+| static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | VDD 3.20%, VSS 3.83%: miss, under the crossbar and the south strip | top-route-8 (make ir-maps), 897a4ce |
+| static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | VSS 1.19% with, 2.23% without (VDD 0.99%, 1.86%) | top-route-8 (make ir-maps), 897a4ce |
 
 The figures of the RTL before the change (89af108: top-eco-1's sign-off,
 SIGNOFF OPEN with 26 checks passing, drc, lvs, routing and ir among them)
@@ -156,31 +168,40 @@ RTL; shift groups within 1.9%; the partition abstract blocking its whole
 outline; detailed routing's memory (34.4 GB after the rail via pitch,
 against 46.2 GB, with no swap file); the chain order file traced from the
 final netlists with the scan shift and capture simulations reading it;
-`make handoff` for both levels; the integration notes; CI.
+`make handoff` for both levels; the integration notes; CI. On
+top-route-8: every net routed after the ECO (sign-off's routing, lvs and
+parasitics pass), the rails above the partitions with their own check,
+sign-off's static drop (VDD 1.311%, VSS 1.481%), the shift constraints
+(constrained, exceptions and sdc pass), the drop maps of both workloads at
+both levels (every sum within 3%), the placed density map of the
+partition.
 
-Open: the top's sign-off. The ECO stage of top-route-7 left
-4,536 nets unrouted (fixed in 506f15f, not yet run), so that run's lvs,
-parasitics, slack and electrical results do not describe a finished
-layout. Behind them stand three open causes. The decoder credit and
-acknowledge inputs cannot meet setup and hold together, because their
-budgets count from a register at the mean clock arrival with no
-reconvergence credit, and the 5% derates of the 1,061 ps clock latency at
-SS take about 105 ps from each side of the window; the tree's latency
-(nine delay buffers near the root, 872 to 899 ps to the partition pins)
-must come down, or the budgets must be argued again. The decoder output
-flops miss setup by 52 ps at SS behind the row multiplexer, whose select
-fans out over the south strip to flops held under their pins. Slew on
-124 pins of those paths exceeds 0.32 ns. The shift constraints' exception on the scan flops' D pins
-fails sign-off's constrained check both as a full false path (crossings
-between the phases lose their bound) and as the hold-only one now
-committed (337 input ports lose their hold check). Also open: the clock pin slew at
-TT (136.8 ps after the tree on 21 pins, not yet read by sign-off on this
-run); the partition's hold margin at its pins (+0.6 ps at FF) for flat
-timing; static drop maps on this RTL (ir-maps-1 ran on top-eco-1); `make
-signoff` end to end from a clean checkout; release 1.0
+Open: the top's sign-off (top-route-8: slack, clocks, electrical and
+record open). The ECO stage's func session repairs on nets that it times
+without wire, and routing those nets made setup 177 ps worse than the
+route stage left it (-372.6 ps at SS at sign-off, cloned gates and slew
+buffers on the row multiplexer's select tree); the session must time its
+changes on globally routed wires and stop cloning gates, not yet done.
+Under that, the decoder output flops miss setup by about 200 ps behind the
+row multiplexer, whose select fans out over the south strip to flops held
+under their pins; its select registers need copies near their loads. The
+decoder credit and acknowledge inputs miss hold in both modes (-102.0 ps
+in func, -67.9 ps in shift): their budgets count from a register at the
+mean clock arrival with no reconvergence credit, so the 5% derates of the
+1.1 ns clock latency take about 105 ps from each side of the window, and in
+shift the capture flop's scan clock branch is balanced at SS only. The
+latency comes from the tree builder's latency balancer, which strings up
+to 18 delay buffers below each clock multiplexer; neither
+`-balance_levels` nor `-delay_buffer_derate` changes it. Clock pin slew
+(213.5 ps at TT on 108 pins) and port register skew (58.7 ps on 3
+registers) miss. The top's own share of the functional drop (VDD 3.20%,
+VSS 3.83% at 1.25 times against 2.375%) misses under the crossbar and the
+south strip. The partition's hold margin at its pins (+0.6 ps at FF) is
+too small for flat timing (-10.8 ps out of u_band3). `make signoff` end to
+end from a clean checkout and release 1.0 were not run.
 
 Known weaknesses: a stage must not be edited while make runs it; the
-placer's result differs between machines on the same files (+8.2 ps here,
+placer's result differs between machines on the same files (+8.2 ps in top-route-7,
 -27.7 ps in top-route-6); mutant 30 (a landing buffer's occupied bits kept
 through reset) survives; by reading the RTL it cannot reach a port for
 any reset of three cycles or more (the pending bits still clear, which
@@ -192,8 +213,15 @@ its only held moments); +test=workload makes no link credit check, since
 its masks give no band a port of its own; the functional-peak activity
 comes from a run that writes a round every 32 cycles, not one a
 microsecond; the ECO's shift session frees scan_en for hold repair, so its
-shift setup figure (-3,354.7 ps, scan_en into the clock gates' SE pins
-across phases) is not sign-off's, which holds scan_en at 1.
+shift setup figure is not sign-off's, which holds scan_en at 1; the
+project's flat timing does the same in shift, and its shift setup figure
+(-3,962.8 ps at SS, scan_en at its 5 ns budget into the partitions' clock
+gate enables on another phase) is the script's, not the design's; the
+tree stage's shift step runs on one thread, since on fourteen the timer
+crashed there once. The tree stage's hold repair added 7,450 buffers in top-route-8
+against 524 in top-route-7 on nearly the same files (only the rows above
+the partitions differ), with setup 40.6 ps worse after the tree; the cause
+was not found.
 
 ## Build and test
 
