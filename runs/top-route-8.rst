@@ -280,6 +280,15 @@ The placed density map of the partition (``make band-density``) is in
 10. What was not checked
 ========================
 
+A scratch run of the ECO's func session on the route stage's database,
+with every net on global routing's parasitics (``global_route`` and
+``estimate_parasitics -global_routing`` in place of the route stage's
+extraction) and gate cloning off, read setup at -163.9 ps and hold at
+-111.4 ps at FF before any change, 61.6 ps more optimistic on setup than
+the extraction, and then crashed in its first port buffer (``Signal 8`` in
+``dpl::Opendp::pointOffMacro`` under ``insert_buffer``); it gave no repair
+figure.
+
 The whole sign-off run on c471630 was started after the pending rows were
 changed; its verdict is given in the README if it ended before this
 record was committed. The ECO stage's new nets were not estimated before
