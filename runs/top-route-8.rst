@@ -263,6 +263,7 @@ mode, corner  setup (ps)  hold (ps)
 func SS       -372.6      -131.1
 func FF       +71.5       -119.7
 shift SS      -3,962.8    -80.2
+shift FF      -3,506.2    -96.8
 ============  ==========  =========
 
 Across the partition boundary, hold out of the partitions reads -10.8 ps
@@ -293,6 +294,8 @@ The whole sign-off run on c471630 was started after the pending rows were
 changed; its verdict is given in the README if it ended before this
 record was committed. The ECO stage's new nets were not estimated before
 routing (section 6). The latest subtree that the tree builder's balancer
-matches was not found. The capture self-test, chain order self-test and
-flat timing self-tests ran with post-checks; the top's shift flat timing
-at FF had not ended when this record was written.
+matches was not found. The self-tests of the chain order, scan shift, capture and
+flat timing ran with post-checks and fail their bad inputs as they must;
+the four-state simulation and the target checks pass, and ``make
+handoff`` wrote both levels' views. Of post-checks, only flat timing
+failed.
