@@ -197,7 +197,7 @@ nets open, 0 shorts), parasitics (every loaded net annotated at SS, TT and
 FF), ir (VDD 1.311%, 9.18 mV at a clock buffer of port 4 in the south
 strip; VSS 1.481%, 10.4 mV; limit 1.9% at the workload's 106.6 mW) and
 levels (the partition's report says PASS). Those rows were removed
-(c471630), and the run was started again on that commit (section 10).
+(c471630), and the run on that commit gives SIGNOFF OPEN (section 10).
 drc passed on 459 of the die's 2,291 windows, and constrained, exceptions
 and sdc pass with the new shift constraints.
 
@@ -290,9 +290,12 @@ the extraction, and then crashed in its first port buffer (``Signal 8`` in
 ``dpl::Opendp::pointOffMacro`` under ``insert_buffer``); it gave no repair
 figure.
 
-The whole sign-off run on c471630 was started after the pending rows were
-changed; its verdict is given in the README if it ended before this
-record was committed. The ECO stage's new nets were not estimated before
+The whole sign-off run on c471630, started after the pending rows were
+changed, gave::
+
+    SIGNOFF OPEN wsl_top (not signed off): 26 passed; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+with the figures of section 7. The ECO stage's new nets were not estimated before
 routing (section 6). The latest subtree that the tree builder's balancer
 matches was not found. The self-tests of the chain order, scan shift, capture and
 flat timing ran with post-checks and fail their bad inputs as they must;

@@ -43,7 +43,8 @@ the partitions, and a rail check after the power grid fails any such rail
 every input port's hold check into the scan flops' D pins and drop only
 register paths' hold there. The ECO stage routes every net: no net is left
 open. Sign-off's lvs, parasitics, routing, ir and constrained items that
-failed on top-route-7 now pass.
+failed on top-route-7 now pass: the top's whole run on c471630 gives SIGNOFF
+OPEN, 26 checks passed, with slack, clocks, electrical and record open.
 
 The top is not signed off. Setup misses by 372.6 ps at SS, worse than
 top-route-7's 51.9 ps: the ECO's func session repairs on nets that it
@@ -84,7 +85,7 @@ the partition's abstract, so they are estimates.
 | top clock latency at SS (sign-off's mean clk arrival) | none set | 1,089 ps; the tree builder's balancer adds chains of up to 18 BUFx12 below each multiplexer | top-route-8, 897a4ce |
 | top routed: router DRC, overflow; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0, 0; -225.5 ps (TNS -70.6 ns, decoder output flops), -103.9 ps | top-route-8, 897a4ce |
 | top after the ECO (stage's extraction, every net routed): setup WNS at SS, hold WNS at SS and FF in func, at FF in shift | >= 0 | -402.7 ps (TNS -39.2 ns), -81.3 ps, -73.8 ps, -45.4 ps | top-route-8, 897a4ce |
-| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; routing, ir, lvs, parasitics and levels failed only on their old pending rows (every item of theirs passes); open slack, clocks, electrical, record | top-route-8, 897a4ce, files of c1e2feb |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open slack, clocks, electrical, record (signoff/pending); the first run on c1e2feb failed routing, ir, lvs, parasitics and levels only on their old pending rows | top-route-8, 897a4ce, files of c471630 |
 | top setup and hold slack (sign-off) | >= 0 | setup -372.6 ps SS, -93.5 ps TT in func (618 endpoints, decoder output flops); hold -102.0 ps SS, -97.9 ps TT, -96.2 ps FF in func, -57.8 ps SS, -65.4 ps TT, -67.9 ps FF in shift (dec_credit[0]) | top-route-8, 897a4ce |
 | top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 213.5 ps on 108 of 10,666 pins; 58.7 ps at SS on 3 of 1,604 port registers | top-route-8, 897a4ce |
 | top slew (sign-off) | 0.32 ns | 287 pins over at SS (worst 0.855 ns, a gate cloned by the ECO's setup repair) | top-route-8, 897a4ce |
