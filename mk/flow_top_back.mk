@@ -18,13 +18,15 @@ top_final_config  = $(top_config) flow/wsl_top/final.mk
 top_libs        = SLOW_LIBS='$(TOP_PLACE_SLOW_LIBS)' FAST_LIBS='$(TOP_PLACE_FAST_LIBS)'
 top_views       = $(TOP_VIEWS_DIR)
 
-.PHONY: top-stitch top-cts top-route top-eco top-trim top-final
+.PHONY: top-stitch top-cts top-route top-eco top-trim top-eco2 top-trim2 top-final
 
 top-stitch: $(top_dir)/6_stitch.odb
 top-cts:    $(top_dir)/7_cts.odb
 top-route:  $(top_dir)/8_route.odb
 top-eco:    $(top_dir)/8_eco.odb
 top-trim:   $(top_dir)/8_trim.odb
+top-eco2:   $(top_dir)/8_eco2.odb
+top-trim2:  $(top_dir)/8_trim2.odb
 top-final:  $(top_dir)/9_final.odb $(top_dir)/6_final.gds $(top_views)/wsl_top.lef \
             $(top_views)/wsl_top_ss.lib $(top_views)/wsl_top_tt.lib $(top_views)/wsl_top_ff.lib
 
@@ -140,36 +142,78 @@ $(top_dir)/8_eco.odb: $(top_dir)/8_route.odb flow/scripts/top_eco.tcl flow/scrip
 # The ECO stage's figures come from nets that it timed without wire. This
 # stage extracts the ECO's routing and swaps threshold flavours only, which
 # leaves the wires and so the extraction unchanged; then the reports. A pin
-# that the parasitics can't reach (STA-1650) fails the stage.
+# that the parasitics can't reach (STA-1650) fails the stage. One recipe
+# for both rounds: $(1) the stage name, $(2) the ECO database it reads.
+define top_trim_recipe
+@echo "$@"; $(top_run) $(top_libs) TRIM_STEP=names STAGE_INPUT=$(2) SPEF_OUTPUT=$(top_dir)/$(1).spef \
+	  STAGE_OUTPUT=$(top_dir)/$(1)_names.odb $(top_openroad) flow/scripts/top_trim.tcl \
+	  > $(top_log)/$(1)_names.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/$(1)_names.log; exit 1; }
+@$(top_run) $(top_libs) TRIM_STEP=swap STAGE_INPUT=$(top_dir)/$(1)_names.odb SPEF_OUTPUT=$(top_dir)/$(1).spef \
+	  STAGE_OUTPUT=$@.tmp $(top_openroad) flow/scripts/top_trim.tcl \
+	  > $(top_log)/$(1).log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/$(1).log; exit 1; }
+@grep -E "^trim" $(top_log)/$(1)_names.log $(top_log)/$(1).log
+@! grep -m 5 "STA-1650" $(top_log)/$(1).log
+@for mode in func shift; do \
+	  $(top_run) $(top_libs) ROUTE_STEP=$$mode STAGE_NAME=$(1) STAGE_INPUT=$@.tmp \
+	    BAND_INSERTION=$(top_dir)/reports/band_insertion.txt $(top_openroad) flow/scripts/top_route.tcl \
+	    > $(top_log)/$(1)_report_$$mode.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/$(1)_report_$$mode.log; exit 1; }; \
+	done
+@cat $(top_dir)/reports/$(1)_summary.txt
+@mv $@.tmp $@
+endef
+
 $(top_dir)/8_trim.odb: $(top_dir)/8_eco.odb flow/scripts/top_trim.tcl flow/scripts/top_route.tcl \
                        flow/scripts/clock_report.tcl flow/scripts/reports.tcl \
                        $(TOP_SDC_FILES) $(top_trim_config)
-	@echo "$@"; $(top_run) $(top_libs) TRIM_STEP=names STAGE_INPUT=$< SPEF_OUTPUT=$(top_dir)/8_trim.spef \
-	  STAGE_OUTPUT=$(top_dir)/8_trim_names.odb $(top_openroad) flow/scripts/top_trim.tcl \
-	  > $(top_log)/8_trim_names.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_trim_names.log; exit 1; }
-	@$(top_run) $(top_libs) TRIM_STEP=swap STAGE_INPUT=$(top_dir)/8_trim_names.odb SPEF_OUTPUT=$(top_dir)/8_trim.spef \
-	  STAGE_OUTPUT=$@.tmp $(top_openroad) flow/scripts/top_trim.tcl \
-	  > $(top_log)/8_trim.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_trim.log; exit 1; }
-	@grep -E "^trim" $(top_log)/8_trim_names.log $(top_log)/8_trim.log
-	@! grep -m 5 "STA-1650" $(top_log)/8_trim.log
+	$(call top_trim_recipe,8_trim,$<)
+
+# ============================================================================
+# Second repair round
+# ============================================================================
+
+# Both ECO sessions again, on the first round's routing and threshold swaps,
+# the func session timed on their extraction (eco.mk), then one detailed
+# routing and the reports; then the threshold swaps again on its own
+# extraction
+$(top_dir)/8_eco2.odb: $(top_dir)/8_trim.odb flow/scripts/top_eco.tcl flow/scripts/top_route.tcl \
+                       flow/scripts/clock_report.tcl flow/scripts/reports.tcl flow/scripts/held_ports.tcl \
+                       $(TOP_SDC_FILES) $(top_eco_config)
+	@echo "$@"; $(top_run) $(top_libs) ECO_STEP=func ECO_ROUTE=none STAGE_NAME=8_eco2 STAGE_INPUT=$< \
+	  SPEF_INPUT=$(top_dir)/8_trim.spef STAGE_OUTPUT=$(top_dir)/8_eco2_func.odb \
+	  ECO_FUNC_PARASITICS=$(TOP_ECO2_FUNC_PARASITICS) ECO_CLOCK_SPLIT_UM=$(TOP_ECO2_CLOCK_SPLIT_UM) \
+	  ECO_PORT_CLOCK_WINDOW_PS=$(TOP_ECO2_PORT_CLOCK_WINDOW_PS) ECO_PORT_CLOCK_AT_PINS=$(TOP_ECO2_PORT_CLOCK_AT_PINS) \
+	  $(top_openroad) flow/scripts/top_eco.tcl \
+	  > $(top_log)/8_eco2_func.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco2_func.log; exit 1; }
+	@grep -E "^eco|WNS|TNS" $(top_log)/8_eco2_func.log
+	@$(top_run) $(top_libs) ECO_STEP=shift ECO_ROUTE=always STAGE_NAME=8_eco2 STAGE_INPUT=$(top_dir)/8_eco2_func.odb \
+	  SPEF_INPUT=$(top_dir)/8_trim.spef STAGE_OUTPUT=$@.tmp \
+	  SPEF_OUTPUT=$(top_dir)/8_eco2.spef ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+	  $(top_openroad) flow/scripts/top_eco.tcl \
+	  > $(top_log)/8_eco2_shift.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco2_shift.log; exit 1; }
+	@grep -E "^eco|WNS|TNS" $(top_log)/8_eco2_shift.log
 	@for mode in func shift; do \
-	  $(top_run) $(top_libs) ROUTE_STEP=$$mode STAGE_NAME=8_trim STAGE_INPUT=$@.tmp \
+	  $(top_run) $(top_libs) ROUTE_STEP=$$mode STAGE_NAME=8_eco2 STAGE_INPUT=$@.tmp \
 	    BAND_INSERTION=$(top_dir)/reports/band_insertion.txt $(top_openroad) flow/scripts/top_route.tcl \
-	    > $(top_log)/8_trim_report_$$mode.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_trim_report_$$mode.log; exit 1; }; \
+	    > $(top_log)/8_eco2_report_$$mode.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco2_report_$$mode.log; exit 1; }; \
 	done
-	@cat $(top_dir)/reports/8_trim_summary.txt
+	@cat $(top_dir)/reports/8_eco2_summary.txt
 	@mv $@.tmp $@
+
+$(top_dir)/8_trim2.odb: $(top_dir)/8_eco2.odb flow/scripts/top_trim.tcl flow/scripts/top_route.tcl \
+                        flow/scripts/clock_report.tcl flow/scripts/reports.tcl \
+                        $(TOP_SDC_FILES) $(top_trim_config)
+	$(call top_trim_recipe,8_trim2,$<)
 
 # ============================================================================
 # Fill, final database, GDS and views
 # ============================================================================
 
 # The sign-off configuration reads the 6_final names
-$(top_dir)/9_final.odb: $(top_dir)/8_trim.odb flow/scripts/top_final.tcl flow/scripts/top_stream.py \
+$(top_dir)/9_final.odb: $(top_dir)/8_trim2.odb flow/scripts/top_final.tcl flow/scripts/top_stream.py \
                         $(TOP_BAND_GDS) $(TOP_BAND_LEF) $(top_final_config)
 	@mkdir -p $(top_views)
 	@echo "$@"; $(top_run) FINAL_STEP=final STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp \
-	  FINAL_PREFIX=$(top_dir)/6_final SPEF_INPUT=$(top_dir)/8_trim.spef \
+	  FINAL_PREFIX=$(top_dir)/6_final SPEF_INPUT=$(top_dir)/8_trim2.spef \
 	  $(top_openroad) flow/scripts/top_final.tcl \
 	  > $(top_log)/9_final.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/9_final.log; exit 1; }
 	@grep -E "^\[(INFO|ERROR)\] top_stream|final:" $(top_log)/9_final.log

@@ -154,7 +154,7 @@ if {$step eq "func" && $::env(ECO_PORT_BUFFER) ne ""} {
 }
 
 # ============================================================================
-# Port register clocks
+# Port registers
 # ============================================================================
 
 # Sign-off holds the registers on port paths within 50 ps of their mean
@@ -183,6 +183,228 @@ proc port_registers {} {
   }
   return [dict values $pins]
 }
+
+# Late registers. A register more than the window after its clock's mean
+# would hold the whole window plan late: on top-route-9's extraction, six
+# of 1,604 lay 56 to 70 ps after the mean of 942 ps at SS, four of them
+# behind the first round's chains. Where such a register's driver ends a
+# chain of delay buffers (the tree's clock_balance_ or the ECO's
+# port_clock_), chain buffers that drive only the next one are taken out,
+# from the tree's end, one for each delay step over the mean plus half the
+# window; the driver itself goes too where it is the first round's
+# port_clock_ buffer. Their input and output nets become one. This runs
+# before the leaf split, which then serves the merged nets.
+proc port_clock_late {port_pins} {
+  set block [ord::get_db_block]
+  set step $::env(CLOCK_DELAY_STEP_PS)
+  set window $::env(ECO_PORT_CLOCK_WINDOW_PS)
+  sta::worst_slack -max
+  set arrival [dict create]
+  set clock_of [dict create]
+  set sums [dict create]
+  foreach pin $port_pins {
+    dict for {key ps} [clock_pin_arrivals $pin] {
+      lassign $key clock corner side
+      if {$corner eq "slow" && $side eq "max"} {
+        dict set arrival [get_full_name $pin] $ps
+        dict set clock_of [get_full_name $pin] $clock
+        dict lappend sums $clock $ps
+      }
+    }
+  }
+  set late [dict create]
+  foreach pin $port_pins {
+    set name [get_full_name $pin]
+    if {![dict exists $arrival $name]} continue
+    lassign [clock_statistics [dict get $sums [dict get $clock_of $name]]] count low mean high
+    set over [expr {[dict get $arrival $name] - $mean - $window / 2.0}]
+    if {[dict get $arrival $name] - $mean <= $window} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_name [[$driver getInst] getName]
+    set count [expr {int(ceil($over / double($step)))}]
+    if {![dict exists $late $driver_name] || [dict get $late $driver_name] < $count} {
+      dict set late $driver_name $count
+    }
+  }
+  set removed 0
+  dict for {driver_name count} $late {
+    # The chain from the driver back towards the tree
+    set chain {}
+    set inst [$block findInst $driver_name]
+    while {$inst ne "NULL" && [regexp {^(clock_balance_|port_clock_)} [$inst getName]]} {
+      lappend chain $inst
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set source [[$input getNet] getFirstOutput]
+      if {$source eq "NULL"} break
+      set inst [$source getInst]
+    }
+    # Removable: every chain buffer whose output drives only the next one,
+    # taken from the tree's end, and the driver where it is an ECO buffer
+    set taken 0
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0 && $taken < $count} {incr index -1} {
+      set buffer [lindex $chain $index]
+      if {$index == 0} {
+        if {![string match port_clock_* [$buffer getName]] || [[[$buffer findITerm A] getNet] getFirstOutput] eq "NULL"} continue
+      }
+      set output [[$buffer findITerm Y] getNet]
+      set loads 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$index > 0 && $loads != 1} continue
+      set input [[$buffer findITerm A] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      puts [format "eco port clocks late: %s removed before %s" [$buffer getName] $driver_name]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr taken
+      incr removed
+    }
+  }
+  puts "eco port clocks late: [dict size $late] drivers of late registers, $removed chain buffers removed"
+}
+
+if {$step eq "func" && $::env(ECO_PORT_CLOCKS) && $::env(ECO_PORT_CLOCK_WINDOW_PS) ne ""} {
+  port_clock_late [port_registers]
+}
+
+# ============================================================================
+# Clock leaf split
+# ============================================================================
+
+# On top-route-9's extraction, 90 clock buffers drove register clock pins
+# over 55 ps of slew at SS: leaves of the landing entries, BUFx16f and
+# BUFx24 with 10 to 18 flops over 40 to 50 um (up to 104 ps), and the
+# tree's and the ECO's buffers on port registers spread along the south
+# strip (up to 138 ps over 140 um). A larger buffer does not help where the
+# wire sets the slew. Each such buffer whose loads are all register clock
+# pins or buffers has them split by halves along the longer side until each group
+# spans at most ECO_CLOCK_SPLIT_UM (width plus height); the buffer keeps
+# the group nearest it and moves to its centroid, and each other group gets
+# a copy of the buffer, fed from the same net, at its own centroid. The
+# long wire moves to the buffers' input net, whose limit is the 320 ps of
+# the library and not the 60 ps of a clock pin.
+proc split_sinks {iterms span} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || $width + $height <= $span * $units} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+            [split_sinks [lrange $sorted $half end] $span]]
+}
+
+proc iterm_centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
+}
+
+if {$step eq "func" && $::env(ECO_CLOCK_SPLIT_UM) ne ""} {
+  sta::worst_slack -max
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW_PS)} continue
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] 1
+    }
+  }
+  set split 0
+  set copies 0
+  foreach name [lsort [dict keys $drivers]] {
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set input [$inst findITerm A]
+    if {![string match BUF* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set sinks {}
+    set other 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] && [get_property $pin is_register_clock]} {
+        lappend sinks $iterm
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      } else {
+        set other 1
+      }
+    }
+    if {$other} continue
+    set groups [split_sinks $sinks $::env(ECO_CLOCK_SPLIT_UM)]
+    if {[llength $groups] < 2} continue
+    set box [$inst getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest 0
+    set nearest_distance -1
+    foreach group $groups index [lsearch -all [lrepeat [llength $groups] x] x] {
+      lassign [iterm_centroid $group] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$nearest_distance < 0 || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    foreach group $groups index [lsearch -all [lrepeat [llength $groups] x] x] {
+      lassign [iterm_centroid $group] x y
+      if {$index == $nearest} {
+        $inst setLocation $x $y
+        continue
+      }
+      incr copies
+      set copy_name clock_split_$copies
+      while {[$block findInst $copy_name] ne "NULL"} {
+        set copy_name clock_split_${copies}_[incr suffix]
+      }
+      set copy [odb::dbInst_create $block $master $copy_name]
+      set net [odb::dbNet_create $block ${copy_name}_net]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect [$input getNet]
+      [$copy findITerm Y] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "eco: [dict size $drivers] clock buffers over the limit, $split split, $copies copies"
+}
+
+# ============================================================================
+# Port register clocks
+# ============================================================================
 
 proc clock_location {inst} {
   set box [$inst getBBox]
@@ -215,6 +437,88 @@ proc pin_centroid {pins fallback} {
   return [list [expr {$x / $units}] [expr {$y / $units}]]
 }
 
+# Window plan. The mean moves as early pins are delayed, so a target only
+# at the mean leaves the latest registers over the limit (top-route-9's
+# extraction: 844 to 1,012 ps about a mean of 942 ps at SS, 191 of 1,604
+# over 50 ps). For each clock, every floor F from the latest arrival minus
+# four windows up to the latest is tried: each clock net's pins under F
+# get the fewest delay buffers that bring its earliest to F, less one where
+# its latest would pass the clock's latest arrival. Of the floors whose
+# predicted arrivals lie within the window of their own mean, the one with
+# the fewest buffers is taken, since each delayed input register costs
+# input hold and each output register output setup; with none, the
+# closest. (A scratch func session that took the closest floor on
+# top-route-9's trim extraction delayed 304 registers' clocks by about 50
+# ps, to 19 ps about the mean, and then needed 229 input hold buffers in
+# its first round.) Returns {groups counts}: the pins of each net, and its
+# buffer count.
+proc port_clock_window {port_pins arrival clock_of} {
+  set step $::env(CLOCK_DELAY_STEP_PS)
+  set window $::env(ECO_PORT_CLOCK_WINDOW_PS)
+  set by_clock [dict create]
+  foreach pin $port_pins {
+    set name [get_full_name $pin]
+    if {![dict exists $arrival $name]} continue
+    set net_name [[[sta::sta_to_db_pin $pin] getNet] getName]
+    dict lappend by_clock [dict get $clock_of $name] [list $pin [dict get $arrival $name] $net_name]
+  }
+  set groups [dict create]
+  set counts [dict create]
+  dict for {clock rows} $by_clock {
+    set latest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]]
+    set plans {}
+    for {set floor [expr {$latest - 4.0 * $window}]} {$floor <= $latest} {set floor [expr {$floor + 2.0}]} {
+      set low [dict create]
+      set high [dict create]
+      foreach row $rows {
+        lassign $row pin ps net_name
+        if {$ps >= $floor} continue
+        if {![dict exists $low $net_name] || $ps < [dict get $low $net_name]} { dict set low $net_name $ps }
+        if {![dict exists $high $net_name] || $ps > [dict get $high $net_name]} { dict set high $net_name $ps }
+      }
+      set shift [dict create]
+      set buffers 0
+      dict for {net_name ps} $low {
+        set count [expr {int(ceil(($floor - $ps) / double($step)))}]
+        while {$count > 0 && [dict get $high $net_name] + $count * $step > $latest} {
+          incr count -1
+        }
+        dict set shift $net_name $count
+        incr buffers $count
+      }
+      set predicted {}
+      foreach row $rows {
+        lassign $row pin ps net_name
+        if {$ps < $floor && [dict exists $shift $net_name]} {
+          set ps [expr {$ps + [dict get $shift $net_name] * $step}]
+        }
+        lappend predicted $ps
+      }
+      lassign [clock_statistics $predicted] count first mean last
+      lappend plans [list [expr {max($last - $mean, $mean - $first)}] $buffers $floor $mean $shift]
+    }
+    set closest [tcl::mathfunc::min {*}[lmap plan $plans {lindex $plan 0}]]
+    set bound [expr {max($window, $closest + 1.0)}]
+    set best {}
+    foreach plan $plans {
+      if {[lindex $plan 0] <= $bound && (![llength $best] || [lindex $plan 1] < [lindex $best 1])} {
+        set best $plan
+      }
+    }
+    lassign $best worst buffers floor mean shift
+    puts [format "eco port clocks window: %s, floor %.1f ps, %d buffers, predicted mean %.1f ps, worst %.1f ps from it" \
+            $clock $floor $buffers $mean $worst]
+    foreach row $rows {
+      lassign $row pin ps net_name
+      if {$ps < $floor && [dict exists $shift $net_name] && [dict get $shift $net_name] > 0} {
+        dict lappend groups $net_name $pin
+        dict set counts $net_name [dict get $shift $net_name]
+      }
+    }
+  }
+  return [list $groups $counts]
+}
+
 if {$step eq "func" && $::env(ECO_PORT_CLOCKS)} {
   set port_pins [port_registers]
   puts "eco: [llength $port_pins] port register clock pins"
@@ -242,34 +546,46 @@ if {$step eq "func" && $::env(ECO_PORT_CLOCKS)} {
               $round $clock $count $mean $low $high]
     }
 
-    # Early pins grouped by their clock net
+    # Early pins grouped by their clock net, each group with its buffer
+    # count
     set groups [dict create]
-    foreach pin $port_pins {
-      set name [get_full_name $pin]
-      if {![dict exists $arrival $name]} continue
-      set mean [dict get $means [dict get $clock_of $name]]
-      if {$mean - [dict get $arrival $name] > $::env(ECO_PORT_CLOCK_PS)} {
-        dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    set counts [dict create]
+    if {$::env(ECO_PORT_CLOCK_WINDOW_PS) eq ""} {
+      foreach pin $port_pins {
+        set name [get_full_name $pin]
+        if {![dict exists $arrival $name]} continue
+        set mean [dict get $means [dict get $clock_of $name]]
+        if {$mean - [dict get $arrival $name] > $::env(ECO_PORT_CLOCK_PS)} {
+          dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+        }
       }
+      dict for {net_name pins} $groups {
+        set latest -1.0
+        foreach pin $pins {
+          set latest [expr {max($latest, [dict get $arrival [get_full_name $pin]])}]
+          set mean [dict get $means [dict get $clock_of [get_full_name $pin]]]
+        }
+        dict set counts $net_name [expr {int(round(($mean - $latest) / $::env(CLOCK_DELAY_STEP_PS)))}]
+      }
+    } else {
+      lassign [port_clock_window $port_pins $arrival $clock_of] groups counts
     }
     set inserted 0
     dict for {net_name pins} $groups {
-      set latest -1.0
-      foreach pin $pins {
-        set latest [expr {max($latest, [dict get $arrival [get_full_name $pin]])}]
-        set mean [dict get $means [dict get $clock_of [get_full_name $pin]]]
-      }
-      set count [expr {int(round(($mean - $latest) / $::env(CLOCK_DELAY_STEP_PS)))}]
+      set count [dict get $counts $net_name]
       set driver [[$block findNet $net_name] getFirstOutput]
       if {$count < 1 || $driver eq "NULL"} continue
       # Each buffer goes between the last one and the pins. The last, which
       # drives the pins, stands at their centroid, since at the leaf buffer
       # one drove three credit capture flops at 114 ps of slew at FF
-      # (top-eco-2).
+      # (top-eco-2). With ECO_PORT_CLOCK_AT_PINS, the whole chain stands
+      # there: a session on the extraction times its new nets without
+      # wire, and a chain that starts at the driver leaves its long wire,
+      # untimed, between its own buffers.
       for {set index 0} {$index < $count} {incr index} {
         incr added
         set location [clock_location [$driver getInst]]
-        if {$index == $count - 1} {
+        if {$index == $count - 1 || $::env(ECO_PORT_CLOCK_AT_PINS)} {
           set location [pin_centroid $pins $location]
         }
         insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $pins \

@@ -19,6 +19,10 @@ TOP_ECO_PORT_BUFFER       := BUFx4_ASAP7_75t_L
 TOP_ECO_PORT_CLOCKS       := 1
 TOP_ECO_PORT_CLOCK_PS     := 20
 TOP_ECO_PORT_CLOCK_ROUNDS := 1
+# Round 1 delays early registers up to their clock's mean, its chains
+# from the driver to the pins' centroid
+TOP_ECO_PORT_CLOCK_WINDOW_PS :=
+TOP_ECO_PORT_CLOCK_AT_PINS :=  0
 
 # ============================================================================
 # Clock slew
@@ -27,6 +31,8 @@ TOP_ECO_PORT_CLOCK_ROUNDS := 1
 # Clock buffers that drive a register clock pin over this slew at SS move
 # one size up the ladder
 TOP_ECO_CLOCK_SLEW_PS     := 55
+# Round 1 splits no clock buffer's loads
+TOP_ECO_CLOCK_SPLIT_UM    :=
 TOP_ECO_CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
                              BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # Clock nets whose loads see more than this slew at SS (the limit is 320
@@ -55,3 +61,22 @@ TOP_ECO_FUNC_PARASITICS   := global_routing
 
 # Margins and the hold buffer share as after the tree
 TOP_ECO_ROUTE_ITERATIONS  := 64
+
+# ============================================================================
+# Second round
+# ============================================================================
+
+# The second round repeats both sessions on the first round's routing and
+# threshold swaps, and its func session times on that extraction: its
+# global routes read setup 90 ps better than the extraction and the hold of
+# the landing entries optimistically (top-route-9). A scratch func session
+# on top-route-9's trim extraction put 82 delay buffers on the port
+# register clocks, 68 on the inputs and 1,435 on other hold paths.
+TOP_ECO2_FUNC_PARASITICS  := spef
+# Clock buffers over the slew limit split their loads into groups of at
+# most this span (width plus height)
+TOP_ECO2_CLOCK_SPLIT_UM   := 40
+# Port register clocks planned about their predicted mean, sign-off's 50
+# ps less 10 ps for the new nets' wire, each chain at its pins
+TOP_ECO2_PORT_CLOCK_WINDOW_PS := 40
+TOP_ECO2_PORT_CLOCK_AT_PINS := 1
