@@ -181,6 +181,7 @@ $(top_dir)/8_eco2.odb: $(top_dir)/8_trim.odb flow/scripts/top_eco.tcl flow/scrip
 	@echo "$@"; $(top_run) $(top_libs) ECO_STEP=func ECO_ROUTE=none STAGE_NAME=8_eco2 STAGE_INPUT=$< \
 	  SPEF_INPUT=$(top_dir)/8_trim.spef STAGE_OUTPUT=$(top_dir)/8_eco2_func.odb \
 	  ECO_FUNC_PARASITICS=$(TOP_ECO2_FUNC_PARASITICS) ECO_CLOCK_SPLIT_UM=$(TOP_ECO2_CLOCK_SPLIT_UM) \
+	  ECO_CLOCK_SPLIT_REACH_UM=$(TOP_ECO2_CLOCK_SPLIT_REACH_UM) \
 	  ECO_PORT_CLOCK_WINDOW_PS=$(TOP_ECO2_PORT_CLOCK_WINDOW_PS) ECO_PORT_CLOCK_AT_PINS=$(TOP_ECO2_PORT_CLOCK_AT_PINS) \
 	  $(top_openroad) flow/scripts/top_eco.tcl \
 	  > $(top_log)/8_eco2_func.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco2_func.log; exit 1; }

@@ -290,7 +290,13 @@ if {$step eq "func" && $::env(ECO_PORT_CLOCKS) && $::env(ECO_PORT_CLOCK_WINDOW_P
 # the group nearest it and moves to its centroid, and each other group gets
 # a copy of the buffer, fed from the same net, at its own centroid. The
 # long wire moves to the buffers' input net, whose limit is the 320 ps of
-# the library and not the 60 ps of a clock pin.
+# the library and not the 60 ps of a clock pin. Only groups within
+# ECO_CLOCK_SPLIT_REACH_UM of the buffer get a copy: in the first run of
+# this step (top-eco-3, without the reach), copies of three buffers in the
+# spine went to port registers in the south strip under partition 7, and
+# their input nets, sent over the partition by global routing, left 38 to
+# 54 shorts with its obstructions and the M6 straps from the 20th
+# iteration of detailed routing on.
 proc split_sinks {iterms span} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set xs {}
@@ -374,12 +380,28 @@ if {$step eq "func" && $::env(ECO_CLOCK_SPLIT_UM) ne ""} {
         set nearest_distance $distance
       }
     }
+    # Groups beyond the reach stay on the buffer, which then stays put
+    set reach [expr {$::env(ECO_CLOCK_SPLIT_REACH_UM) * $units}]
+    set copied {}
+    set kept [lindex $groups $nearest]
+    set far 0
     foreach group $groups index [lsearch -all [lrepeat [llength $groups] x] x] {
+      if {$index == $nearest} continue
       lassign [iterm_centroid $group] x y
-      if {$index == $nearest} {
-        $inst setLocation $x $y
-        continue
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        set kept [concat $kept $group]
+        set far 1
+      } else {
+        lappend copied $group
       }
+    }
+    if {![llength $copied]} continue
+    lassign [iterm_centroid [lindex $groups $nearest]] x y
+    if {!$far && abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      $inst setLocation $x $y
+    }
+    foreach group $copied {
+      lassign [iterm_centroid $group] x y
       incr copies
       set copy_name clock_split_$copies
       while {[$block findInst $copy_name] ne "NULL"} {

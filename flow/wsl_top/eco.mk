@@ -33,6 +33,7 @@ TOP_ECO_PORT_CLOCK_AT_PINS :=  0
 TOP_ECO_CLOCK_SLEW_PS     := 55
 # Round 1 splits no clock buffer's loads
 TOP_ECO_CLOCK_SPLIT_UM    :=
+TOP_ECO_CLOCK_SPLIT_REACH_UM :=
 TOP_ECO_CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
                              BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # Clock nets whose loads see more than this slew at SS (the limit is 320
@@ -76,6 +77,8 @@ TOP_ECO2_FUNC_PARASITICS  := spef
 # Clock buffers over the slew limit split their loads into groups of at
 # most this span (width plus height)
 TOP_ECO2_CLOCK_SPLIT_UM   := 40
+# and copy only the groups within this distance of the buffer (Manhattan)
+TOP_ECO2_CLOCK_SPLIT_REACH_UM := 60
 # Port register clocks planned about their predicted mean, sign-off's 50
 # ps less 10 ps for the new nets' wire, each chain at its pins
 TOP_ECO2_PORT_CLOCK_WINDOW_PS := 40
