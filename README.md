@@ -227,12 +227,20 @@ top-route-8), so its repair falls short of what the routed top needs, and
 the trim stage makes up setup on the extraction but nothing else. A
 stage must not be edited while make runs it; the
 placer's result differs between machines on the same files (+8.2 ps in top-route-7,
--27.7 ps in top-route-6); mutant 30 (a landing buffer's occupied bits kept
-through reset) survives; by reading the RTL it cannot reach a port for
-any reset of three cycles or more (the pending bits still clear, which
-frees the stale entries within two cycles while the spine pipe and the
-partition are still in reset), against the specified 16, but this is
-neither proven nor simulated; +test=barrier does
+-27.7 ps in top-route-6); mutants 30 (a landing buffer's occupied bits kept
+through reset) and 90 (a partition cutter's tile counter stepping while
+the cutter is idle) survive, and no test for either was found. A scratch
+lockstep run of the real and the mutated RTL (not committed), every output
+compared twice a nanosecond over the twelve bench runs and a scratch case
+that resets with every landing buffer held full (resets of 16, 3 and 2
+cycles), showed no output difference for either: mutant 30's occupied bits
+clear one cycle later than the real ones, within the reset, and mutant
+90 changes the partition's row tag only while its row valid is low, which
+nothing reads (Specification, section 2.4). Only a reset of one cycle,
+outside the specified 16, shows mutant 30 at the ports. Sign-off's
+equivalence proof did not decide either within its time limit, and a
+check inside the design is not open to the bench, so both stay listed as
+survivors; +test=barrier does
 not see a landing buffer that keeps its owed credits (the losses fall after
 its only held moments); +test=workload makes no link credit check, since
 its masks give no band a port of its own; the functional-peak activity
