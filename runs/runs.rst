@@ -33,6 +33,7 @@ top-route-7          wsl_top   sign-off        -51.9       -3.6        -61.0    
 top-route-8          wsl_top   sign-off        -372.6      -28.6       -102.0     0         0       12,536 um2    897a4ce
 top-eco-2            wsl_top   sign-off        -208.4      -19.8       -107.8     0         26,457  12,526 um2    3daf5e3
 top-route-9          wsl_top   sign-off        -19.2       -0.31       -59.4      0         0       12,226 um2    918da01
+top-eco-3            wsl_top   sign-off        -36.0       -1.28       -28.1      0         0       12,499 um2    2e039e9
 ===================  ========  ==============  ==========  ==========  =========  ========  ======  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -104,3 +105,10 @@ synthesis on the one-hot row select, with the tree stage sizing up the
 clock gate that had set the tree builder's latency target; its figures are
 sign-off's on the final database (SIGNOFF OPEN), hold being the worst in
 func (SS).
+
+top-eco-3, recorded in ``top-eco-3.rst``, ran a second repair round on
+top-route-9's routed and trimmed top, its func session timed on that
+extraction, with the clock leaf split, the late port registers and the
+port clock window, then the threshold swaps again; its first run was
+stopped in detailed routing. Its figures are sign-off's on the final
+database (SIGNOFF OPEN), hold being the worst in func (FF).

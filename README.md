@@ -13,7 +13,7 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
 generator red; ports on the spine edge to the west. The top after routing
-(run top-route-9, drawn from its final database by `flow/scripts/picture.py`):
+(run top-eco-3, drawn from its final database by `flow/scripts/picture.py`):
 partitions grey, the crossbar's ports and landing buffers the dense column
 in the lower spine, the AXI registers under their pins in the north-west
 corner, ingress and distributor in the north-east.
@@ -73,8 +73,30 @@ then repeated on the same files (SIGNOFF PASS, 29 checks), and the top's
 after it, on the same database: SIGNOFF OPEN, 27 checks passed, with
 slack, clocks and electrical open (signoff/pending).
 
-The following table gives the targets against the figures of top-route-9
-(RTL of 0f7fb33, flow of 918da01) unless a row names another run.
+A second repair round then ran on top-route-9's routed and trimmed top
+(top-eco-3, flow of 2e039e9): both ECO sessions again, the func session
+timed on the first round's extraction instead of global routes, with
+three new steps (late port registers lose their chain buffers, clock
+buffers over the slew limit split their loads within 60 um, and the port
+register clocks are planned within 40 ps of their predicted mean), one
+more detailed routing (0 violations, peak 34.2 GB) and threshold swaps on
+its own extraction. Its first run was stopped in detailed routing: clock
+buffer copies in the south strip under partition 7, fed from the spine,
+left shorts with the partition's obstructions; the split now has its
+reach. Sign-off on the final database gives SIGNOFF OPEN, 26 checks
+passed, with slack, clocks and electrical open: hold misses fell from 588
+endpoints (-59.4 ps) to 6 (-18.0 ps) at SS, port register skew passes at
+TT and FF and misses at SS on 2 of 1,604 registers (60.5 ps), 9 clock pins
+exceed 60 ps of slew (was 135) and 37 pins the 0.32 ns slew (was 136), but
+setup now misses by 36.0 ps at SS on 150 input endpoints, whose paths the
+round's input hold and hold buffers lengthened while it timed their new
+nets without wire.
+
+The following table gives the targets against the figures of top-eco-3
+(flow of 2e039e9 on top-route-9, RTL of 0f7fb33) unless a row names
+another run. Rows that name top-route-9 (RTL of 0f7fb33, flow of 918da01)
+describe the stages that top-eco-3 took over unchanged, or checks not run
+again on top-eco-3.
 Figures after placement rest on estimated parasitics, ideal clocks and
 the partition's abstract, so they are estimates.
 
@@ -99,16 +121,18 @@ the partition's abstract, so they are estimates.
 | top routed: router DRC, overflow; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0, 0; -121.7 ps (TNS -9.0 ns, configuration state into the release scoreboard), -79.9 ps | top-route-9, 7fd9c55 |
 | top after the ECO (stage's extraction): setup WNS at SS, hold WNS at FF in func | >= 0 | -89.9 ps (TNS -8.1 ns), -69.2 ps; the func session read +2.1 ps on global routes | top-route-9, 2fffa85 |
 | top after the trim stage (its own extraction): setup WNS at SS, hold WNS at FF in func | >= 0 | -19.2 ps (TNS -0.31 ns), -69.2 ps; 1,809 threshold swaps, SLVT 0.3% to 2.4% | top-route-9, 918da01 |
-| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, clocks, electrical (signoff/pending). The first run on this database failed routing, drc and record only on pending rows that nothing failed under (removed) and levels (the partition's run predated the crossbar's RTL change) | top-route-9, 918da01 and aca12c9 |
-| top setup and hold slack (sign-off) | >= 0 | setup -19.2 ps SS (26 endpoints, 0.31 ns), +109.4 ps TT, +165.6 ps FF in func; hold -59.4 ps SS (588 endpoints), -45.2 ps TT, -53.1 ps FF in func, -46.0 ps SS, -46.8 ps TT, -62.8 ps FF in shift | top-route-9, 918da01 |
-| top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 135.8 ps on 135 of 10,962 pins; 101.6 ps at SS on 264 of 1,604 port registers (worst the reset pin's register, early) | top-route-9, 918da01 |
-| top slew (sign-off) | 0.32 ns | 136 pins over at SS, 38 at TT, 29 at FF (worst 0.443 ns, placement buffers on the configuration fan-out) | top-route-9, 918da01 |
-| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.066%, VSS 1.430% at 105.5 mW | top-route-9, 918da01 |
-| top routing, lvs, parasitics (sign-off) | 0 open nets, 0 violations | PASS: 0 of 87,483 nets open, 0 violations, 0 shorts; lvs and parasitics PASS | top-route-9, 918da01 |
-| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (326,170 markers in 17 rules that stock blocks break) | top-route-9, 918da01 |
-| top scan shift simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | top-route-9, 918da01 |
-| top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -34.7 ps SS (into u_band3's history write data), hold -102.4 ps SS, -79.7 ps FF, -45.7 ps out of u_band6 at SS; shift: hold -103.9 ps SS, -94.0 ps FF (its setup figure is the script's, see the weaknesses) | top-route-9, 918da01 |
-| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90) | top sign-off on 918da01 |
+| top after the second ECO round (its own extraction): setup WNS at SS, hold WNS at SS and FF in func | >= 0 | -46.5 ps (TNS -0.47 ns), -20.9 ps, -23.0 ps; 149 clock buffer copies, 154 port clock buffers, 185 input hold and 1,787 hold buffers; router 0 violations | top-eco-3, 2e039e9 |
+| top after the second trim (its own extraction): setup WNS at SS, hold WNS at FF in func | >= 0 | -4.3 ps (TNS -0.006 ns), -23.0 ps; 354 threshold swaps, SLVT 2.5% | top-eco-3, 2e039e9 |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open slack, clocks, electrical (signoff/pending) | top-eco-3, 2e039e9 and cd51505 |
+| top setup and hold slack (sign-off) | >= 0 | setup -36.0 ps SS (150 input endpoints, 1.28 ns) in func; hold -18.0 ps SS (6 endpoints), -16.1 ps TT, -28.1 ps FF (17) in func, SS passes, -20.2 ps TT, -37.7 ps FF (16) in shift (top-route-9: setup -19.2 ps, hold -59.4 ps SS on 588 endpoints) | top-eco-3, 2e039e9 |
+| top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 142.8 ps on 9 of 10,962 pins (top-route-9: 135); 60.5 ps at SS on 2 of 1,604 port registers, 46.5 ps at TT and 44.7 ps at FF within the limit (top-route-9: 101.6 ps at SS on 264) | top-eco-3, 2e039e9 |
+| top slew (sign-off) | 0.32 ns | 37 pins over at SS, 13 at TT, 11 at FF (worst 0.402 ns, placement buffers in the crossbar's ports; top-route-9: 136 pins) | top-eco-3, 2e039e9 |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.087%, VSS 1.467% at 106.3 mW | top-eco-3, 2e039e9 |
+| top routing, lvs, parasitics (sign-off) | 0 open nets, 0 violations | PASS: 0 of 90,686 nets open, 0 violations, 0 shorts; lvs and parasitics PASS | top-eco-3, 2e039e9 |
+| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (328,844 markers in 17 rules that stock blocks break) | top-eco-3, 2e039e9 |
+| top scan shift simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | top-eco-3, 2e039e9 |
+| top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -39.3 ps SS (2 endpoints, into u_band3's history write data), hold -39.8 ps SS (18), -57.9 ps FF (28) | top-eco-3, 2e039e9 |
+| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | top sign-off on 2e039e9 |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, cea507f |
 | static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.43% func; 1.05%, 1.26% shift with the stagger | top-route-9 (make ir-maps on 06bad93) |
 | static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | VDD 1.97%, VSS 2.37% (top-route-8: 3.20%, 3.83%) | top-route-9 (make ir-maps on 06bad93) |
@@ -200,31 +224,49 @@ stage keeping the router's patches and renaming the clone nets (sign-off's
 routing and drc pass), and the ECO's nets timed without wire. The drop
 maps of both workloads pass at both levels and in the top's own share on
 top-route-9 (functional peak at 1.25 times: top VDD 1.97%, VSS 2.37%
-against 2.375%; sums 1.19% and 1.43%).
+against 2.375%; sums 1.19% and 1.43%). On top-eco-3: the port register
+skew at TT and FF (46.5 and 44.7 ps against 50), the hold of the release
+scoreboard's and the AXI read data's paths, the setup of the release
+scoreboard, and shift hold at SS.
 
-Open: the top's sign-off (top-route-9: slack, clocks and electrical open).
-Setup misses by 19.2 ps at SS on 26 release scoreboard registers, fed from
-the configuration state over six placement buffers along the spine and
-clocked 175 ps before their launch. Hold misses in both modes (-59.4 ps at
-SS in func on 588 endpoints: the credit and acknowledge inputs, the landing
-entries fed by partitions 3, 6 and 7, the AXI read data from the ingress
-counters; -62.8 ps at FF in shift on the inputs). Port register skew
-(101.6 ps at SS on 264 registers) and clock pin slew (135.8 ps at TT on 135
-pins) miss, and 136 pins exceed the slew limit at SS. All of these were
-repaired, or left alone, by the ECO's func session on global routing's
-parasitics, which read the routed top 90 ps better in setup than the
-extraction; the next flow should repair hold, port register clocks and slew
-on the extraction of the ECO's own routing. The project's flat timing
-fails with the same hold misses and setup -34.7 ps into a partition's
-history write data. `make signoff` end to end from a clean checkout and release 1.0 were not
-run; one pass (both levels, two full detailed routings of the top and
-sign-off at both levels) takes about five and a half hours by the stage
-times of top-route-9.
+Open: the top's sign-off (top-eco-3: slack, clocks and electrical open).
+Setup misses by 36.0 ps at SS on 150 input endpoints (dec_credit into the
+ports' credit return registers, dec_ack, syn_data into the ingress beat
+registers): the second ECO round's input hold and hold buffers lengthened
+these paths while it timed their new nets without wire, and the stage
+figures, on the flow's constraints, read their setup 30 to 40 ps better
+than sign-off's mode constraints. Hold misses on 6 endpoints at SS (-18.0
+ps), 17 at FF (-28.1 ps) in func and 16 at FF in shift (-37.7 ps): the
+credit and acknowledge inputs, whose setup leaves no room for a further
+delay buffer, and partition 6's row data into its landing entries. Port
+register skew misses at SS only (60.5 ps on 2 of 1,604 registers) and 9
+register clock pins exceed 60 ps of slew (142.8 ps at TT), all behind a
+clock buffer in the spine whose loads lie beyond the leaf split's reach in
+the south strip; 37 pins exceed the 0.32 ns slew at SS (placement buffers
+in the crossbar's ports). The project's flat timing fails with setup -39.3
+ps into a partition's history write data and hold -39.8 ps at SS, -57.9 ps
+at FF in func. The next repair should time its new nets with wire (an
+incremental estimate after each insertion, or a third round on the second
+round's extraction that holds the input paths' setup), and should give the
+far port registers of that spine buffer a branch of the tree of their own.
+`make signoff` end to end from a clean checkout and release 1.0 were not
+run; one pass (both levels, three full detailed routings of the top and
+sign-off at both levels) takes about six and a half hours by the stage
+times of top-route-9 and top-eco-3.
 
-Known weaknesses: the ECO's func session times every net on global routes,
-which read setup 90 ps better than the extraction on top-route-9 (60 ps on
-top-route-8), so its repair falls short of what the routed top needs, and
-the trim stage makes up setup on the extraction but nothing else. A
+Known weaknesses: the first ECO round's func session times every net on
+global routes, which read setup 90 ps better than the extraction on
+top-route-9 (60 ps on top-route-8), so its repair falls short of what the
+routed top needs; the second round times on the extraction but its own
+new nets without wire, which cost 36 ps of setup on the inputs (top-eco-3);
+the trim stages make up setup on the extraction but nothing else. The
+final database of top-eco-3 was built from top-route-9's tree, route, ECO
+and trim databases (make's -o), since the tree stage's later change
+(aca12c9, the clone nets renamed in the tree stage instead of the trim
+stage) would have rebuilt them; a rebuild from committed files would
+time the first ECO round's shift session with those nets' wire and may
+differ. The drop maps (make ir-maps) were not run again on top-eco-3's
+databases; sign-off's ir passes on them. A
 stage must not be edited while make runs it; the
 placer's result differs between machines on the same files (+8.2 ps in top-route-7,
 -27.7 ps in top-route-6); mutants 30 (a landing buffer's occupied bits kept
