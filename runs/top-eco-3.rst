@@ -191,7 +191,8 @@ its landing entries (-18.0 ps at SS). The record check wrote this run's
 7. Post-checks
 ==============
 
-``make -k post-checks`` on the same databases, beside sign-off:
+``make -k post-checks`` on the same databases, beside sign-off (it
+exits with an error on flat timing alone):
 
 ==================================  ================================================================
 check                               result
@@ -203,7 +204,9 @@ scan capture, top                   PASS: 39,986 flops matched, 2,048 bank data 
 partition flat timing               PASS in func and shift at SS and FF
 top flat timing, func SS            FAIL: setup -39.3 ps (2 endpoints, into u_band3's history write data), hold -39.8 ps (18)
 top flat timing, func FF            FAIL: hold -57.9 ps (28 endpoints, partition row data into the landing entries)
-top flat timing, shift              SHIFT_FLAT
+top flat timing, shift              FAIL: hold -43.2 ps SS (60 endpoints), -69.5 ps FF (23); setup is the script's (scan_en free)
+four-state simulation               PASS
+hand-off views (make handoff)       written for both levels
 ==================================  ================================================================
 
 8. Diagnosis and next flow

@@ -131,7 +131,7 @@ the partition's abstract, so they are estimates.
 | top routing, lvs, parasitics (sign-off) | 0 open nets, 0 violations | PASS: 0 of 90,686 nets open, 0 violations, 0 shorts; lvs and parasitics PASS | top-eco-3, 2e039e9 |
 | top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (328,844 markers in 17 rules that stock blocks break) | top-eco-3, 2e039e9 |
 | top scan shift simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | top-eco-3, 2e039e9 |
-| top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -39.3 ps SS (2 endpoints, into u_band3's history write data), hold -39.8 ps SS (18), -57.9 ps FF (28) | top-eco-3, 2e039e9 |
+| top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -39.3 ps SS (2 endpoints, into u_band3's history write data), hold -39.8 ps SS (18), -57.9 ps FF (28); shift: hold -43.2 ps SS (60), -69.5 ps FF (23) (its setup figure is the script's, see the weaknesses); top-route-9: hold -102.4 ps SS in func | top-eco-3, 2e039e9 |
 | mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | top sign-off on 2e039e9 |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, cea507f |
 | static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.43% func; 1.05%, 1.26% shift with the stagger | top-route-9 (make ir-maps on 06bad93) |
