@@ -242,3 +242,29 @@ a route for its input that does not cross the partition, which the first
 run showed global routing not to find. The next flow should give those
 port registers a branch of the tree built in the south strip, and time
 the ECO's new nets with wire before it judges setup room on the inputs.
+
+9. Drop maps
+============
+
+``make ir-maps IR_RUN=top-eco-3`` on the final databases (on 6b9b706, four
+threads, about 20 minutes; the activity harness of top-route-9 was reused,
+the testbench and RTL being unchanged). The make target exits with an
+error, since one drop misses its limit (``ir_drop.txt``)::
+
+    workload           rail  level       drop mV   drop %  limit %  result where
+    func               VDD   wsl_top       15.01    2.145    2.375  pass   whole grid
+    func               VDD   sum            8.34    1.191    3.000  pass   u_band7: top 6.10 mV at its pins
+    shift              VDD   sum            7.40    1.057    3.000  pass   u_band3 in the window of phase 3
+    shift, no stagger  VDD   wsl_top       12.34    1.763    2.375  pass   whole grid
+    func               VSS   wsl_top       16.82    2.403    2.375  FAIL   whole grid
+    func               VSS   sum           10.09    1.441    3.000  pass   u_band3: top 7.97 mV at its pins
+    shift              VSS   wsl_top        7.69    1.099    2.375  pass   window of phase 3
+    shift              VSS   sum            8.84    1.262    3.000  pass   u_band3 in the window of phase 3
+    shift, no stagger  VSS   wsl_top       12.55    1.793    2.375  pass   whole grid
+    ir_table: 1 drops miss their limit
+
+The top's own functional VSS drop rose from 2.37% (top-route-9) to 2.40%,
+0.03 points over the top's share, with the round's 149 clock buffer
+copies (BUFx12 to BUFx24) and 2,000 more buffers; every sum of the levels
+stays within the 3% of the statement of work. The partition's rows are
+unchanged. The maps in ``doc/images`` are this run's.

@@ -134,9 +134,9 @@ the partition's abstract, so they are estimates.
 | top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -39.3 ps SS (2 endpoints, into u_band3's history write data), hold -39.8 ps SS (18), -57.9 ps FF (28); shift: hold -43.2 ps SS (60), -69.5 ps FF (23) (its setup figure is the script's, see the weaknesses); top-route-9: hold -102.4 ps SS in func | top-eco-3, 2e039e9 |
 | mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | top sign-off on 2e039e9 |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, cea507f |
-| static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.43% func; 1.05%, 1.26% shift with the stagger | top-route-9 (make ir-maps on 06bad93) |
-| static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | VDD 1.97%, VSS 2.37% (top-route-8: 3.20%, 3.83%) | top-route-9 (make ir-maps on 06bad93) |
-| static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | VSS 1.07% with, 1.75% without (VDD 0.95%, 1.74%) | top-route-9 (make ir-maps on 06bad93) |
+| static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.44% func; 1.06%, 1.26% shift with the stagger (top-route-9: 1.19%, 1.43%; 1.05%, 1.26%) | top-eco-3 (make ir-maps on 6b9b706) |
+| static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | FAIL on VSS: VDD 2.15%, VSS 2.40% (top-route-9: 1.97%, 2.37%; top-route-8: 3.20%, 3.83%) | top-eco-3 (make ir-maps on 6b9b706) |
+| static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | VSS 1.10% with, 1.79% without (VDD 0.96%, 1.76%) | top-eco-3 (make ir-maps on 6b9b706) |
 
 The figures of the RTL before the change (89af108: top-eco-1's sign-off,
 SIGNOFF OPEN with 26 checks passing, drc, lvs, routing and ir among them)
@@ -222,9 +222,10 @@ top-route-9: the tree builder's latency target (the beat gate, sized up),
 the setup miss behind the row multiplexer (the one-hot select), the trim
 stage keeping the router's patches and renaming the clone nets (sign-off's
 routing and drc pass), and the ECO's nets timed without wire. The drop
-maps of both workloads pass at both levels and in the top's own share on
+maps of both workloads passed at both levels and in the top's own share on
 top-route-9 (functional peak at 1.25 times: top VDD 1.97%, VSS 2.37%
-against 2.375%; sums 1.19% and 1.43%). On top-eco-3: the port register
+against 2.375%; sums 1.19% and 1.43%); on top-eco-3 the top's own VSS
+share misses (see Open). On top-eco-3: the port register
 skew at TT and FF (46.5 and 44.7 ps against 50), the hold of the release
 scoreboard's and the AXI read data's paths, the setup of the release
 scoreboard, and shift hold at SS.
@@ -245,7 +246,9 @@ clock buffer in the spine whose loads lie beyond the leaf split's reach in
 the south strip; 37 pins exceed the 0.32 ns slew at SS (placement buffers
 in the crossbar's ports). The project's flat timing fails with setup -39.3
 ps into a partition's history write data and hold -39.8 ps at SS, -57.9 ps
-at FF in func. The next repair should time its new nets with wire (an
+at FF in func. The top's own grid drops VSS 2.40% in the functional peak at
+1.25 times (make ir-maps), 0.03 points over its 2.375% share (2.37% on
+top-route-9), while every sum of the levels stays within 3%. The next repair should time its new nets with wire (an
 incremental estimate after each insertion, or a third round on the second
 round's extraction that holds the input paths' setup), and should give the
 far port registers of that spine buffer a branch of the tree of their own.
@@ -265,8 +268,8 @@ and trim databases (make's -o), since the tree stage's later change
 (aca12c9, the clone nets renamed in the tree stage instead of the trim
 stage) would have rebuilt them; a rebuild from committed files would
 time the first ECO round's shift session with those nets' wire and may
-differ. The drop maps (make ir-maps) were not run again on top-eco-3's
-databases; sign-off's ir passes on them. A
+differ. The drop maps of top-eco-3 reused the activity harness built for
+top-route-9 (make's timestamps; the testbench and RTL are unchanged since). A
 stage must not be edited while make runs it; the
 placer's result differs between machines on the same files (+8.2 ps in top-route-7,
 -27.7 ps in top-route-6); mutants 30 (a landing buffer's occupied bits kept
