@@ -321,7 +321,8 @@ every result and is never committed.
 | `make checks` | floorplan, layer, Vt and scan targets on the placed partition |
 | `make top-eco` | top: the ECO stage on the routed database (port buffers, port register clocks, clock slew, setup in func, input hold buffers, hold in func and shift, then global and detailed routing of every net) |
 | `make top-trim` | top: the trim stage on the ECO's database (the tree builder's clones and clone nets renamed, the ECO's routing extracted, threshold swaps on failing setup paths, no routing) |
-| `make top-final` | top: scan stitching by shift group, clock tree, routing, the ECO stage, the trim stage, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
+| `make top-eco2 top-trim2` | top: the second repair round on the trim stage's database (late port registers' chain buffers taken out, clock buffers over the slew limit split within 60 um, port register clocks planned within 40 ps of their mean, then as `top-eco` with the func session on the trim extraction), and the trim stage again on its routing |
+| `make top-final` | top: scan stitching by shift group, clock tree, routing, the ECO stage, the trim stage, the second round and its trim, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
 | `make chain-order` | the chain order file for the test engineers, traced from both final netlists |
 | `make scan-shift-band scan-shift-top scan-capture-top` | scan shift simulation of every chain, and one capture under func, on the routed netlists (Icarus), reading the chain order file |
 | `make ir-maps` | static drop maps of the functional peak and of full shift, with and without the stagger, at both levels (about an hour, outside CI) |
