@@ -68,6 +68,11 @@ if {$parasitics eq "global_routing"} {
   error "top_eco: ECO_FUNC_PARASITICS $parasitics is not global_routing or spef"
 }
 
+# Port budgets from each corner's own reference register, as sign-off
+# times them one corner at a time (corner_budgets.tcl)
+source flow/scripts/corner_budgets.tcl
+corner_budgets
+
 proc report_slack {label} {
   puts [format "%-34s %8.1f" "setup WNS slow, $label (ps)" [sta::worst_slack -corner slow -max]]
   puts [format "%-34s %8.1f" "setup TNS slow, $label (ps)" [sta::total_negative_slack -corner slow -max]]
@@ -332,7 +337,17 @@ proc iterm_centroid {iterms} {
   return [list [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]]
 }
 
-if {$step eq "func" && $::env(ECO_CLOCK_SPLIT_UM) ne ""} {
+# Relays are placed in the shift session, which times no register clock
+# of a port path in func: a session on the extraction times the changed
+# long net without its wire, and a scratch func session that placed them
+# read credit_return[7]'s clock 45 ps early and repaired setup against it
+# (-81.3 ps where the routed database read -36.0 ps).
+set split_copies [expr {$step eq "func" && $::env(ECO_CLOCK_SPLIT_UM) ne ""}]
+set split_relays [expr {$step eq "shift" && $::env(ECO_CLOCK_SPLIT_RELAY) eq "1"}]
+if {$split_relays && $::env(ECO_CLOCK_SPLIT_UM) eq ""} {
+  error "top_eco: ECO_CLOCK_SPLIT_RELAY needs ECO_CLOCK_SPLIT_UM"
+}
+if {$split_copies || $split_relays} {
   sta::worst_slack -max
   set drivers [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -344,6 +359,7 @@ if {$step eq "func" && $::env(ECO_CLOCK_SPLIT_UM) ne ""} {
   }
   set split 0
   set copies 0
+  set relays 0
   foreach name [lsort [dict keys $drivers]] {
     set inst [$block findInst $name]
     set master [$inst getMaster]
@@ -380,20 +396,41 @@ if {$step eq "func" && $::env(ECO_CLOCK_SPLIT_UM) ne ""} {
         set nearest_distance $distance
       }
     }
-    # Groups beyond the reach stay on the buffer, which then stays put
+    # Groups beyond the reach stay on the buffer, which then stays put.
+    # With ECO_CLOCK_SPLIT_RELAY each of them gets a buffer of its own at
+    # its centroid, fed from this buffer's output: the long wire then ends
+    # on one buffer input, under the library's limit, and not on clock
+    # pins. On top-eco-3's final database the 9 pins over 60 ps at TT were
+    # all such a group, port registers in the south strip 60 to 145 um
+    # from one spine buffer (clock_balance_15244154).
     set reach [expr {$::env(ECO_CLOCK_SPLIT_REACH_UM) * $units}]
     set copied {}
+    set relayed {}
     set kept [lindex $groups $nearest]
     set far 0
     foreach group $groups index [lsearch -all [lrepeat [llength $groups] x] x] {
       if {$index == $nearest} continue
       lassign [iterm_centroid $group] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-        set kept [concat $kept $group]
+        if {$split_relays} {
+          lappend relayed $group
+        } else {
+          set kept [concat $kept $group]
+        }
         set far 1
-      } else {
+      } elseif {$split_copies} {
         lappend copied $group
       }
+    }
+    foreach group $relayed {
+      lassign [iterm_centroid $group] x y
+      set pins [lmap iterm $group {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      incr relays
+      insert_buffer -buffer_cell [$master getName] -load_pins $pins \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name clock_relay_$relays -net_name clock_relay_net_$relays
+      puts [format "eco clock relay: %d pins of %s at %.1f %.1f um" [llength $pins] $name \
+              [expr {double($x) / $units}] [expr {double($y) / $units}]]
     }
     if {![llength $copied]} continue
     lassign [iterm_centroid [lindex $groups $nearest]] x y
@@ -421,7 +458,7 @@ if {$step eq "func" && $::env(ECO_CLOCK_SPLIT_UM) ne ""} {
     }
     incr split
   }
-  puts "eco: [dict size $drivers] clock buffers over the limit, $split split, $copies copies"
+  puts "eco: [dict size $drivers] clock buffers over the limit, $split split, $copies copies, $relays relays"
 }
 
 # ============================================================================
@@ -788,6 +825,137 @@ if {$step eq "func"} {
 }
 
 # ============================================================================
+# Hold buffers on setup paths
+# ============================================================================
+
+# Earlier repairs left hold buffers on paths whose hold has since gained
+# room: on top-eco-3's final database 130 ingress beat registers missed
+# setup at SS by up to 21.4 ps behind 12 hold buffers each, with 95 ps of
+# hold at FF. Each path under the setup margin at the slow corner loses
+# the hold buffer on it (the flow's hold* and input_hold_* buffers that
+# drive one load) whose removal keeps the most hold: the worst hold slack
+# through its output, less its own late delay at the slow corner (more
+# than it takes from hold at either corner), must stay above the hold
+# margin and ECO_SETUP_HOLD_SHIFT_PS, the room left for shift, whose hold
+# this session does not time. One buffer a path a round, until no path
+# has one to give.
+proc hold_buffer_candidate {pin_list keep} {
+  set best ""
+  set best_room 0.0
+  foreach pin $pin_list {
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {![regexp {(^|/)(hold\d+|input_hold_\d+)$} $name]} continue
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {![string match BUF* [[$db_inst getMaster] getName]]} continue
+    set output [[$db_inst findITerm Y] getNet]
+    set input [[$db_inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} continue
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads != 1 || [llength [$output getBTerms]]} continue
+    set y_pin [get_pins "$name/Y"]
+    set a_pin [get_pins "$name/A"]
+    set late [expr {max([get_property $y_pin arrival_max_rise], [get_property $y_pin arrival_max_fall]) \
+                    - max([get_property $a_pin arrival_max_rise], [get_property $a_pin arrival_max_fall])}]
+    set room [expr {[get_property $y_pin slack_min] - $late}]
+    if {$room >= $keep && ($best eq "" || $room > $best_room)} {
+      set best $db_inst
+      set best_room $room
+    }
+  }
+  return $best
+}
+
+proc remove_hold_buffer {inst} {
+  set output [[$inst findITerm Y] getNet]
+  set input [[$inst findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+if {$step eq "func" && $::env(ECO_SETUP_HOLD_BUFFERS) eq "1"} {
+  set keep [expr {$::env(HOLD_MARGIN_PS) + $::env(ECO_SETUP_HOLD_SHIFT_PS)}]
+  set removed 0
+  for {set round 1} {$round <= $::env(ECO_SETUP_HOLD_ROUNDS)} {incr round} {
+    set count 0
+    # The paths' pins are read out first: a later timing query rebuilds the
+    # search and leaves the path objects dangling
+    sta::worst_slack -min
+    set ends [lmap path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max [expr {$::env(SETUP_MARGIN_PS) * 1e-12 / [sta::unit_scale time]}]] {
+      [$path_end path] pins
+    }]
+    set chosen [dict create]
+    foreach path_pins $ends {
+      set inst [hold_buffer_candidate $path_pins $keep]
+      if {$inst eq "" || [dict exists $chosen [$inst getName]]} continue
+      dict set chosen [$inst getName] $inst
+    }
+    # Removed one at a time, each checked again on the updated timing
+    dict for {name inst} $chosen {
+      set pin_list [list [get_pins "$name/Y"]]
+      if {[hold_buffer_candidate $pin_list $keep] eq ""} continue
+      remove_hold_buffer $inst
+      incr count
+    }
+    incr removed $count
+    puts "eco setup hold buffers round $round: [llength $ends] paths under the margin, $count hold buffers removed"
+    if {$count == 0} break
+  }
+  puts "eco: $removed hold buffers removed from setup paths"
+  report_slack "hold buffers removed"
+}
+
+# ============================================================================
+# Input windows
+# ============================================================================
+
+# The credit and acknowledge inputs miss setup at SS and hold at FF on the
+# same paths (top-eco-3: dec_credit[7] -36.0 ps and -4.0 ps). Sign-off's
+# 5% derates on about 900 ps of clock latency, with no common-path credit
+# between a port's reference register and its capture flop, leave about
+# 210 ps of data delay at SS for some 100 ps at FF. A delay buffer of the
+# SLVT flavour gives its delay at FF for less at SS than RVT or LVT
+# (BUFx2: 1.66 against 1.89 and 1.76 in the library's tables), so the
+# hold buffers on input paths under the setup margin take that flavour,
+# and the input hold step below adds it (ECO_INPUT_HOLD_BUFFER).
+if {$step eq "func" && $::env(ECO_INPUT_WINDOW_FLAVOUR) ne ""} {
+  set suffix $::env(ECO_INPUT_WINDOW_FLAVOUR)
+  set swapped 0
+  set ends [lmap path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+              -endpoint_path_count 1 -slack_max [expr {$::env(SETUP_MARGIN_PS) * 1e-12 / [sta::unit_scale time]}]] {
+    [$path_end path] pins
+  }]
+  foreach path_pins $ends {
+    if {![get_property [lindex $path_pins end] is_port]} continue
+    foreach pin $path_pins {
+      if {[get_property $pin direction] ne "output"} continue
+      set name [get_full_name [$pin instance]]
+      if {![regexp {(^|/)(hold\d+|input_hold_\d+)$} $name]} continue
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      set master [[$db_inst getMaster] getName]
+      if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L)$} $master -> base]} continue
+      set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_$suffix]
+      if {$faster eq "NULL" || [$faster getWidth] != [[$db_inst getMaster] getWidth]} continue
+      $db_inst swapMaster $faster
+      incr swapped
+    }
+  }
+  puts "eco: $swapped hold buffers on input paths under the setup margin swapped to $suffix"
+  report_slack "input window flavour"
+}
+
+# ============================================================================
 # Input hold
 # ============================================================================
 
@@ -813,8 +981,15 @@ if {$step eq "func" && $::env(ECO_INPUT_HOLD_BUFFER) ne ""} {
     set held 0
     foreach bterm $candidates {
       set port [get_ports [$bterm getName]]
-      if {[get_property $port slack_min] >= $hold_target} continue
-      if {[get_property $port slack_max] < $setup_room} {
+      set hold_slack [get_property $port slack_min]
+      set setup_slack [get_property $port slack_max]
+      if {$hold_slack >= $hold_target} continue
+      # With ECO_INPUT_HOLD_BALANCE a window too narrow for both margins
+      # keeps adding while setup, less one buffer, stays above hold plus
+      # one buffer's delay at FF (ECO_INPUT_HOLD_FAST_PS): the two misses
+      # end about equal, not all of it on hold
+      if {$setup_slack < $setup_room && !($::env(ECO_INPUT_HOLD_BALANCE) eq "1" &&
+            $setup_slack - $::env(ECO_INPUT_HOLD_SETUP_PS) >= $hold_slack + $::env(ECO_INPUT_HOLD_FAST_PS))} {
         incr held
         continue
       }

@@ -174,6 +174,11 @@ if {$step in {func shift}} {
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 
+  # Port budgets from each corner's own reference register, as sign-off
+  # times them one corner at a time
+  source flow/scripts/corner_budgets.tcl
+  corner_budgets
+
   if {$step eq "func"} {
     file delete $clock_file
     clock_report "func" $clock_file $insertion

@@ -82,6 +82,11 @@ read_sdc [lindex $::env(MODE_SDCS) 0]
 read_spef -corner slow $::env(SPEF_OUTPUT)
 read_spef -corner fast $::env(SPEF_OUTPUT)
 
+# Port budgets from each corner's own reference register, as sign-off
+# times them one corner at a time
+source flow/scripts/corner_budgets.tcl
+corner_budgets
+
 set setup_target [expr {double($::env(TRIM_SETUP_TARGET_PS))}]
 set hold_floor [expr {double($::env(TRIM_HOLD_FLOOR_PS))}]
 set slvt_max [expr {double($::env(SLVT_SHARE_MAX))}]

@@ -34,6 +34,7 @@ TOP_ECO_CLOCK_SLEW_PS     := 55
 # Round 1 splits no clock buffer's loads
 TOP_ECO_CLOCK_SPLIT_UM    :=
 TOP_ECO_CLOCK_SPLIT_REACH_UM :=
+TOP_ECO_CLOCK_SPLIT_RELAY :=  0
 TOP_ECO_CLOCK_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
                              BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # Clock nets whose loads see more than this slew at SS (the limit is 320
@@ -51,6 +52,21 @@ TOP_ECO_CLOCK_NET_BUFFER  := BUFx12_ASAP7_75t_L
 TOP_ECO_INPUT_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 TOP_ECO_INPUT_HOLD_SETUP_PS := 25
 TOP_ECO_INPUT_HOLD_ROUNDS := 12
+# Rounds 1 and 2 add no buffer where setup lacks that room
+TOP_ECO_INPUT_HOLD_BALANCE := 0
+TOP_ECO_INPUT_HOLD_FAST_PS := 12
+TOP_ECO_INPUT_WINDOW_FLAVOUR :=
+
+# ============================================================================
+# Hold buffers on setup paths
+# ============================================================================
+
+# Rounds 1 and 2 remove none; the room kept for shift hold above the hold
+# margin (the ingress paths' hold read 2 ps less in shift than in func on
+# top-eco-3)
+TOP_ECO_SETUP_HOLD_BUFFERS := 0
+TOP_ECO_SETUP_HOLD_SHIFT_PS := 15
+TOP_ECO_SETUP_HOLD_ROUNDS := 8
 
 # ============================================================================
 # Timing repair
@@ -83,3 +99,30 @@ TOP_ECO2_CLOCK_SPLIT_REACH_UM := 60
 # ps less 10 ps for the new nets' wire, each chain at its pins
 TOP_ECO2_PORT_CLOCK_WINDOW_PS := 40
 TOP_ECO2_PORT_CLOCK_AT_PINS := 1
+
+# ============================================================================
+# Third round
+# ============================================================================
+
+# The third round repeats both sessions on the second round's routing and
+# swaps, timed on that extraction with each corner's own port budget
+# reference (corner_budgets.tcl), which read top-eco-3's final database as
+# sign-off did (dec_credit[7] -36.0 ps, where the session's single
+# reference read -4.3 ps)
+TOP_ECO3_FUNC_PARASITICS  := spef
+TOP_ECO3_CLOCK_SPLIT_UM   := 40
+TOP_ECO3_CLOCK_SPLIT_REACH_UM := 60
+# Groups beyond the reach get a buffer of their own, fed from the split
+# buffer's output, placed by the shift session ahead of routing
+TOP_ECO3_CLOCK_SPLIT_RELAY := 1
+TOP_ECO3_PORT_CLOCK_WINDOW_PS := 40
+TOP_ECO3_PORT_CLOCK_AT_PINS := 1
+# Hold buffers leave setup paths whose hold has room
+TOP_ECO3_SETUP_HOLD_BUFFERS := 1
+# Input paths under the setup margin take SLVT hold buffers, the input hold
+# step adds that flavour (about 22 ps at SS with the derate) and balances
+# the two misses where the window is too narrow for both
+TOP_ECO3_INPUT_WINDOW_FLAVOUR := SL
+TOP_ECO3_INPUT_HOLD_BUFFER := BUFx2_ASAP7_75t_SL
+TOP_ECO3_INPUT_HOLD_SETUP_PS := 22
+TOP_ECO3_INPUT_HOLD_BALANCE := 1
