@@ -18,7 +18,7 @@ top_final_config  = $(top_config) flow/wsl_top/final.mk
 top_libs        = SLOW_LIBS='$(TOP_PLACE_SLOW_LIBS)' FAST_LIBS='$(TOP_PLACE_FAST_LIBS)'
 top_views       = $(TOP_VIEWS_DIR)
 
-.PHONY: top-stitch top-cts top-route top-eco top-trim top-eco2 top-trim2 top-eco3 top-trim3 top-final
+.PHONY: top-stitch top-cts top-route top-eco top-trim top-eco2 top-trim2 top-eco3 top-trim3 top-eco4 top-trim4 top-final
 
 top-stitch: $(top_dir)/6_stitch.odb
 top-cts:    $(top_dir)/7_cts.odb
@@ -29,6 +29,8 @@ top-eco2:   $(top_dir)/8_eco2.odb
 top-trim2:  $(top_dir)/8_trim2.odb
 top-eco3:   $(top_dir)/8_eco3.odb
 top-trim3:  $(top_dir)/8_trim3.odb
+top-eco4:   $(top_dir)/8_eco4.odb
+top-trim4:  $(top_dir)/8_trim4.odb
 top-final:  $(top_dir)/9_final.odb $(top_dir)/6_final.gds $(top_views)/wsl_top.lef \
             $(top_views)/wsl_top_ss.lib $(top_views)/wsl_top_tt.lib $(top_views)/wsl_top_ff.lib
 
@@ -215,35 +217,44 @@ $(top_dir)/8_trim2.odb: $(top_dir)/8_eco2.odb flow/scripts/top_trim.tcl flow/scr
 # session timed on their extraction with the port budgets of each corner's
 # own reference (corner_budgets.tcl), then one detailed routing, the
 # reports and the threshold swaps again (eco.mk)
-$(top_dir)/8_eco3.odb: $(top_dir)/8_trim2.odb flow/scripts/top_eco.tcl flow/scripts/top_route.tcl \
-                       flow/scripts/clock_report.tcl flow/scripts/reports.tcl flow/scripts/held_ports.tcl \
-                       flow/scripts/corner_budgets.tcl $(TOP_SDC_FILES) $(top_eco_config)
-	@echo "$@"; $(top_run) $(top_libs) ECO_STEP=func ECO_ROUTE=none STAGE_NAME=8_eco3 STAGE_INPUT=$< \
-	  SPEF_INPUT=$(top_dir)/8_trim2.spef STAGE_OUTPUT=$(top_dir)/8_eco3_func.odb \
-	  ECO_FUNC_PARASITICS=$(TOP_ECO3_FUNC_PARASITICS) ECO_CLOCK_SPLIT_UM=$(TOP_ECO3_CLOCK_SPLIT_UM) \
-	  ECO_CLOCK_SPLIT_REACH_UM=$(TOP_ECO3_CLOCK_SPLIT_REACH_UM) \
-	  ECO_PORT_CLOCK_WINDOW_PS=$(TOP_ECO3_PORT_CLOCK_WINDOW_PS) ECO_PORT_CLOCK_AT_PINS=$(TOP_ECO3_PORT_CLOCK_AT_PINS) \
-	  ECO_SETUP_HOLD_BUFFERS=$(TOP_ECO3_SETUP_HOLD_BUFFERS) ECO_INPUT_WINDOW_FLAVOUR=$(TOP_ECO3_INPUT_WINDOW_FLAVOUR) \
-	  ECO_INPUT_HOLD_BUFFER=$(TOP_ECO3_INPUT_HOLD_BUFFER) ECO_INPUT_HOLD_SETUP_PS=$(TOP_ECO3_INPUT_HOLD_SETUP_PS) \
-	  ECO_INPUT_HOLD_BALANCE=$(TOP_ECO3_INPUT_HOLD_BALANCE) \
+# One later repair round: $(1) the stage, $(2) the trim stage it starts
+# from, $(3) the prefix of its settings in eco.mk
+define top_eco_round
+@echo "$@"; $(top_run) $(top_libs) ECO_STEP=func ECO_ROUTE=none STAGE_NAME=$(1) STAGE_INPUT=$(top_dir)/$(2).odb \
+	  SPEF_INPUT=$(top_dir)/$(2).spef STAGE_OUTPUT=$(top_dir)/$(1)_func.odb \
+	  ECO_FUNC_PARASITICS=$($(3)_FUNC_PARASITICS) ECO_PORT_CLOCKS=$($(3)_PORT_CLOCKS) \
+	  ECO_CLOCK_SPLIT_UM=$($(3)_CLOCK_SPLIT_UM) ECO_CLOCK_SPLIT_REACH_UM=$($(3)_CLOCK_SPLIT_REACH_UM) \
+	  ECO_CLOCK_NET_SLEW_PS=$($(3)_CLOCK_NET_SLEW_PS) \
+	  ECO_PORT_CLOCK_WINDOW_PS=$($(3)_PORT_CLOCK_WINDOW_PS) ECO_PORT_CLOCK_AT_PINS=$($(3)_PORT_CLOCK_AT_PINS) \
+	  ECO_SETUP_HOLD_BUFFERS=$($(3)_SETUP_HOLD_BUFFERS) ECO_INPUT_WINDOW_FLAVOUR=$($(3)_INPUT_WINDOW_FLAVOUR) \
+	  ECO_INPUT_HOLD_BUFFER=$($(3)_INPUT_HOLD_BUFFER) ECO_INPUT_HOLD_SETUP_PS=$($(3)_INPUT_HOLD_SETUP_PS) \
+	  ECO_INPUT_HOLD_BALANCE=$($(3)_INPUT_HOLD_BALANCE) \
 	  $(top_openroad) flow/scripts/top_eco.tcl \
-	  > $(top_log)/8_eco3_func.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco3_func.log; exit 1; }
-	@grep -E "^eco|^corner|WNS|TNS" $(top_log)/8_eco3_func.log
-	@$(top_run) $(top_libs) ECO_STEP=shift ECO_ROUTE=always STAGE_NAME=8_eco3 STAGE_INPUT=$(top_dir)/8_eco3_func.odb \
-	  SPEF_INPUT=$(top_dir)/8_trim2.spef STAGE_OUTPUT=$@.tmp \
-	  ECO_CLOCK_SPLIT_UM=$(TOP_ECO3_CLOCK_SPLIT_UM) ECO_CLOCK_SPLIT_REACH_UM=$(TOP_ECO3_CLOCK_SPLIT_REACH_UM) \
-	  ECO_CLOCK_SPLIT_RELAY=$(TOP_ECO3_CLOCK_SPLIT_RELAY) \
-	  SPEF_OUTPUT=$(top_dir)/8_eco3.spef ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+	  > $(top_log)/$(1)_func.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/$(1)_func.log; exit 1; }
+@grep -E "^eco|^corner|WNS|TNS" $(top_log)/$(1)_func.log
+@$(top_run) $(top_libs) ECO_STEP=shift ECO_ROUTE=always STAGE_NAME=$(1) STAGE_INPUT=$(top_dir)/$(1)_func.odb \
+	  SPEF_INPUT=$(top_dir)/$(2).spef STAGE_OUTPUT=$@.tmp \
+	  ECO_CLOCK_SPLIT_UM=$($(3)_CLOCK_SPLIT_UM) ECO_CLOCK_SPLIT_REACH_UM=$($(3)_CLOCK_SPLIT_REACH_UM) \
+	  ECO_CLOCK_SPLIT_RELAY=$($(3)_CLOCK_SPLIT_RELAY) \
+	  SPEF_OUTPUT=$(top_dir)/$(1).spef ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
 	  $(top_openroad) flow/scripts/top_eco.tcl \
-	  > $(top_log)/8_eco3_shift.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco3_shift.log; exit 1; }
-	@grep -E "^eco|^corner|WNS|TNS" $(top_log)/8_eco3_shift.log
-	@for mode in func shift; do \
-	  $(top_run) $(top_libs) ROUTE_STEP=$$mode STAGE_NAME=8_eco3 STAGE_INPUT=$@.tmp \
+	  > $(top_log)/$(1)_shift.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/$(1)_shift.log; exit 1; }
+@grep -E "^eco|^corner|WNS|TNS" $(top_log)/$(1)_shift.log
+@for mode in func shift; do \
+	  $(top_run) $(top_libs) ROUTE_STEP=$$mode STAGE_NAME=$(1) STAGE_INPUT=$@.tmp \
 	    BAND_INSERTION=$(top_dir)/reports/band_insertion.txt $(top_openroad) flow/scripts/top_route.tcl \
-	    > $(top_log)/8_eco3_report_$$mode.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/8_eco3_report_$$mode.log; exit 1; }; \
+	    > $(top_log)/$(1)_report_$$mode.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/$(1)_report_$$mode.log; exit 1; }; \
 	done
-	@cat $(top_dir)/reports/8_eco3_summary.txt
-	@mv $@.tmp $@
+@cat $(top_dir)/reports/$(1)_summary.txt
+@mv $@.tmp $@
+endef
+
+top_eco_round_deps = flow/scripts/top_eco.tcl flow/scripts/top_route.tcl flow/scripts/clock_report.tcl \
+                     flow/scripts/reports.tcl flow/scripts/held_ports.tcl flow/scripts/corner_budgets.tcl \
+                     $(TOP_SDC_FILES) $(top_eco_config)
+
+$(top_dir)/8_eco3.odb: $(top_dir)/8_trim2.odb $(top_eco_round_deps)
+	$(call top_eco_round,8_eco3,8_trim2,TOP_ECO3)
 
 $(top_dir)/8_trim3.odb: $(top_dir)/8_eco3.odb flow/scripts/top_trim.tcl flow/scripts/top_route.tcl \
                         flow/scripts/clock_report.tcl flow/scripts/reports.tcl flow/scripts/corner_budgets.tcl \
@@ -251,15 +262,28 @@ $(top_dir)/8_trim3.odb: $(top_dir)/8_eco3.odb flow/scripts/top_trim.tcl flow/scr
 	$(call top_trim_recipe,8_trim3,$<)
 
 # ============================================================================
+# Fourth repair round
+# ============================================================================
+
+# Data paths only, on the third round's routing and swaps (eco.mk)
+$(top_dir)/8_eco4.odb: $(top_dir)/8_trim3.odb $(top_eco_round_deps)
+	$(call top_eco_round,8_eco4,8_trim3,TOP_ECO4)
+
+$(top_dir)/8_trim4.odb: $(top_dir)/8_eco4.odb flow/scripts/top_trim.tcl flow/scripts/top_route.tcl \
+                        flow/scripts/clock_report.tcl flow/scripts/reports.tcl flow/scripts/corner_budgets.tcl \
+                        $(TOP_SDC_FILES) $(top_trim_config)
+	$(call top_trim_recipe,8_trim4,$<)
+
+# ============================================================================
 # Fill, final database, GDS and views
 # ============================================================================
 
 # The sign-off configuration reads the 6_final names
-$(top_dir)/9_final.odb: $(top_dir)/8_trim3.odb flow/scripts/top_final.tcl flow/scripts/top_stream.py \
+$(top_dir)/9_final.odb: $(top_dir)/8_trim4.odb flow/scripts/top_final.tcl flow/scripts/top_stream.py \
                         $(TOP_BAND_GDS) $(TOP_BAND_LEF) $(top_final_config)
 	@mkdir -p $(top_views)
 	@echo "$@"; $(top_run) FINAL_STEP=final STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp \
-	  FINAL_PREFIX=$(top_dir)/6_final SPEF_INPUT=$(top_dir)/8_trim3.spef \
+	  FINAL_PREFIX=$(top_dir)/6_final SPEF_INPUT=$(top_dir)/8_trim4.spef \
 	  $(top_openroad) flow/scripts/top_final.tcl \
 	  > $(top_log)/9_final.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/9_final.log; exit 1; }
 	@grep -E "^\[(INFO|ERROR)\] top_stream|final:" $(top_log)/9_final.log

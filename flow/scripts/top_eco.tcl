@@ -810,21 +810,6 @@ if {$step eq "func" && $::env(ECO_CLOCK_NET_SLEW_PS) ne ""} {
 }
 
 # ============================================================================
-# Repair
-# ============================================================================
-
-# Setup repair keeps every net it times on the route stage's extraction:
-# sizing, threshold swaps and pin swaps only. A buffer, a clone or a removed
-# buffer makes nets that this session can time only without wire, and in
-# top-route-8 the 62 clones and 39 load-splitting buffers that the repair
-# read at -1.1 ps came out at -402.7 ps once routed (-225.5 ps before).
-if {$step eq "func"} {
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal
-}
-
-# ============================================================================
 # Hold buffers on setup paths
 # ============================================================================
 
@@ -838,7 +823,10 @@ if {$step eq "func"} {
 # than it takes from hold at either corner), must stay above the hold
 # margin and ECO_SETUP_HOLD_SHIFT_PS, the room left for shift, whose hold
 # this session does not time. One buffer a path a round, until no path
-# has one to give.
+# has one to give. This and the next step run ahead of the setup repair:
+# in the third round (top-eco-4, flow of 7301049) they ran after it and
+# found nothing to do, since the repair's threshold swaps had met the
+# setup margin first, on the inputs at the cost of their hold.
 proc hold_buffer_candidate {pin_list keep} {
   set best ""
   set best_room 0.0
@@ -953,6 +941,21 @@ if {$step eq "func" && $::env(ECO_INPUT_WINDOW_FLAVOUR) ne ""} {
   }
   puts "eco: $swapped hold buffers on input paths under the setup margin swapped to $suffix"
   report_slack "input window flavour"
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Setup repair keeps every net it times on the route stage's extraction:
+# sizing, threshold swaps and pin swaps only. A buffer, a clone or a removed
+# buffer makes nets that this session can time only without wire, and in
+# top-route-8 the 62 clones and 39 load-splitting buffers that the repair
+# read at -1.1 ps came out at -402.7 ps once routed (-225.5 ps before).
+if {$step eq "func"} {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
 
 # ============================================================================

@@ -110,6 +110,8 @@ TOP_ECO2_PORT_CLOCK_AT_PINS := 1
 # sign-off did (dec_credit[7] -36.0 ps, where the session's single
 # reference read -4.3 ps)
 TOP_ECO3_FUNC_PARASITICS  := spef
+TOP_ECO3_PORT_CLOCKS      := 1
+TOP_ECO3_CLOCK_NET_SLEW_PS := $(TOP_ECO_CLOCK_NET_SLEW_PS)
 TOP_ECO3_CLOCK_SPLIT_UM   := 40
 TOP_ECO3_CLOCK_SPLIT_REACH_UM := 60
 # Groups beyond the reach get a buffer of their own, fed from the split
@@ -126,3 +128,30 @@ TOP_ECO3_INPUT_WINDOW_FLAVOUR := SL
 TOP_ECO3_INPUT_HOLD_BUFFER := BUFx2_ASAP7_75t_SL
 TOP_ECO3_INPUT_HOLD_SETUP_PS := 22
 TOP_ECO3_INPUT_HOLD_BALANCE := 1
+
+# ============================================================================
+# Fourth round
+# ============================================================================
+
+# The fourth round repairs data paths only, on the third round's routing
+# and swaps. The third round's clock edits in its func session (a late
+# port register's chain buffer taken out, leaf copies) changed clock nets
+# that the session then timed without their wire: it read
+# ack_captured[5]'s clock early, met setup at -75.6 ps by threshold swaps
+# on the acknowledge inputs, and their hold at FF went from -26.5 to -42.1
+# ps once routed. No port clock plan, split, relay or clock net buffer
+# here; clock buffers over the slew limit are still resized, which keeps
+# their nets' wire.
+TOP_ECO4_FUNC_PARASITICS  := spef
+TOP_ECO4_PORT_CLOCKS      := 0
+TOP_ECO4_CLOCK_NET_SLEW_PS :=
+TOP_ECO4_CLOCK_SPLIT_UM   :=
+TOP_ECO4_CLOCK_SPLIT_REACH_UM :=
+TOP_ECO4_CLOCK_SPLIT_RELAY := 0
+TOP_ECO4_PORT_CLOCK_WINDOW_PS :=
+TOP_ECO4_PORT_CLOCK_AT_PINS := 0
+TOP_ECO4_SETUP_HOLD_BUFFERS := 1
+TOP_ECO4_INPUT_WINDOW_FLAVOUR := SL
+TOP_ECO4_INPUT_HOLD_BUFFER := BUFx2_ASAP7_75t_SL
+TOP_ECO4_INPUT_HOLD_SETUP_PS := 22
+TOP_ECO4_INPUT_HOLD_BALANCE := 1
