@@ -235,7 +235,9 @@ define top_eco_round
 @$(top_run) $(top_libs) ECO_STEP=shift ECO_ROUTE=always STAGE_NAME=$(1) STAGE_INPUT=$(top_dir)/$(1)_func.odb \
 	  SPEF_INPUT=$(top_dir)/$(2).spef STAGE_OUTPUT=$@.tmp \
 	  ECO_CLOCK_SPLIT_UM=$($(3)_CLOCK_SPLIT_UM) ECO_CLOCK_SPLIT_REACH_UM=$($(3)_CLOCK_SPLIT_REACH_UM) \
-	  ECO_CLOCK_SPLIT_RELAY=$($(3)_CLOCK_SPLIT_RELAY) \
+	  ECO_CLOCK_SPLIT_RELAY=$($(3)_CLOCK_SPLIT_RELAY) ECO_SHIFT_INPUT_HOLD=$($(3)_SHIFT_INPUT_HOLD) \
+	  ECO_INPUT_HOLD_BUFFER=$($(3)_INPUT_HOLD_BUFFER) ECO_INPUT_HOLD_SETUP_PS=$($(3)_INPUT_HOLD_SETUP_PS) \
+	  ECO_INPUT_HOLD_BALANCE=$($(3)_INPUT_HOLD_BALANCE) \
 	  SPEF_OUTPUT=$(top_dir)/$(1).spef ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
 	  $(top_openroad) flow/scripts/top_eco.tcl \
 	  > $(top_log)/$(1)_shift.log 2>&1 || { grep -m 40 -E "ERROR|Error" $(top_log)/$(1)_shift.log; exit 1; }

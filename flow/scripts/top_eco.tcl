@@ -1018,6 +1018,65 @@ if {$step eq "shift"} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 if {[llength $held_nets]} { release_port_nets $held_nets }
+
+# The held ports' shift hold. The func session writes each held input's
+# setup slack after its repair; with ECO_SHIFT_INPUT_HOLD the shift session
+# reads it and puts delay buffers at the pins of held inputs that miss hold
+# in shift, each taking ECO_INPUT_HOLD_SETUP_PS from that setup, under the
+# input hold step's rule (with its balance). In top-eco-4's third round the
+# acknowledge inputs read hold 22 ps worse in shift than in func at FF
+# (-64.6 against -42.1 ps), and only the func session added buffers.
+set port_setup_file [file join $report_dir ${stage}_port_setup.txt]
+if {$step eq "func"} {
+  set handle [open $port_setup_file w]
+  puts $handle "# held input, setup slack in func after the func session's repair (ps)"
+  foreach pattern $::env(SHIFT_HOLD_HELD_PORTS) {
+    foreach port [get_ports $pattern] {
+      puts $handle [format "%s %.2f" [get_full_name $port] [get_property $port slack_max]]
+    }
+  }
+  close $handle
+} elseif {$::env(ECO_SHIFT_INPUT_HOLD) eq "1"} {
+  if {![file exists $port_setup_file]} {
+    error "top_eco: $port_setup_file missing; the func session writes it"
+  }
+  set room [dict create]
+  set handle [open $port_setup_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "top_eco: unparsed line in $port_setup_file: $line"
+    }
+    dict set room [lindex $line 0] [lindex $line 1]
+  }
+  close $handle
+  set hold_target $::env(HOLD_MARGIN_PS)
+  set setup_room [expr {$::env(SETUP_MARGIN_PS) + $::env(ECO_INPUT_HOLD_SETUP_PS)}]
+  set added 0
+  for {set round 1} {$round <= $::env(ECO_INPUT_HOLD_ROUNDS)} {incr round} {
+    set count 0
+    dict for {name setup_slack} $room {
+      set port [get_ports $name]
+      set bterm [$block findBTerm $name]
+      set hold_slack [get_property $port slack_min]
+      if {$hold_slack >= $hold_target} continue
+      if {$setup_slack < $setup_room && !($::env(ECO_INPUT_HOLD_BALANCE) eq "1" &&
+            $setup_slack - $::env(ECO_INPUT_HOLD_SETUP_PS) >= $hold_slack + $::env(ECO_INPUT_HOLD_FAST_PS))} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $units, 1.0), [[$block getDieArea] yMax] / double($units) - 1.0)}]
+      insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $::env(ECO_INPUT_HOLD_BUFFER) \
+        -location [list $x $y] -buffer_name shift_input_hold_[incr added] -net_name shift_input_hold_net_$added
+      dict set room $name [expr {$setup_slack - $::env(ECO_INPUT_HOLD_SETUP_PS)}]
+      incr count
+    }
+    puts "eco shift input hold round $round: $count buffers"
+    if {$count == 0} break
+  }
+  puts "eco: $added shift input hold buffers"
+}
 report_slack "repaired, estimated"
 
 # New and changed cells are legalized around the others, which stay put

@@ -56,6 +56,8 @@ TOP_ECO_INPUT_HOLD_ROUNDS := 12
 TOP_ECO_INPUT_HOLD_BALANCE := 0
 TOP_ECO_INPUT_HOLD_FAST_PS := 12
 TOP_ECO_INPUT_WINDOW_FLAVOUR :=
+# The shift session adds no input hold buffer
+TOP_ECO_SHIFT_INPUT_HOLD := 0
 
 # ============================================================================
 # Hold buffers on setup paths
@@ -128,6 +130,7 @@ TOP_ECO3_INPUT_WINDOW_FLAVOUR := SL
 TOP_ECO3_INPUT_HOLD_BUFFER := BUFx2_ASAP7_75t_SL
 TOP_ECO3_INPUT_HOLD_SETUP_PS := 22
 TOP_ECO3_INPUT_HOLD_BALANCE := 1
+TOP_ECO3_SHIFT_INPUT_HOLD := 0
 
 # ============================================================================
 # Fourth round
@@ -155,3 +158,6 @@ TOP_ECO4_INPUT_WINDOW_FLAVOUR := SL
 TOP_ECO4_INPUT_HOLD_BUFFER := BUFx2_ASAP7_75t_SL
 TOP_ECO4_INPUT_HOLD_SETUP_PS := 22
 TOP_ECO4_INPUT_HOLD_BALANCE := 1
+# The held credit and acknowledge inputs' shift hold, from the func
+# session's setup slack
+TOP_ECO4_SHIFT_INPUT_HOLD := 1
