@@ -34,6 +34,7 @@ top-route-8          wsl_top   sign-off        -372.6      -28.6       -102.0   
 top-eco-2            wsl_top   sign-off        -208.4      -19.8       -107.8     0         26,457  12,526 um2    3daf5e3
 top-route-9          wsl_top   sign-off        -19.2       -0.31       -59.4      0         0       12,226 um2    918da01
 top-eco-3            wsl_top   sign-off        -36.0       -1.28       -28.1      0         0       12,499 um2    2e039e9
+top-eco-4            wsl_top   sign-off        -13.6       -0.021      -24.4      0         0       12,546 um2    d208f04
 ===================  ========  ==============  ==========  ==========  =========  ========  ======  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -112,3 +113,10 @@ extraction, with the clock leaf split, the late port registers and the
 port clock window, then the threshold swaps again; its first run was
 stopped in detailed routing. Its figures are sign-off's on the final
 database (SIGNOFF OPEN), hold being the worst in func (FF).
+
+top-eco-4, recorded in ``top-eco-4.rst``, ran a third and a fourth repair
+round on top-eco-3's databases, with the flow's port budgets moved to each
+corner's own reference register as sign-off takes it; the third round's
+final database was not signed off, the fourth round repaired data paths
+only. Its figures are sign-off's on the fourth round's final database
+(SIGNOFF OPEN), hold being the worst in shift (FF).

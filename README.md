@@ -13,7 +13,7 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
 generator red; ports on the spine edge to the west. The top after routing
-(run top-eco-3, drawn from its final database by `flow/scripts/picture.py`):
+(run top-eco-4, drawn from its final database by `flow/scripts/picture.py`):
 partitions grey, the crossbar's ports and landing buffers the dense column
 in the lower spine, the AXI registers under their pins in the north-west
 corner, ingress and distributor in the north-east.
@@ -92,11 +92,41 @@ setup now misses by 36.0 ps at SS on 150 input endpoints, whose paths the
 round's input hold and hold buffers lengthened while it timed their new
 nets without wire.
 
-The following table gives the targets against the figures of top-eco-3
-(flow of 2e039e9 on top-route-9, RTL of 0f7fb33) unless a row names
-another run. Rows that name top-route-9 (RTL of 0f7fb33, flow of 918da01)
-describe the stages that top-eco-3 took over unchanged, or checks not run
-again on top-eco-3.
+Two more repair rounds then ran on top-eco-3's databases (top-eco-4,
+flows of 7301049 and d208f04). Reading sign-off's worst path against the
+same path in a flow session found why every stage after the tree had read
+the inputs' setup 30 to 40 ps better than sign-off: the mode SDCs count
+each port budget from the register nearest the mean clock arrival, which
+sign-off, timing one corner a session, takes at each corner, while a flow
+session with both corners loaded gets one register nearest both means,
+whose late arrival at SS lay 31.7 ps before sign-off's. The ECO, trim and
+report sessions now move every port budget to each corner's own reference
+(`flow/scripts/corner_budgets.tcl`), and on top-eco-3's final database a
+two-corner session then reads what sign-off reads (dec_credit[7]: -36.02
+against -36.0 ps of setup, -3.98 against -4.0 ps of hold). The third round
+(the second's clock edits, relays for the clock pin groups beyond the
+split's reach, SLVT hold buffers on the narrow input windows, hold buffers
+taken off setup paths with hold room) read -50.0 ps of setup and -42.1 ps
+of hold at FF once routed: its clock edits left changed clock nets that
+its session timed without wire, and its setup repair sped up the
+acknowledge inputs against a false miss. The fourth round repairs data
+paths only, with the hold buffer removal and the input windows ahead of
+the setup repair and the shift session adding input hold buffers from the
+func session's setup slack. Sign-off on its final database gives SIGNOFF
+OPEN, 26 checks passed, with slack, clocks and electrical open: setup
+misses by 13.6 ps at SS on 2 endpoints (was 36.0 on 150) and hold by 20.6
+ps at FF in func and 24.4 ps in shift (was 28.1 and 37.7), all on the
+credit and acknowledge inputs, whose window is narrower than their checks
+together need; hold at SS passes in both modes; 3 pins exceed the 0.32 ns
+slew (was 37); 4 register clock pins exceed 60 ps (was 9); but port 6's
+credit return register now lies 53 to 57 ps after the mean at every
+corner (50 ps allowed).
+
+The following table gives the targets against the figures of top-eco-4
+(the fourth round, flow of d208f04 on top-eco-3's databases, RTL of
+0f7fb33) unless a row names another run. Rows that name top-eco-3 (flow
+of 2e039e9) or top-route-9 (flow of 918da01) describe the stages that
+top-eco-4 took over unchanged, or checks not run again.
 Figures after placement rest on estimated parasitics, ideal clocks and
 the partition's abstract, so they are estimates.
 
@@ -123,15 +153,17 @@ the partition's abstract, so they are estimates.
 | top after the trim stage (its own extraction): setup WNS at SS, hold WNS at FF in func | >= 0 | -19.2 ps (TNS -0.31 ns), -69.2 ps; 1,809 threshold swaps, SLVT 0.3% to 2.4% | top-route-9, 918da01 |
 | top after the second ECO round (its own extraction): setup WNS at SS, hold WNS at SS and FF in func | >= 0 | -46.5 ps (TNS -0.47 ns), -20.9 ps, -23.0 ps; 149 clock buffer copies, 154 port clock buffers, 185 input hold and 1,787 hold buffers; router 0 violations | top-eco-3, 2e039e9 |
 | top after the second trim (its own extraction): setup WNS at SS, hold WNS at FF in func | >= 0 | -4.3 ps (TNS -0.006 ns), -23.0 ps; 354 threshold swaps, SLVT 2.5% | top-eco-3, 2e039e9 |
-| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open slack, clocks, electrical (signoff/pending) | top-eco-3, 2e039e9 and cd51505 |
-| top setup and hold slack (sign-off) | >= 0 | setup -36.0 ps SS (150 input endpoints, 1.28 ns) in func; hold -18.0 ps SS (6 endpoints), -16.1 ps TT, -28.1 ps FF (17) in func, SS passes, -20.2 ps TT, -37.7 ps FF (16) in shift (top-route-9: setup -19.2 ps, hold -59.4 ps SS on 588 endpoints) | top-eco-3, 2e039e9 |
-| top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 142.8 ps on 9 of 10,962 pins (top-route-9: 135); 60.5 ps at SS on 2 of 1,604 port registers, 46.5 ps at TT and 44.7 ps at FF within the limit (top-route-9: 101.6 ps at SS on 264) | top-eco-3, 2e039e9 |
-| top slew (sign-off) | 0.32 ns | 37 pins over at SS, 13 at TT, 11 at FF (worst 0.402 ns, placement buffers in the crossbar's ports; top-route-9: 136 pins) | top-eco-3, 2e039e9 |
-| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.087%, VSS 1.467% at 106.3 mW | top-eco-3, 2e039e9 |
-| top routing, lvs, parasitics (sign-off) | 0 open nets, 0 violations | PASS: 0 of 90,686 nets open, 0 violations, 0 shorts; lvs and parasitics PASS | top-eco-3, 2e039e9 |
-| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (328,844 markers in 17 rules that stock blocks break) | top-eco-3, 2e039e9 |
-| top scan shift simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | top-eco-3, 2e039e9 |
-| top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -39.3 ps SS (2 endpoints, into u_band3's history write data), hold -39.8 ps SS (18), -57.9 ps FF (28); shift: hold -43.2 ps SS (60), -69.5 ps FF (23) (its setup figure is the script's, see the weaknesses); top-route-9: hold -102.4 ps SS in func | top-eco-3, 2e039e9 |
+| top after the third round (its own extraction, each corner's own port reference): setup WNS at SS, hold WNS at SS and FF in func; after its trim | >= 0 | -50.0 ps, -34.8 ps, -42.1 ps; trim: -3.7 ps, hold unchanged; 4 relays, router 0 violations | top-eco-4, 7301049 |
+| top after the fourth round (its own extraction): setup WNS at SS, hold WNS at SS and FF in func, FF in shift; after its trim | >= 0 | -13.6 ps (TNS -0.025 ns), +14.6 ps, -20.6 ps, -31.1 ps; trim: unchanged (10 swaps); router 0 violations, peak 35.2 GB | top-eco-4, d208f04 |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open slack, clocks, electrical (signoff/pending) | top-eco-4, d208f04 |
+| top setup and hold slack (sign-off) | >= 0 | setup -13.6 ps SS (2 endpoints, 0.021 ns) in func; hold -4.6 ps TT (6), -20.6 ps FF (9) in func, -3.5 ps TT (8), -24.4 ps FF (12) in shift, SS passes in both; every miss on the credit and acknowledge inputs (top-eco-3: setup -36.0 ps on 150, hold -28.1 ps FF, -37.7 ps FF in shift) | top-eco-4, d208f04 |
+| top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 93.6 ps on 4 of 10,962 pins (top-eco-3: 142.8 ps on 9); 56.8 ps at SS on 6 of 1,604 port registers, 54.6 ps at TT and 53.1 ps at FF on 2 (port 6's credit return; top-eco-3: 60.5 ps at SS on 2, TT and FF within) | top-eco-4, d208f04 |
+| top slew (sign-off) | 0.32 ns | 3 pins over at SS (worst 0.341 ns, placement buffers), TT and FF pass (top-eco-3: 37 pins) | top-eco-4, d208f04 |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.091%, VSS 1.467% at 106.5 mW | top-eco-4, d208f04 |
+| top routing, lvs, parasitics (sign-off) | 0 open nets, 0 violations | PASS: 0 of 91,177 nets open, 0 violations, 0 shorts; lvs and parasitics PASS | top-eco-4, d208f04 |
+| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (329,228 markers in 17 rules that stock blocks break) | top-eco-4, d208f04 |
+| top scan shift simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | top-eco-4, d208f04 |
+| top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -34.8 ps SS (2 endpoints, into u_band3's history write data), hold -36.0 ps SS (16), -50.4 ps FF (16, the credit and acknowledge inputs, whose budget reference in the flat netlist, the mean over the partitions' registers too, launches 37 ps earlier at FF than sign-off's); shift: hold -37.1 ps SS (70), -58.8 ps FF (16) (its setup figure is the script's, see the weaknesses); top-eco-3: setup -39.3 ps, hold -57.9 ps FF in func | top-eco-4, d208f04 |
 | mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | top sign-off on 2e039e9 |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, cea507f |
 | static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.44% func; 1.06%, 1.26% shift with the stagger (top-route-9: 1.19%, 1.43%; 1.05%, 1.26%) | top-eco-3 (make ir-maps on 6b9b706) |
@@ -228,36 +260,51 @@ against 2.375%; sums 1.19% and 1.43%); on top-eco-3 the top's own VSS
 share misses (see Open). On top-eco-3: the port register
 skew at TT and FF (46.5 and 44.7 ps against 50), the hold of the release
 scoreboard's and the AXI read data's paths, the setup of the release
-scoreboard, and shift hold at SS.
+scoreboard, and shift hold at SS. On top-eco-4: the flow's port budgets
+at each corner's own reference, so that the stages read the inputs as
+sign-off does; setup everywhere but two credit inputs (the ingress beat
+registers' -21.4 ps of top-eco-3 among them), hold at SS in both modes,
+the landing entries' hold, and the clock pin slew of the south strip's
+port registers.
 
-Open: the top's sign-off (top-eco-3: slack, clocks and electrical open).
-Setup misses by 36.0 ps at SS on 150 input endpoints (dec_credit into the
-ports' credit return registers, dec_ack, syn_data into the ingress beat
-registers): the second ECO round's input hold and hold buffers lengthened
-these paths while it timed their new nets without wire, and the stage
-figures, on the flow's constraints, read their setup 30 to 40 ps better
-than sign-off's mode constraints. Hold misses on 6 endpoints at SS (-18.0
-ps), 17 at FF (-28.1 ps) in func and 16 at FF in shift (-37.7 ps): the
-credit and acknowledge inputs, whose setup leaves no room for a further
-delay buffer, and partition 6's row data into its landing entries. Port
-register skew misses at SS only (60.5 ps on 2 of 1,604 registers) and 9
-register clock pins exceed 60 ps of slew (142.8 ps at TT), all behind a
-clock buffer in the spine whose loads lie beyond the leaf split's reach in
-the south strip; 37 pins exceed the 0.32 ns slew at SS (placement buffers
-in the crossbar's ports). The project's flat timing fails with setup -39.3
-ps into a partition's history write data and hold -39.8 ps at SS, -57.9 ps
-at FF in func. The top's own grid drops VSS 2.40% in the functional peak at
-1.25 times (make ir-maps), 0.03 points over its 2.375% share (2.37% on
-top-route-9), while every sum of the levels stays within 3%. The next repair should time its new nets with wire (an
-incremental estimate after each insertion, or a third round on the second
-round's extraction that holds the input paths' setup), and should give the
-far port registers of that spine buffer a branch of the tree of their own.
-`make signoff` end to end from a clean checkout and release 1.0 were not
-run; one pass (both levels, three full detailed routings of the top and
-sign-off at both levels) takes about six and a half hours by the stage
-times of top-route-9 and top-eco-3.
+Open: the top's sign-off (top-eco-4: slack, clocks and electrical open).
+Every setup and hold miss left is on the credit and acknowledge inputs:
+setup -13.6 ps at SS on dec_credit[6] and [7], hold -20.6 ps at FF in func
+(9 endpoints) and -24.4 ps at FF in shift (12), a few ps at TT. Their
+window is narrower than their checks together need: sign-off's 5% derates
+on about 900 ps of clock latency, at the budget's reference register and
+at the capture flop with no common-path credit between them, leave about
+210 ps of data delay at SS for the 650 ps budget against about 100 ps
+that hold needs at FF, and shift hold reads up to 22 ps worse than func;
+the repair rounds only trade the misses between the checks (the fourth
+round's balance rule stopped one buffer short on several, such as
+dec_credit[5] at +11.8 ps of setup and -20.6 ps of hold). A wider window
+needs less clock latency at the top (the tree reaches the partition clock
+pins at 620 to 673 ps at SS) or a hold delay that costs less at SS than
+cells do. Port 6's credit return register lies 53 to 57 ps after the
+port registers' mean at every corner (50 ps allowed; 6 registers over at
+SS), 4 register clock pins exceed 60 ps of slew at TT (93.6 ps, port 6's
+decoder valid) and 3 pins the 0.32 ns slew at SS (0.341 ns), placement
+buffers whose nets the last routing lengthened. The project's flat timing
+fails with setup -34.8 ps into a partition's history write data and hold
+-50.4 ps at FF on the same inputs. The top's own grid drops VSS 2.40% in
+the functional peak at 1.25 times on top-eco-3 (make ir-maps), 0.03
+points over its 2.375% share (2.37% on top-route-9), while every sum of
+the levels stays within 3%. `make signoff` end to end from a clean
+checkout and release 1.0 were not run; one pass (both levels, five full
+detailed routings of the top and sign-off at both levels) takes about
+nine hours by the stage times of top-route-9, top-eco-3 and top-eco-4.
 
-Known weaknesses: the first ECO round's func session times every net on
+Known weaknesses: every flow session before top-eco-4's third round read
+the port budgets from one reference register for both corners, 31.7 ps
+early at SS against sign-off's, so the repairs of top-route-9 and top-eco-3
+worked against input budgets easier than sign-off's; top-eco-4's final
+database was built from top-eco-3's databases (make's -o), and a rebuild
+from committed files would run every round with the corrected budgets and
+may differ. A session on the extraction times every net it changes
+without wire: clock edits in the func session (top-eco-4's third round)
+and the input and hold buffers of every round are judged that way, and
+the fourth round makes no clock edit for that reason. The first ECO round's func session times every net on
 global routes, which read setup 90 ps better than the extraction on
 top-route-9 (60 ps on top-route-8), so its repair falls short of what the
 routed top needs; the second round times on the extraction but its own
@@ -322,7 +369,9 @@ every result and is never committed.
 | `make top-eco` | top: the ECO stage on the routed database (port buffers, port register clocks, clock slew, setup in func, input hold buffers, hold in func and shift, then global and detailed routing of every net) |
 | `make top-trim` | top: the trim stage on the ECO's database (the tree builder's clones and clone nets renamed, the ECO's routing extracted, threshold swaps on failing setup paths, no routing) |
 | `make top-eco2 top-trim2` | top: the second repair round on the trim stage's database (late port registers' chain buffers taken out, clock buffers over the slew limit split within 60 um, port register clocks planned within 40 ps of their mean, then as `top-eco` with the func session on the trim extraction), and the trim stage again on its routing |
-| `make top-final` | top: scan stitching by shift group, clock tree, routing, the ECO stage, the trim stage, the second round and its trim, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
+| `make top-eco3 top-trim3` | top: the third repair round on the second trim's database (as the second, with each corner's own port budget reference, relays for clock pin groups beyond the split's reach, hold buffers removed from setup paths with hold room, SLVT hold buffers on the narrow input windows), and the trim stage again |
+| `make top-eco4 top-trim4` | top: the fourth repair round, data paths only (no clock edits but resizing; hold buffer removal and input windows ahead of the setup repair; the shift session's input hold for the credit and acknowledge inputs from the func session's setup slack), and the trim stage again |
+| `make top-final` | top: scan stitching by shift group, clock tree, routing, the ECO stage, the trim stage, the three later rounds with their trims, fill, GDS with the partitions, views (add `TOP_BAND_ODB=build/wsl_band/6_final.odb TOP_BAND_SPEF=build/wsl_band/8_route.spef` to build on the routed partition) |
 | `make chain-order` | the chain order file for the test engineers, traced from both final netlists |
 | `make scan-shift-band scan-shift-top scan-capture-top` | scan shift simulation of every chain, and one capture under func, on the routed netlists (Icarus), reading the chain order file |
 | `make ir-maps` | static drop maps of the functional peak and of full shift, with and without the stagger, at both levels (about an hour, outside CI) |
