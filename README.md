@@ -257,15 +257,15 @@ routing and drc pass), and the ECO's nets timed without wire. The drop
 maps of both workloads passed at both levels and in the top's own share on
 top-route-9 (functional peak at 1.25 times: top VDD 1.97%, VSS 2.37%
 against 2.375%; sums 1.19% and 1.43%); on top-eco-3 the top's own VSS
-share misses (see Open). On top-eco-3: the port register
-skew at TT and FF (46.5 and 44.7 ps against 50), the hold of the release
+share misses (see Open). On top-eco-3: the hold of the release
 scoreboard's and the AXI read data's paths, the setup of the release
-scoreboard, and shift hold at SS. On top-eco-4: the flow's port budgets
+scoreboard, and shift hold at SS (its port register skew at TT and FF,
+46.5 and 44.7 ps, misses again on top-eco-4). On top-eco-4: the flow's port budgets
 at each corner's own reference, so that the stages read the inputs as
 sign-off does; setup everywhere but two credit inputs (the ingress beat
 registers' -21.4 ps of top-eco-3 among them), hold at SS in both modes,
 the landing entries' hold, and the clock pin slew of the south strip's
-port registers.
+port registers that top-eco-3 reported.
 
 Open: the top's sign-off (top-eco-4: slack, clocks and electrical open).
 Every setup and hold miss left is on the credit and acknowledge inputs:
