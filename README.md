@@ -284,8 +284,10 @@ pins at 620 to 673 ps at SS) or a hold delay that costs less at SS than
 cells do. Port 6's credit return register lies 53 to 57 ps after the
 port registers' mean at every corner (50 ps allowed; 6 registers over at
 SS), 4 register clock pins exceed 60 ps of slew at TT (93.6 ps, port 6's
-decoder valid) and 3 pins the 0.32 ns slew at SS (0.341 ns), placement
-buffers whose nets the last routing lengthened. The project's flat timing
+decoder valid) and 3 pins the 0.32 ns slew at SS (0.341 ns), the outputs
+of placement buffers already over the limit on the third round's
+extraction, which the fourth round's slew repair (6 nets found, 3 buffers
+inserted) left over; why was not read. The project's flat timing
 fails with setup -34.8 ps into a partition's history write data and hold
 -50.4 ps at FF on the same inputs. The top's own grid drops VSS 2.40% in
 the functional peak at 1.25 times on top-eco-3 (make ir-maps), 0.03
