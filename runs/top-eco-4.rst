@@ -272,6 +272,7 @@ partition flat timing               PASS in func and shift at SS and FF
 top flat timing, func SS            FAIL: setup -34.8 ps (2 endpoints, into u_band3's history write data), hold -36.0 ps (16)
 top flat timing, func FF            FAIL: hold -50.4 ps (16 endpoints, the credit and acknowledge inputs)
 top flat timing, shift              FAIL: hold -37.1 ps SS (70 endpoints), -58.8 ps FF (16); setup is the script's (scan_en free)
+four-state simulation               PASS
 hand-off views (make handoff)       written for both levels
 ==================================  ================================================================
 
