@@ -72,7 +72,7 @@ The findings of the first review are listed in the following table.
      - serious
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so 32 free-running macro clocks gave 86 mW and a top drop of about 3.0% against its 1.9% share.
      - Each macro clock is gated by its chip enable, bumps enter the drop analysis as pad footprints on M9, and the power estimate is in the Specification.
-     - signoff ir at both levels (top-route-9: top VDD 1.066%, VSS 1.430% at 105.5 mW), and the project's combined drop maps of both workloads (make ir-maps, top-route-9): every sum of the levels within 3% at 1.25 times, and the top's own share within 2.375% in both workloads (functional peak VDD 1.97%, VSS 2.37%; top-route-8 missed it at 3.20% and 3.83%). On top-eco-3 (the second repair round): sign-off ir VDD 1.087%, VSS 1.467% at 106.3 mW; every sum within 3%, but the top's own functional VSS share 2.40%, over its 2.375%.
+     - signoff ir at both levels (top-route-9: top VDD 1.066%, VSS 1.430% at 105.5 mW), and the project's combined drop maps of both workloads (make ir-maps, top-route-9): every sum of the levels within 3% at 1.25 times, and the top's own share within 2.375% in both workloads (functional peak VDD 1.97%, VSS 2.37%; top-route-8 missed it at 3.20% and 3.83%). On top-eco-3 (the second repair round): sign-off ir VDD 1.087%, VSS 1.467% at 106.3 mW; every sum within 3%, but the top's own functional VSS share 2.40%, over its 2.375%. On top-eco-4 (the fourth repair round): sign-off ir VDD 1.091%, VSS 1.467% at 106.5 mW; every sum within 3%, the top's own functional VSS share 2.41%.
    * - R10
      - serious
      - With a multicast mask a port takes more than four rows a round, so 128 cycles a window could not hold, and with every row to every port the ports fall behind the round rate at C = 1.

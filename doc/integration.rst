@@ -175,14 +175,14 @@ The following table gives the power and static drop of the two workloads.
 ==========================================  ===========================  =================================  ==================
 workload                                    power                        static drop                        source
 ==========================================  ===========================  =================================  ==================
-functional peak (every partition reading    106.3 mW at TT, of which     sign-off: VDD 1.09%, VSS 1.47%     sign-off's power
+functional peak (every partition reading    106.5 mW at TT, of which     sign-off: VDD 1.09%, VSS 1.47%     sign-off's power
 windows, every port streaming with          73.5 mW in the macros and    at that power (top share 1.9%);    and drop checks;
 multicast, a round being written)           9.6 mW in the clocks         own maps at 1.25 times, sum of     make ir-maps;
-                                                                         levels: VDD 1.19%, VSS 1.44%       top-eco-3
-full shift of every chain at 50% toggle,    66.9 to 72.2 mW at 1.25      own maps at 1.25 times, sum of     make ir-maps;
-with the stagger applied                    times in each phase's        levels: VDD 1.06%, VSS 1.26%;      top-eco-3
-                                            2.5 ns window (153.8 mW      top's own VSS 1.10% with the
-                                            without the stagger)         stagger, 1.79% without
+                                                                         levels: VDD 1.19%, VSS 1.44%       top-eco-4
+full shift of every chain at 50% toggle,    67.0 to 72.3 mW at 1.25      own maps at 1.25 times, sum of     make ir-maps;
+with the stagger applied                    times in each phase's        levels: VDD 1.06%, VSS 1.26%;      top-eco-4
+                                            2.5 ns window (154.1 mW      top's own VSS 1.10% with the
+                                            without the stagger)         stagger, 1.81% without
 ==========================================  ===========================  =================================  ==================
 
 The functional peak is 0.47 W/mm2 over the die. The limit is 3% of each rail
@@ -190,11 +190,11 @@ at 1.25 times the worse workload, shared as 2.4% in the top and 0.6% in a
 partition at that scale (Fergusonite-WSL Specification, section 9.2).
 
 The functional peak is the worse workload, as the specification expects:
-at 1.25 times its power the top's own grid drops VDD 2.15% and VSS 2.40%
-(make ir-maps, top-eco-3): VSS exceeds the top's 2.375% share by 0.03
-points (top-route-9, before the second repair round's clock buffer copies
-and hold buffers: VDD 1.97%, VSS 2.37%), while every sum of the two levels
-stays within 3%.
+at 1.25 times its power the top's own grid drops VDD 2.15% and VSS 2.41%
+(make ir-maps, top-eco-4; top-eco-3: 2.15% and 2.40%): VSS exceeds the
+top's 2.375% share by 0.03 points (top-route-9, before the second repair
+round's clock buffer copies and hold buffers: VDD 1.97%, VSS 2.37%), while
+every sum of the two levels stays within 3%.
 The shift workload's power is given per 2.5 ns window of a phase, in which
 that phase's cells draw their whole shift-cycle energy and the others
 their average (make ir-maps).

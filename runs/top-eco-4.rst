@@ -320,3 +320,29 @@ the logs and the paths:
   that judged them; port 6's credit return register, 56.8 ps after the
   mean at SS, was not touched by the fourth round, which made no clock
   edit.
+
+9. Drop maps
+============
+
+``make ir-maps IR_RUN=top-eco-4`` on the final databases (on d208f04,
+after the post-checks, about 23 minutes; the activity harness built for
+top-route-9 was reused, the testbench and RTL being unchanged). The make
+target exits with an error, since one drop misses its limit
+(``ir_drop.txt``)::
+
+    workload           rail  level       drop mV   drop %  limit %  result where
+    func               VDD   wsl_top       15.04    2.148    2.375  pass   whole grid
+    func               VDD   sum            8.34    1.192    3.000  pass   u_band7: top 6.11 mV at its pins
+    shift              VDD   sum            7.40    1.057    3.000  pass   u_band3 in the window of phase 3
+    shift, no stagger  VDD   wsl_top       12.42    1.774    2.375  pass   whole grid
+    func               VSS   wsl_top       16.86    2.408    2.375  FAIL   whole grid
+    func               VSS   sum           10.09    1.441    3.000  pass   u_band3: top 7.97 mV at its pins
+    shift              VSS   wsl_top        7.70    1.100    2.375  pass   window of phase 3
+    shift              VSS   sum            8.84    1.263    3.000  pass   u_band3 in the window of phase 3
+    shift, no stagger  VSS   wsl_top       12.63    1.805    2.375  pass   whole grid
+    ir_table: 1 drops miss their limit
+
+Against top-eco-3 the top's own functional VSS drop rose from 2.403% to
+2.408% with the two rounds' buffers; every sum of the levels stays within
+the 3% of the statement of work. The maps in ``doc/images`` are this
+run's.

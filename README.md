@@ -166,9 +166,9 @@ the partition's abstract, so they are estimates.
 | top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -34.8 ps SS (2 endpoints, into u_band3's history write data), hold -36.0 ps SS (16), -50.4 ps FF (16, the credit and acknowledge inputs, whose budget reference in the flat netlist, the mean over the partitions' registers too, launches 37 ps earlier at FF than sign-off's); shift: hold -37.1 ps SS (70), -58.8 ps FF (16) (its setup figure is the script's, see the weaknesses); top-eco-3: setup -39.3 ps, hold -57.9 ps FF in func | top-eco-4, d208f04 |
 | mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | top sign-off on 2e039e9 |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, cea507f |
-| static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.44% func; 1.06%, 1.26% shift with the stagger (top-route-9: 1.19%, 1.43%; 1.05%, 1.26%) | top-eco-3 (make ir-maps on 6b9b706) |
-| static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | FAIL on VSS: VDD 2.15%, VSS 2.40% (top-route-9: 1.97%, 2.37%; top-route-8: 3.20%, 3.83%) | top-eco-3 (make ir-maps on 6b9b706) |
-| static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | VSS 1.10% with, 1.79% without (VDD 0.96%, 1.76%) | top-eco-3 (make ir-maps on 6b9b706) |
+| static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.44% func; 1.06%, 1.26% shift with the stagger (top-eco-3 the same) | top-eco-4 (make ir-maps on d208f04) |
+| static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | FAIL on VSS: VDD 2.15%, VSS 2.41% (top-eco-3: 2.15%, 2.40%; top-route-9: 1.97%, 2.37%; top-route-8: 3.20%, 3.83%) | top-eco-4 (make ir-maps on d208f04) |
+| static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | VSS 1.10% with, 1.81% without (VDD 0.96%, 1.77%) | top-eco-4 (make ir-maps on d208f04) |
 
 The figures of the RTL before the change (89af108: top-eco-1's sign-off,
 SIGNOFF OPEN with 26 checks passing, drc, lvs, routing and ir among them)
@@ -289,10 +289,10 @@ of placement buffers already over the limit on the third round's
 extraction, which the fourth round's slew repair (6 nets found, 3 buffers
 inserted) left over; why was not read. The project's flat timing
 fails with setup -34.8 ps into a partition's history write data and hold
--50.4 ps at FF on the same inputs. The top's own grid drops VSS 2.40% in
-the functional peak at 1.25 times on top-eco-3 (make ir-maps), 0.03
-points over its 2.375% share (2.37% on top-route-9), while every sum of
-the levels stays within 3%. `make signoff` end to end from a clean
+-50.4 ps at FF on the same inputs. The top's own grid drops VSS 2.41% in
+the functional peak at 1.25 times on top-eco-4 (make ir-maps; 2.40% on
+top-eco-3, 2.37% on top-route-9), 0.03 points over its 2.375% share,
+while every sum of the levels stays within 3%. `make signoff` end to end from a clean
 checkout and release 1.0 were not run; one pass (both levels, five full
 detailed routings of the top and sign-off at both levels) takes about
 nine hours by the stage times of top-route-9, top-eco-3 and top-eco-4.
@@ -317,7 +317,7 @@ and trim databases (make's -o), since the tree stage's later change
 (aca12c9, the clone nets renamed in the tree stage instead of the trim
 stage) would have rebuilt them; a rebuild from committed files would
 time the first ECO round's shift session with those nets' wire and may
-differ. The drop maps of top-eco-3 reused the activity harness built for
+differ. The drop maps of top-eco-3 and top-eco-4 reused the activity harness built for
 top-route-9 (make's timestamps; the testbench and RTL are unchanged since). A
 stage must not be edited while make runs it; the
 placer's result differs between machines on the same files (+8.2 ps in top-route-7,
