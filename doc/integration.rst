@@ -254,9 +254,11 @@ are held high through shift and capture.
 
 Software starts the block as follows:
 
-1. Write GEOMETRY, OFFSETS, CREDIT, PORT_ENABLE and MASK0 to MASK7.
-2. Set CTRL.enable and wait for STATUS.running.
-3. Clear CTRL.enable to stop, and wait for STATUS.idle before a new
+1. Before the first enable after power-up, write 0x8 to STATUS to clear a
+   framing error raised before the first ``rst_n``.
+2. Write GEOMETRY, OFFSETS, CREDIT, PORT_ENABLE and MASK0 to MASK7.
+3. Set CTRL.enable and wait for STATUS.running.
+4. Clear CTRL.enable to stop, and wait for STATUS.idle before a new
    configuration.
 
 7. Port budgets
@@ -332,10 +334,10 @@ Rows go out 400 ps after the clock at the block's pins, and credits and
 acknowledges must arrive within 650 ps, so the tile must capture rows with a
 flop and launch its pulses from a flop.
 
-The credit loop sets each port's rate. Let d be the tile's cycles from a row
-at its input register to the credit pulse at its output register. The port
-sends one row a cycle when CREDIT is at least d+3, and the default CREDIT of 8
-allows d up to 5. CREDIT above the tile's buffer overflows the tile with no
+The credit loop sets each port's rate. The port sends one row a cycle when
+CREDIT is at least d+3, where d is the tile's delay as defined in the
+Fergusonite-WSL Specification, section 7.5, and the default CREDIT of 8 allows
+d up to 5. CREDIT above the tile's buffer overflows the tile with no
 error seen.
 
 A port that receives R rows a round takes RW cycles a window, and the ports

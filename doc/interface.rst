@@ -221,7 +221,7 @@ Address bits [1:0] are ignored.
 address       name          access  reset                               fields
 ============  ============  ======  ==================================  ============================================
 0x000         CTRL          RW      0                                   [0] enable
-0x004         STATUS        RO/W1C  0x5 (idle, core_reset_seen)         [0] idle, [1] running,
+0x004         STATUS        RO/W1C  0x5 or 0x1 (see below)              [0] idle, [1] running,
                                                                         [2] core_reset_seen (W1C),
                                                                         [3] framing_error (W1C)
 0x008         GEOMETRY      RW      W 32, C 16                          [5:0] W, [13:8] C
@@ -236,18 +236,26 @@ address       name          access  reset                               fields
 ============  ============  ======  ==================================  ============================================
 
 Unnamed bits read 0 and are ignored on write. The reset value of MASKb has
-bit b set in each byte (MASK1 is 0x02020202). The STATUS reset value is the
-value after both resets. CTRL.enable is cleared only by ``rst_n`` and by
+bit b set in each byte (MASK1 is 0x02020202). The STATUS reset value is 0x5
+(idle, core_reset_seen) when ``rst_n`` ends last and 0x1 (idle) when
+``s_axi_aresetn`` ends after it. CTRL.enable is cleared only by ``rst_n`` and by
 a write of 0, and ``s_axi_aresetn`` leaves it as it is. STATUS.idle and
-STATUS.running reflect the core.
+STATUS.running reflect the core. STATUS.running is set in the run step only
+(Fergusonite-WSL Specification, section 8), so during a drain STATUS.idle and
+STATUS.running both read 0.
 
 STATUS.core_reset_seen is set while ``rst_n`` is low, and STATUS.framing_error
-when a round is dropped (section 4.1). Each is cleared by a write of 1 to its
-bit (byte strobe 0 set) and by ``s_axi_aresetn``. ``rst_n`` does not clear
-STATUS.framing_error. A set wins over a clear by a write in the same cycle,
-and ``rst_n`` wins over ``s_axi_aresetn`` for STATUS.core_reset_seen. ROUNDS
-and WINDOWS count in the core domain, wrap at 2^32, and clear at ``rst_n`` and
-when the block starts running.
+when ``syn_first`` cuts a round in progress (section 4.1). Each is cleared by a
+write of 1 to its bit (byte strobe 0 set) and by ``s_axi_aresetn``. ``rst_n``
+does not clear STATUS.framing_error, and a stray beat, discarded for
+``syn_first`` low where beat 0 is expected, does not set it. Before the first ``rst_n`` after
+power-up the core is in an unknown state and can raise a framing error, so
+STATUS.framing_error may be set once ``s_axi_aresetn`` has ended. A set wins
+over a clear by a write in the same cycle, and ``rst_n`` wins over
+``s_axi_aresetn`` for STATUS.core_reset_seen. ROUNDS and WINDOWS count in the
+core domain, wrap at 2^32, and clear at ``rst_n`` and when the block starts
+running. A round is counted in ROUNDS when its fifteenth beat is taken, and a
+round cut by ``syn_first`` is not counted.
 
 5.2 Responses
 -------------

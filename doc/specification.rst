@@ -89,8 +89,10 @@ write bus with a one-hot band valid, through the two register stages of
 is shared. The second stage of the bank, slot, data and configuration fields
 is built twice, one copy for partition rows 0 and 1 in the north half of the
 spine and one for rows 2 and 3 in the south half, so each copy drives half the
-spine. Ingress is throttled to the bus, so a round takes about 34 cycles
-against its period of 1,000 cycles. Each partition writes a word into bank k
+spine. Ingress is throttled to the bus. With ``syn_valid`` held high, the
+fifteen beats of a round are taken within 31 cycles, counting the first beat's
+cycle, and a round is taken every 32 cycles against its period of 1,000
+cycles. Each partition writes a word into bank k
 at slot r mod 256. A round counts as
 written only when all 32 of its words have been sent, so a partial round that
 is dropped (Interface Specification, section 4.1) starts no window. Its slot
@@ -594,8 +596,10 @@ the history then fills and ``syn_ready`` falls. The functional-peak workload
 of section 9.1 gives R = 5 and 160 cycles a window.
 
 The port credit loop also bounds the rate. A port streams one row a cycle only
-if CREDIT is at least d+3, where d is the decoder tile's cycles from a row at
-its input to the credit pulse at its output.
+if CREDIT is at least d+3. The decoder tile's delay d is the number of cycles
+from the edge on which a row appears on ``dec_data`` to the edge on which the
+tile's flop raises ``dec_credit[p]`` for it, so a tile that registers the row
+and raises the credit from the next flop has d = 2.
 
 7.6 Window barrier
 ------------------
@@ -647,7 +651,9 @@ settle             the configuration writes pass the spine stages and the       
 run                STATUS.running is set and ``syn_ready`` may rise             until enable
                                                                                 clears
 drain input        no new round is accepted, and the round in progress          until ingress
-                   completes                                                    is idle
+                   completes. A ``syn_first`` in mid-round restarts that round  is idle
+                   as in run, and the restarted round completes before the
+                   drain goes on
 drain settle       the last round's words reach the partitions and its window   16 cycles
                    start forms
 drain wait         every started window is delivered and released, every port   until all hold
@@ -739,9 +745,10 @@ straps. M7 straps feed the partitions' grids, whose supply pins are on M6.
 10.1 Architecture
 -----------------
 
-Both levels are full scan. Synthesis maps flops to ``DFFHQx4`` cells, and the
-project's own OpenDB script swaps them to ``SDFHx1`` scan flops after
-synthesis and stitches the chains by location. ``SDFHx1`` has only QN, so data
+Both levels are full scan. Synthesis maps flops to ``DFFHQNx1`` cells and
+keeps out ``DFFHQx4``, which has no scan twin. After synthesis the project's
+own OpenDB script swaps each ``DFFHQNxN`` for the ``SDFHxN`` scan flop of the
+same drive and stitches the chains by location. ``SDFHxN`` has only QN, so data
 inverts at each stage, and the chain order file gives each chain's parity.
 
 Each partition has 4 chains. The top has four shift groups of 4 chains each,
