@@ -22,6 +22,7 @@ include mk/flow_top_back.mk
 include mk/checks_post.mk
 include mk/handoff.mk
 include mk/ir.mk
+include mk/eco.mk
 
 # ============================================================================
 # Sign-off runs while the design is open
@@ -85,6 +86,9 @@ signoff:
 	$(MAKE) top-final $(final_views); \
 	$(SIGNOFF) run signoff/wsl_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k post-checks $(final_views) || status=1; \
+	$(MAKE) eco-src eco-synth eco-final $(final_views) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) eco-post-checks $(final_views) || status=1; \
 	exit $$status
 
 post-checks: chain-order chain-order-selftest scan-shift-band scan-shift-selftest scan-shift-top \
@@ -97,5 +101,5 @@ post-checks: chain-order chain-order-selftest scan-shift-band scan-shift-selftes
 
 .PHONY: test
 
-test: model-test flat-spef-test vectors signoff-bench signoff-mutants fourstate band-place band-check checks band-views signoff-early
+test: model-test flat-spef-test vectors signoff-bench signoff-mutants eco-bench fourstate band-place band-check checks band-views signoff-early
 	@echo "make test: every step passed"

@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# eco.py: ingress idle gate takes syn_ready, on the routed top
+# ----------------------------------------------------------------------------
+
+import os
+import sys
+
+import odb
+import openroad
+
+env = os.environ
+tech = openroad.Tech()
+design = openroad.Design(tech)
+design.readDb(env["STAGE_INPUT"])
+block = design.getBlock()
+database = block.getDataBase()
+
+
+def stop(message):
+    print(f"eco: {message}")
+    sys.exit(1)
+
+
+# A failing command stops the script, which evalTclString alone does not
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} eco_message") != "0":
+        stop(f"{command.split()[0]}: {design.evalTclString('set eco_message')}")
+
+
+# ============================================================================
+# Gate and register of the change
+# ============================================================================
+
+# The ingress idle output is one AND3 of the capture and round flags and the
+# distributor's idle, and syn_ready's flop holds the inverse on QN
+idle_net = block.findNet("ingress_idle")
+if idle_net is None:
+    stop("net ingress_idle not found")
+drivers = [iterm for iterm in idle_net.getITerms() if iterm.isOutputSignal()]
+if len(drivers) != 1:
+    stop(f"ingress_idle has {len(drivers)} drivers")
+old_gate = drivers[0].getInst()
+if not old_gate.getName().startswith("u_ingress/") or not old_gate.getMaster().getName().startswith("AND3x"):
+    stop(f"ingress_idle is driven by {old_gate.getName()} ({old_gate.getMaster().getName()}), not an ingress AND3")
+
+ready_flop = block.findInst("u_ingress/syn_ready$_SDFF_PP0_")
+if ready_flop is None:
+    stop("syn_ready register not found")
+ready_low = ready_flop.findITerm("QN").getNet()
+if ready_low is None:
+    stop("syn_ready register drives nothing on QN")
+
+inputs = {}
+for pin in ["A", "B", "C"]:
+    net = old_gate.findITerm(pin).getNet()
+    if net is None:
+        stop(f"{old_gate.getName()}/{pin} is unconnected")
+    inputs[pin] = net
+inputs["D"] = ready_low
+print(f"eco: {old_gate.getName()} ({old_gate.getMaster().getName()}) inputs "
+      + ", ".join(f"{pin} {net.getName()}" for pin, net in inputs.items()))
+
+# ============================================================================
+# Incremental routing from the routed state
+# ============================================================================
+
+route_layers = f"{env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}"
+clock_layers = f"{env['MIN_CLOCK_LAYER']}-{env['MAX_ROUTING_LAYER']}"
+tcl(f"set_routing_layers -signal {route_layers} -clock {clock_layers}")
+adjustments = env["ROUTE_ADJUSTMENT"].split()
+for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
+    tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+tcl("remove_fillers")
+tcl("global_route -start_incremental")
+
+# ============================================================================
+# Netlist change
+# ============================================================================
+
+# The new gate takes the old one's place, so only it moves in legalization
+master = database.findMaster(env["ECO_GATE_CELL"])
+if master is None:
+    stop(f"cell {env['ECO_GATE_CELL']} not found")
+x, y = old_gate.getLocation()
+orientation = old_gate.getOrient()
+old_name = old_gate.getName()
+odb.dbInst.destroy(old_gate)
+
+gate = odb.dbInst.create(block, master, env["ECO_GATE_NAME"])
+for pin, net in inputs.items():
+    gate.findITerm(pin).connect(net)
+gate.findITerm("Y").connect(idle_net)
+gate.setOrient(orientation)
+gate.setLocation(x, y)
+gate.setPlacementStatus("PLACED")
+print(f"eco: {old_name} replaced by {gate.getName()} ({master.getName()})")
+
+locked = []
+for inst in block.getInsts():
+    if inst.getPlacementStatus() == "PLACED" and inst.getName() != gate.getName():
+        inst.setPlacementStatus("LOCKED")
+        locked.append(inst)
+tcl("detailed_placement")
+for inst in locked:
+    inst.setPlacementStatus("PLACED")
+tcl("check_placement -verbose")
+tcl("global_connect")
+new_x, new_y = gate.getLocation()
+units = block.getDbUnitsPerMicron()
+print(f"eco: {gate.getName()} at ({new_x / units:.3f}, {new_y / units:.3f}) um, "
+      f"{abs(new_x - x) / units + abs(new_y - y) / units:.3f} um from the old gate")
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+tcl("global_route -end_incremental")
+
+# Wires of the nets whose pins changed; the detailed router routes them
+# from the new global routes
+changed = [idle_net] + list(inputs.values())
+for net in changed:
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire.destroy(wire)
+print(f"eco: {len(changed)} nets rerouted: " + " ".join(net.getName() for net in changed))
+
+report_dir = os.path.join(env["BUILD_DIR"], "reports")
+os.makedirs(report_dir, exist_ok=True)
+tcl(f"detailed_route -output_drc {report_dir}/8_eco_drc.rpt -droute_end_iter {env['ROUTE_ITERATIONS']} -verbose 1")
+tcl(f"check_antennas -report_file {report_dir}/8_eco_antennas.txt")
+design.writeDb(env["STAGE_OUTPUT"])
+
+tcl("define_process_corner -ext_model_index 0 X")
+tcl(f"extract_parasitics -ext_model_file {env['RCX_RULES']}")
+tcl(f"write_spef {env['SPEF_OUTPUT']}")
