@@ -373,3 +373,25 @@ following table.
      - The specification placed the crossbar in the middle of the spine, about 350 um from the far partition pins, in sections 3.2, 7.2 and 11.2, against 600 um and the south end in sections 2.4 and 7.3.
      - Sections 3.2, 7.2 and 11.2 follow the placed design.
      - Read against the placed top (top-place-6).
+
+9. Findings after RTL freeze
+============================
+
+The following fault was found in the frozen RTL after the top was laid out.
+It is mended by the drain idle ECO, whose RTL and testbench are patched
+copies of the frozen ones.
+
+.. list-table:: Findings after RTL freeze
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D13
+     - serious
+     - With W = 2 and C = 1, CTRL.enable is cleared as the source presents a round's first beat. ``syn_ready`` was registered in run, so the beat is taken on the first edge of drain input, on which the ingress, with no round in progress and an empty capture register, counts as idle and the drain moves on. STATUS.idle then rises with that round's window never delivered or released, or while its beats are still taken, and the next run can deliver wrong rows or hang.
+     - The ingress counts as busy while ``syn_ready`` is high, so the round completes and its window is delivered and released before the drain settles (Specification, section 8). The sequencer's other conditions were read in the RTL for the same hazard and not tested apart: windows settled, credits full and crossbar empty follow registered counts, and a window starts about 8 cycles after its round's last beat, inside the 16 cycles of drain settle.
+     - +test=framing of the ECO's testbench ends with a drain race sweep in both phases of ``syn_ready`` against ``s_axi_aclk``, which fails on the frozen RTL (STATUS.idle set while every port has acknowledged 2 of 3 windows) and passes on the patched copy. Sign-off's faults check of the ECO's configuration takes the mend out and requires that failure. Not yet read by a reviewer who did not write it, and not yet laid out.

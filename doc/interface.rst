@@ -132,7 +132,9 @@ where beat 0 is expected, the beat is taken and discarded.
 
 ``syn_ready`` is low in reset (from the second edge after ``rst_n`` is
 sampled low, section 4.4), until every partition and the crossbar are out of
-reset, while the block is not running, in the cycle after each cycle with
+reset, while the block is not running (but for the first cycle of a drain,
+because it is registered, and for the rest of a round in progress), in the
+cycle after each cycle with
 ``syn_ready`` high, while a taken beat still waits for the distributor, and
 when no history slot is free for the next round's first beat. It is high in
 at most every other cycle, and one beat is taken every two cycles at most.
@@ -315,6 +317,9 @@ dec_ack of a port outside the active set            ignored
 CTRL.enable written to 1 while already 1            OKAY, no change
 configuration register write while enabled          SLVERR, register unchanged
 CTRL.enable set while draining                      SLVERR, the drain goes on
+CTRL.enable cleared as a first beat is taken        a first beat taken up to the second ``clk`` edge after the
+                                                    write's handshake starts a round, which completes, and
+                                                    its window is delivered and released before STATUS.idle
 ``syn_first`` high in mid-round                     the partial round is dropped, its slot and round number
                                                     are reused for the new round, STATUS.framing_error is set
 release and slot allocation                         both count, and ``syn_ready`` falls only when no slot is

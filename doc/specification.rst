@@ -651,9 +651,11 @@ settle             the configuration writes pass the spine stages and the       
 run                STATUS.running is set and ``syn_ready`` may rise             until enable
                                                                                 clears
 drain input        no new round is accepted, and the round in progress          until ingress
-                   completes. A ``syn_first`` in mid-round restarts that round  is idle
-                   as in run, and the restarted round completes before the
-                   drain goes on
+                   completes. A first beat taken on the step's first edge,      is idle
+                   which ``syn_ready`` allows because it was registered in
+                   run, starts a round in progress. A ``syn_first`` in
+                   mid-round restarts that round as in run, and the restarted
+                   round completes before the drain goes on
 drain settle       the last round's words reach the partitions and its window   16 cycles
                    start forms
 drain wait         every started window is delivered and released, every port   until all hold
@@ -665,6 +667,9 @@ clear wait         flush held while the clear passes the stages                 
 idle               STATUS.idle is set                                           until enable
                                                                                 sets
 =================  ===========================================================  ==============
+
+The ingress is idle when no round is in progress, its capture register is
+empty, ``syn_ready`` is low and the distributor has no words left to send.
 
 ``dec_credit`` and ``dec_ack`` are taken from run to drain wait and ignored
 in every other step. While flush is asserted the landing buffers drop
