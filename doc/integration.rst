@@ -34,10 +34,12 @@ file                              content                                       
 ``wsl_top.v``                     final netlist, partitions as ``wsl_band``       chip LVS, gate-level simulation,
                                   instances                                       timing of shift mode
 ``wsl_top.spef``                  parasitics of the top's own nets                timing with the netlist
-``wsl_top_func.sdc``              func mode constraints, plain SDC                timing of the netlist in func,
-                                                                                  port budgets
-``wsl_top_shift.sdc``             shift mode constraints, plain SDC               timing of the netlist in shift,
-                                                                                  port budgets
+``wsl_top_func_ss.sdc``,          func mode constraints at SS, TT and FF, plain   timing of the netlist in func at
+``wsl_top_func_tt.sdc``,          SDC                                             the same corner, port budgets
+``wsl_top_func_ff.sdc``
+``wsl_top_shift_ss.sdc``,         shift mode constraints at SS, TT and FF, plain  timing of the netlist in shift
+``wsl_top_shift_tt.sdc``,         SDC                                             at the same corner, port budgets
+``wsl_top_shift_ff.sdc``
 ``wsl_band.*``                    the same views of the partition                 timing and LVS of the top's
                                                                                   netlist with its partitions
 ``wsl_top_chain_order.txt``       chains, phase clocks, flops in shift order      test patterns and tester setup
@@ -55,7 +57,10 @@ The project's constraints count each port budget from the clock's mean
 arrival at the block's port registers. The plain SDC gives each budget as a
 number with a ``-reference_pin`` on the register whose clock arrival is
 nearest that mean, so it reads without the project's helpers but only with
-the netlist of the same database.
+the netlist and SPEF of the same database. That register differs between
+corners, so each corner has its own file, written in a session that loads
+only that corner's libraries and the partition's model of the same corner.
+Timing at a corner reads that corner's file, as sign-off does.
 
 The banks have a typical-only model, so the partition's timing models
 derate the bank arcs by 10% at every corner, and their bank paths at SS and

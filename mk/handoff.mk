@@ -19,7 +19,7 @@ handoff_log       = $(HANDOFF_DIR)/logs
 handoff_corners  := ss tt ff
 handoff_modes    := func shift
 handoff_views     = $(addprefix $(1)/$(2),.gds .v .spef .lef $(handoff_corners:%=_%.lib) \
-                      $(handoff_modes:%=_%.sdc))
+                      $(foreach mode,$(handoff_modes),$(handoff_corners:%=_$(mode)_%.sdc)))
 
 # The flow's settings reach the scripts as in flow_top.mk, with the
 # hand-off's own thread count
@@ -97,24 +97,42 @@ $(TOP_HANDOFF)/wsl_top_%.lib: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/
 	@mv $@.tmp $@
 
 # ============================================================================
-# Constraints by mode
+# Constraints by mode and corner
 # ============================================================================
 
-# Each mode's SDC read on the final database at SS and written plain
+# Sign-off times each mode one corner a session, and the register nearest
+# the mean clock arrival moves between corners. Each file is written in a
+# session of its own corner, so that its reference pins and budgets are the
+# ones sign-off checked there. The stem is MODE_CORNER.
+handoff_mode      = $(word 1,$(subst _, ,$(1)))
+handoff_corner    = $(word 2,$(subst _, ,$(1)))
+handoff_kit_ss   := $(TOP_KIT_SLOW_LIBS)
+handoff_kit_tt   := $(TOP_KIT_TYPICAL_LIBS)
+handoff_kit_ff   := $(TOP_KIT_FAST_LIBS)
+
+# Second expansion takes the mode's SDC and the corner's partition model
+# from the stem. It holds for every rule read after this line, and none of
+# those has a $ left in its prerequisites.
+.SECONDEXPANSION:
+
 $(BAND_HANDOFF)/wsl_band_%.sdc: $(HANDOFF_BAND_DIR)/6_final.odb $(HANDOFF_BAND_DIR)/8_route.spef \
-                                constraints/wsl_band_%.sdc constraints/wsl_band_common.sdc \
-                                flow/scripts/handoff_sdc.tcl
+                                constraints/wsl_band_$$(call handoff_mode,$$*).sdc \
+                                constraints/wsl_band_common.sdc flow/scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(handoff_log)
-	@echo "$@"; env HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_LIBS='$(TOP_KIT_SLOW_LIBS) $(TOP_SRAM_LIB)' \
+	@echo "$@"; env HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
+	  HANDOFF_LIBS='$(handoff_kit_$(call handoff_corner,$*)) $(TOP_SRAM_LIB)' \
 	  HANDOFF_SDC=$(word 3,$^) HANDOFF_OUTPUT=$@.tmp $(handoff_openroad) flow/scripts/handoff_sdc.tcl \
 	  > $(handoff_log)/wsl_band_$*_sdc.log 2>&1 || $(call handoff_fail,wsl_band_$*_sdc)
 	@mv $@.tmp $@
 
 $(TOP_HANDOFF)/wsl_top_%.sdc: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/6_final.spef \
-                              constraints/wsl_top_%.sdc constraints/wsl_top_common.sdc \
-                              $(BAND_HANDOFF)/wsl_band_ss.lib flow/scripts/handoff_sdc.tcl
+                              constraints/wsl_top_$$(call handoff_mode,$$*).sdc \
+                              constraints/wsl_top_common.sdc \
+                              $(BAND_HANDOFF)/wsl_band_$$(call handoff_corner,$$*).lib \
+                              flow/scripts/handoff_sdc.tcl
 	@mkdir -p $(@D) $(handoff_log)
-	@echo "$@"; env HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) HANDOFF_LIBS='$(TOP_KIT_SLOW_LIBS) $(word 5,$^)' \
+	@echo "$@"; env HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
+	  HANDOFF_LIBS='$(handoff_kit_$(call handoff_corner,$*)) $(TOP_SRAM_LIB) $(word 5,$^)' \
 	  HANDOFF_SDC=$(word 3,$^) HANDOFF_OUTPUT=$@.tmp $(handoff_openroad) flow/scripts/handoff_sdc.tcl \
 	  > $(handoff_log)/wsl_top_$*_sdc.log 2>&1 || $(call handoff_fail,wsl_top_$*_sdc)
 	@mv $@.tmp $@

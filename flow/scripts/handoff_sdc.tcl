@@ -1,10 +1,13 @@
 # ----------------------------------------------------------------------------
-# handoff_sdc.tcl: one mode's constraints as a plain SDC
+# handoff_sdc.tcl: one mode's constraints at one corner as a plain SDC
 # ----------------------------------------------------------------------------
 
 # The project's SDC computes port budgets against the clock's mean arrival
 # at the port registers. The written copy holds those budgets as numbers
-# and reference pins, so it reads without the sign-off helpers.
+# and reference pins, so it reads without the sign-off helpers. The
+# session loads one corner's libraries alone. With several corners the
+# helpers pick the register that is nearest the mean over all of them,
+# which is not the one sign-off picks at this corner.
 read_db $::env(HANDOFF_ODB)
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
