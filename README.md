@@ -23,104 +23,34 @@ corner, ingress and distributor in the north-east.
 The design is not signed off. Each figure below names its run and the
 commit it was made from; the runs are recorded in `runs/`.
 
-Sign-off of the routed top (top-eco-1) traced its setup miss of -272 ps to
-the RTL: a partition's row tag crossed up to 600 um of spine and drove the
-crossbar's arbitration in the same cycle. The RTL was changed after the
-freeze and frozen again at 30ad29d (Specification, section 14; design
-review D9 to D11, reviewed in its section 8): the row link is registered at
-the landing entry, the grants are out of the link credit loop, LINK_CREDITS
-is 5, the AXI registers read the core state through a stage beside them,
-and the four top shift groups are balanced. The crossbar model follows the
-new loop (`make model`, no error).
+The design is the RTL frozen at 0f7fb33 with one ECO, drain idle
+(design review D13): with the frozen RTL a first beat taken on the first
+edge of a drain was lost to the drain, and the next run could deliver
+wrong rows. The ECO's RTL and testbench are patches in `eco/drain_idle`,
+which make applies to a copy (`make eco-src`), and its layout is the frozen
+final database with the ingress idle gate replaced and its nets routed
+again (`eco/drain_idle/eco.py`, `make eco-final`). Its bench passes with
+a drain race sweep that fails on the frozen RTL (sign-off's bench and
+faults checks of `signoff/wsl_top_drain_idle.toml`, run on fc69ac1 and in
+CI). The ECO is not laid out and has no sign-off run: the frozen final
+database it starts from must first be rebuilt from a clean checkout
+(about seven hours for the top), and that rebuild, started on 31db30b's
+files, had not reached the top's routing when this was written.
 
-The top was rebuilt from its floorplan on the same partition
-(top-route-8, flow of 897a4ce, RTL 6a3670e). Three faults of top-route-7
-were fixed at their cause. The first row above each partition had its
-lower rail without a via stack to the straps, which end at the partition's
-halo, so VDD dropped 7.5% at one clock buffer: that row is now cut over
-the partitions, and a rail check after the power grid fails any such rail
-(it finds four on top-route-7's grid, none now). The shift constraints keep
-every input port's hold check into the scan flops' D pins and drop only
-register paths' hold there. The ECO stage routes every net: no net is left
-open. Sign-off's lvs, parasitics, routing, ir and constrained items that
-failed on top-route-7 now pass: the top's whole run on c471630 gives SIGNOFF
-OPEN, 26 checks passed, with slack, clocks, electrical and record open.
+Every layout figure below is therefore of the frozen design without the
+ECO: the top of run top-eco-4 (RTL 0f7fb33, flow of d208f04, built on
+top-eco-3's databases with make's -o), whose sign-off gives SIGNOFF OPEN
+with 26 checks passed and slack, clocks and electrical open. Its last
+misses are on the credit and acknowledge inputs, whose window is narrower
+than their checks together need, and on port 6's credit return register
+and four clock pins. How each repair round got there is in the run
+records of `runs/` (top-route-9, top-eco-3 and top-eco-4).
 
-The ECO stage then ran again on top-route-8's routed database (top-eco-2,
-flow of 3daf5e3), with setup repair by sizing and swaps only and a new
-trim stage that extracts the ECO's routing and swaps threshold flavours.
-Its sign-off gave SIGNOFF FAIL with setup at -208.4 ps, and lost the
-router's patches in the trim stage (fixed since).
-
-The top was then rebuilt from synthesis on the one-hot row select of each
-decoder port (top-route-9, RTL of 0f7fb33, flow of 918da01; design review
-D12). A scratch copy of the tree stage with the tree builder's debug
-output on showed that its latency balancer took as its target the
-distributor's beat clock gate, an ICGx1 that drove two tree roots about
-190 um apart at 535 ps of slew, and delayed every other branch up to that
-subtree. The tree stage now sizes up each clock gate that clocks another
-gate: the clock latency at SS fell from 1,089 to 896 ps (sign-off's mean
-clk arrival), and with it the 5% derates' share of every port path's
-window. The ECO stage's func session timed every net on global routes,
-its delay chain buffers stand by the registers they drive, and the trim
-stage renames the builder's clone nets too. Sign-off on 918da01 gives
-SIGNOFF FAIL, 23 checks passed: setup is -19.2 ps at SS on 26 endpoints
-(against -208.4 ps on 236), routing, drc, lvs and parasitics pass, and the
-four failed checks are bookkeeping (three pending rows that nothing fails
-under any more, now removed, and levels, since the partition's last whole
-run predates the crossbar's RTL change). The partition's whole run was
-then repeated on the same files (SIGNOFF PASS, 29 checks), and the top's
-after it, on the same database: SIGNOFF OPEN, 27 checks passed, with
-slack, clocks and electrical open (signoff/pending).
-
-A second repair round then ran on top-route-9's routed and trimmed top
-(top-eco-3, flow of 2e039e9): both ECO sessions again, the func session
-timed on the first round's extraction instead of global routes, with
-three new steps (late port registers lose their chain buffers, clock
-buffers over the slew limit split their loads within 60 um, and the port
-register clocks are planned within 40 ps of their predicted mean), one
-more detailed routing (0 violations, peak 34.2 GB) and threshold swaps on
-its own extraction. Its first run was stopped in detailed routing: clock
-buffer copies in the south strip under partition 7, fed from the spine,
-left shorts with the partition's obstructions; the split now has its
-reach. Sign-off on the final database gives SIGNOFF OPEN, 26 checks
-passed, with slack, clocks and electrical open: hold misses fell from 588
-endpoints (-59.4 ps) to 6 (-18.0 ps) at SS, port register skew passes at
-TT and FF and misses at SS on 2 of 1,604 registers (60.5 ps), 9 clock pins
-exceed 60 ps of slew (was 135) and 37 pins the 0.32 ns slew (was 136), but
-setup now misses by 36.0 ps at SS on 150 input endpoints, whose paths the
-round's input hold and hold buffers lengthened while it timed their new
-nets without wire.
-
-Two more repair rounds then ran on top-eco-3's databases (top-eco-4,
-flows of 7301049 and d208f04). Reading sign-off's worst path against the
-same path in a flow session found why every stage after the tree had read
-the inputs' setup 30 to 40 ps better than sign-off: the mode SDCs count
-each port budget from the register nearest the mean clock arrival, which
-sign-off, timing one corner a session, takes at each corner, while a flow
-session with both corners loaded gets one register nearest both means,
-whose late arrival at SS lay 31.7 ps before sign-off's. The ECO, trim and
-report sessions now move every port budget to each corner's own reference
-(`flow/scripts/corner_budgets.tcl`), and on top-eco-3's final database a
-two-corner session then reads what sign-off reads (dec_credit[7]: -36.02
-against -36.0 ps of setup, -3.98 against -4.0 ps of hold). The third round
-(the second's clock edits, relays for the clock pin groups beyond the
-split's reach, SLVT hold buffers on the narrow input windows, hold buffers
-taken off setup paths with hold room) read -50.0 ps of setup and -42.1 ps
-of hold at FF once routed: its clock edits left changed clock nets that
-its session timed without wire, and its setup repair sped up the
-acknowledge inputs against a false miss. The fourth round repairs data
-paths only, with the hold buffer removal and the input windows ahead of
-the setup repair and the shift session adding input hold buffers from the
-func session's setup slack. Sign-off on its final database gives SIGNOFF
-OPEN, 26 checks passed, with slack, clocks and electrical open: setup
-misses by 13.6 ps at SS on 2 endpoints (was 36.0 on 150) and hold by 20.6
-ps at FF in func and 24.4 ps in shift (was 28.1 and 37.7), all on the
-credit and acknowledge inputs, whose window is narrower than their checks
-together need; hold at SS passes in both modes; 3 pins exceed the 0.32 ns
-slew (was 37); 4 register clock pins exceed 60 ps (was 9); but port 6's
-credit return register now lies 53 to 57 ps after the mean at every
-corner (50 ps allowed).
+The hand-off constraints are written one mode and one corner a file, in a
+session of that corner, so that each reference register is the one that
+sign-off takes at that corner (`make handoff`). The partition's six files
+were written and read back on its rebuilt final database (7aa8257); the
+top's were not written, since its final database is not rebuilt yet.
 
 The following table gives the targets against the figures of top-eco-4
 (the fourth round, flow of d208f04 on top-eco-3's databases, RTL of
@@ -132,6 +62,9 @@ the partition's abstract, so they are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
+| every round taken as a drain begins is delivered and released before STATUS.idle (design review D13) | every case | drain idle ECO: PASS, 12 bench runs, the drain race of +test=framing over 16 cases in both phases of `syn_ready`; the frozen RTL fails it, as the fault check of the ECO's configuration requires | ECO bench and faults (sign-off), fc69ac1 |
+| drain idle ECO laid out and signed off | SIGNOFF PASS | not run: the frozen final database it starts from is not rebuilt yet | none |
+| hand-off SDC, one per mode and corner | each corner's own reference | partition: all six written and read back in their corners' sessions; top: not written | partition rebuilt from 31db30b's files, 7aa8257 |
 | window throughput | 128 cycles | 128 | bench unicast, 30ad29d |
 | first row after window start | 12 cycles | 8 | bench unicast, 30ad29d |
 | credit to next row | 4 cycles | 3 | bench unicast, 30ad29d |
@@ -227,7 +160,9 @@ present design.
 
 </details>
 
-Closed: specification, interface and review table (with the sign-off
+Closed: the drain idle ECO's RTL and testbench (design review D13; the
+testbench's drain race fails on the frozen RTL and passes on the ECO's
+copy); specification, interface and review table (with the sign-off
 findings and their review); Murphi models of the release protocol and the
 crossbar pipeline on the new loop; reference model, golden vectors; the
 RTL of both levels, frozen again at 30ad29d; the testbench's twelve runs,
@@ -267,7 +202,14 @@ registers' -21.4 ps of top-eco-3 among them), hold at SS in both modes,
 the landing entries' hold, and the clock pin slew of the south strip's
 port registers that top-eco-3 reported.
 
-Open: the top's sign-off (top-eco-4: slack, clocks and electrical open).
+Open: the drain idle ECO's layout and its sign-off, and the hand-off
+views of the top written from it (per-corner SDC among them), since the
+frozen final database that the ECO script starts from has to be rebuilt
+first; until then every layout figure is of the frozen design, which has
+the drain fault of design review D13. The ECO script has been run only as
+far as its gate change and legalization, on a scratch copy of an early
+placed database of the rebuild. The top's sign-off (top-eco-4: slack,
+clocks and electrical open).
 Every setup and hold miss left is on the credit and acknowledge inputs:
 setup -13.6 ps at SS on dec_credit[6] and [7], hold -20.6 ps at FF in func
 (9 endpoints) and -24.4 ps at FF in shift (12), a few ps at TT. Their
@@ -354,14 +296,14 @@ was not found.
 
 The project needs the `signoff` command, Yosys (with `read_slang`), OpenROAD,
 Verilator, Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`, and Debian's `python3-pytest`, `bc` and `rumur`. Only
+in `$FLOW_HOME`, and Debian's `python3-pytest`, `bc`, `patch` and `rumur`. Only
 SIGNOFF PASS from `signoff` counts as signed off; the project's own checks
 cover what it does not measure. `build/` holds
 every result and is never committed.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: model tests, golden vectors, sign-off's lock, design, bench, coverage and mutants, the four-state check, the partition through placement with its checks, the target checks, the partition's views and sign-off's early run at both levels |
+| `make test` | the CI run: model tests, golden vectors, sign-off's lock, design, bench, coverage and mutants, the drain idle ECO's bench and fault, the four-state check, the partition through placement with its checks, the target checks, the partition's views and sign-off's early run at both levels |
 | `make model` | Murphi models of the release protocol and the crossbar pipeline (rumur; about 4 minutes, outside CI) |
 | `make sim` | the testbench's twelve runs under Verilator, without sign-off |
 | `make band-place` | partition: synthesis, floorplan, grid, scan swap, placement |
@@ -378,8 +320,10 @@ every result and is never committed.
 | `make scan-shift-band scan-shift-top scan-capture-top` | scan shift simulation of every chain, and one capture under func, on the routed netlists (Icarus), reading the chain order file |
 | `make ir-maps` | static drop maps of the functional peak and of full shift, with and without the stagger, at both levels (about an hour, outside CI) |
 | `make flat-timing-band flat-timing` | flat timing in sta, func and shift at SS and FF; at the top on one SPEF in which `flow/scripts/flat_spef.py` joins the top's and each partition copy's halves of every net at the partition pin |
-| `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level |
+| `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level, one SDC for each mode and corner |
+| `make eco-bench` | the drain idle ECO's patched copy (`make eco-src`) and sign-off's lock, design, bench and faults on it |
+| `make eco-final` | the drain idle ECO on the frozen final database: gate change, legalization and routing of the changed nets, then fill and GDS (`eco-signoff` and `eco-post-checks` follow) |
 | `make band-density` | the partition's placed density map (2 um bins, the channel between the bank columns on its own), drawn as `doc/images/wsl_band_density.png` |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, then the own checks and the hand-off views |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks, then the drain idle ECO with its sign-off, own checks and hand-off views |
 
 `.ci/run` installs the Debian packages and calls `make test`.
