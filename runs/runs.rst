@@ -35,6 +35,7 @@ top-eco-2            wsl_top   sign-off        -208.4      -19.8       -107.8   
 top-route-9          wsl_top   sign-off        -19.2       -0.31       -59.4      0         0       12,226 um2    918da01
 top-eco-3            wsl_top   sign-off        -36.0       -1.28       -28.1      0         0       12,499 um2    2e039e9
 top-eco-4            wsl_top   sign-off        -13.6       -0.021      -24.4      0         0       12,546 um2    d208f04
+drain-idle-1         wsl_top   bench           n/a         n/a         n/a        n/a       n/a     n/a           fc69ac1
 ===================  ========  ==============  ==========  ==========  =========  ========  ======  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -120,3 +121,8 @@ corner's own reference register as sign-off takes it; the third round's
 final database was not signed off, the fourth round repaired data paths
 only. Its figures are sign-off's on the fourth round's final database
 (SIGNOFF OPEN), hold being the worst in shift (FF).
+
+drain-idle-1, recorded in ``drain-idle-1.rst``, ran the drain idle ECO's
+testbench and its fault check (sign-off's bench and faults on the ECO's
+patched copy): the drain race fails on the frozen RTL and passes on the
+copy. Its layout was not run.

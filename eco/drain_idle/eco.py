@@ -70,20 +70,39 @@ tcl(f"set_routing_layers -signal {route_layers} -clock {clock_layers}")
 adjustments = env["ROUTE_ADJUSTMENT"].split()
 for layer, adjustment in zip(adjustments[0::2], adjustments[1::2]):
     tcl(f"set_global_routing_layer_adjustment {layer} {adjustment}")
-tcl("remove_fillers")
 tcl("global_route -start_incremental")
 
 # ============================================================================
 # Netlist change
 # ============================================================================
 
-# The new gate takes the old one's place, so only it moves in legalization
+# The new gate takes the old one's place. Fill is taken out only around it,
+# so that every other cell keeps its place and the final stage fills the
+# gaps that are left.
 master = database.findMaster(env["ECO_GATE_CELL"])
 if master is None:
     stop(f"cell {env['ECO_GATE_CELL']} not found")
 x, y = old_gate.getLocation()
 orientation = old_gate.getOrient()
 old_name = old_gate.getName()
+units = block.getDbUnitsPerMicron()
+box = old_gate.getBBox()
+reach = int(float(env["ECO_FILL_REACH_UM"]) * units)
+row_height = box.yMax() - box.yMin()
+window = (box.xMin() - reach, box.yMin() - row_height, box.xMax() + reach, box.yMax() + row_height)
+
+
+def in_window(inst):
+    cell = inst.getBBox()
+    return (cell.xMax() > window[0] and cell.xMin() < window[2]
+            and cell.yMax() > window[1] and cell.yMin() < window[3])
+
+
+fill = [inst for inst in block.getInsts()
+        if inst.getMaster().getType() == "CORE_SPACER" and in_window(inst)]
+for inst in fill:
+    odb.dbInst.destroy(inst)
+print(f"eco: {len(fill)} fill cells taken out within {env['ECO_FILL_REACH_UM']} um and one row of the old gate")
 odb.dbInst.destroy(old_gate)
 
 gate = odb.dbInst.create(block, master, env["ECO_GATE_NAME"])
@@ -106,7 +125,6 @@ for inst in locked:
 tcl("check_placement -verbose")
 tcl("global_connect")
 new_x, new_y = gate.getLocation()
-units = block.getDbUnitsPerMicron()
 print(f"eco: {gate.getName()} at ({new_x / units:.3f}, {new_y / units:.3f}) um, "
       f"{abs(new_x - x) / units + abs(new_y - y) / units:.3f} um from the old gate")
 

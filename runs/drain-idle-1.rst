@@ -1,0 +1,85 @@
+=====================================
+Drain idle ECO, drain-idle-1
+=====================================
+
+1. Fault
+========
+
+With GEOMETRY W = 2 and C = 1, CTRL.enable cleared while the source
+presents a round's first beat lost that round. ``syn_ready`` is registered,
+and in the cycle after the sequencer leaves run it still shows the run
+step, so the beat is taken on the first edge of drain input. On that edge
+``wsl_ingress`` reported idle (no round in progress, an empty capture
+register, an idle distributor), since the beat it was taking was in none of
+them, and ``wsl_config_sync`` moved to drain settle. The round's window
+started inside the clear steps, and STATUS.idle rose with it neither
+delivered nor released (design review D13).
+
+The ingress now also needs ``syn_ready`` low to be idle
+(``eco/drain_idle/rtl.patch``). The sequencer's other drain conditions
+were read in the RTL for the same hazard: windows settled, credits full
+and crossbar empty follow registered counts, and a window starts about 8
+cycles after its round's last beat, within the 16 cycles of drain settle.
+
+2. Test
+=======
+
+The ECO's testbench (``eco/drain_idle/bench.patch``) lets a first beat be
+taken up to the second ``clk`` edge after the handshake of the write that
+clears CTRL.enable, and ends +test=framing with a drain race. Each of its
+16 cases runs W = 2 and C = 1, takes at least two rounds, then clears
+CTRL.enable while the source presents a first beat 0 to 7 cycles after the
+write is posted, sending the other beats at once or pausing after the
+first. A run with W = 3 and C = 2 and other offsets follows each drain
+that took a first beat after the write. Rounds with random gaps set
+``syn_ready``'s phase against ``s_axi_aclk`` before each case, and the run
+fails if a phase is not reached. The edges on which the first beat was
+taken, counted from the write's handshake, as the run printed them (7 of
+the 16 lines)::
+
+    drain race 0/0: first beat taken -3 edges after the write
+    drain race 0/4: first beat taken 1 edges after the write
+    drain race 0/6: first beat refused
+    drain race 1/0: first beat taken -4 edges after the write
+    drain race 1/4: first beat taken 0 edges after the write
+    drain race 1/6: first beat taken 2 edges after the write
+    drain race 1/7: first beat taken 2 edges after the write
+
+3. Results
+==========
+
+``make eco-bench`` on fc69ac1 (sign-off's lock, design, bench and faults on
+``signoff/wsl_top_drain_idle.toml``, -j 6, 4 min 36 s)::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        20 of 20 items passed, 139 s
+    PASS  faults       1 of 1 items passed, 135 s
+
+The fault takes the mend out of the copy and must fail the framing run,
+which it does at the first case that takes a first beat on the second edge::
+
+    caught by bench:run/test=framing: BENCH FAIL 8200.0 ns: STATUS.idle set
+    while port 0 acknowledged 2 of 3 windows, port 1 acknowledged 2 of 3
+    windows, ...
+
+=======================================  ===============  ===============
+check                                    frozen RTL       ECO copy
+=======================================  ===============  ===============
++test=framing with the drain race        FAIL             PASS
+other eleven runs                        not run          PASS
+framing run, cycles                      stops at 8,200   9,540
+=======================================  ===============  ===============
+
+4. Not run
+==========
+
+The ECO's layout: ``eco/drain_idle/eco.py`` starts from the frozen final
+database (``build/wsl_top/6_final.odb``), which was being rebuilt from a
+clean checkout and did not exist yet. The script's netlist change ran on a
+scratch copy of an early placed database of that rebuild (the AND3 found,
+replaced by the AND4 with syn_ready's QN on its fourth input); that
+database's placement check failed on cells that the tree stage legalizes,
+so the script stopped there, as it must. No routing, extraction, sign-off
+or post-check of the ECO has run. Gate simulation, equivalence and the
+ECO's whole sign-off wait for it.
