@@ -71,6 +71,15 @@ other eleven runs                        not run          PASS
 framing run, cycles                      stops at 8,200   9,540
 =======================================  ===============  ===============
 
+Coverage and mutants of the ECO's copy (``signoff run
+signoff/wsl_top_drain_idle.toml --only coverage,mutants -j 4`` on fc69ac1)
+pass, with the frozen design's two survivors and no new one::
+
+    PASS  coverage     3 of 3 items passed, 257 s
+    PASS  mutants      2 of 2 items passed, 653 s
+    note: survivor 30 (all): .../wsl_crossbar_landing.sv:152: '!reset_n' stuck at 0 in '!reset_n || flush', ...
+    note: survivor 90 (control): .../wsl_band_cutter.sv:43: u_band2.u_cutter.busy stuck at 1 ...
+
 4. Not run
 ==========
 

@@ -97,7 +97,7 @@ the partition's abstract, so they are estimates.
 | top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (329,228 markers in 17 rules that stock blocks break) | top-eco-4, d208f04 |
 | top scan shift simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | top-eco-4, d208f04 |
 | top flat timing (own script), func and shift | >= 0 | FAIL. func: setup -34.8 ps SS (2 endpoints, into u_band3's history write data), hold -36.0 ps SS (16), -50.4 ps FF (16, the credit and acknowledge inputs, whose budget reference in the flat netlist, the mean over the partitions' registers too, launches 37 ps earlier at FF than sign-off's); shift: hold -37.1 ps SS (70), -58.8 ps FF (16) (its setup figure is the script's, see the weaknesses); top-eco-3: setup -39.3 ps, hold -57.9 ps FF in func | top-eco-4, d208f04 |
-| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | top sign-off on 2e039e9 |
+| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses); the drain idle ECO's copy the same | top sign-off on 2e039e9; drain-idle-1, fc69ac1 |
 | coverage, lines and branches | 90% | 99.6%, 98.3% | top bench run, cea507f |
 | static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.44% func; 1.06%, 1.26% shift with the stagger (top-eco-3 the same) | top-eco-4 (make ir-maps on d208f04) |
 | static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | FAIL on VSS: VDD 2.15%, VSS 2.41% (top-eco-3: 2.15%, 2.40%; top-route-9: 1.97%, 2.37%; top-route-8: 3.20%, 3.83%) | top-eco-4 (make ir-maps on d208f04) |
