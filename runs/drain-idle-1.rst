@@ -80,6 +80,22 @@ pass, with the frozen design's two survivors and no new one::
     note: survivor 30 (all): .../wsl_crossbar_landing.sv:152: '!reset_n' stuck at 0 in '!reset_n || flush', ...
     note: survivor 90 (control): .../wsl_band_cutter.sv:43: u_band2.u_cutter.busy stuck at 1 ...
 
+The patched RTL synthesized as the frozen top's (``make eco-synth``, the
+reference netlist of equivalence, 69 s) gives the ingress idle output as
+the same gate that the ECO script puts in, on the same nets::
+
+    AND4x1_ASAP7_75t_L _1062_ (
+      .A(_0003_),
+      .B(_0002_),
+      .C(distributor_idle),
+      .D(_0000_),
+      .Y(idle)
+
+where the frozen netlist has ``AND3x1_ASAP7_75t_L _1057_`` on ``_0003_``,
+``distributor_idle`` and ``_0000_`` (``_0002_`` is the QN of the
+``syn_ready`` register, ``_0003_`` and ``_0000_`` those of ``captured``
+and ``in_round``).
+
 4. Not run
 ==========
 
