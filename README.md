@@ -68,7 +68,7 @@ the partition's abstract, so they are estimates.
 | window throughput | 128 cycles | 128 | bench unicast, 30ad29d |
 | first row after window start | 12 cycles | 8 | bench unicast, 30ad29d |
 | credit to next row | 4 cycles | 3 | bench unicast, 30ad29d |
-| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-7's partition, on 17b7f5b, 506f15f, 002bdc3 and again on 918da01 (after the crossbar's RTL change) |
+| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-7's partition, on 17b7f5b, 506f15f, 002bdc3 and again on 918da01 (after the crossbar's RTL change); rebuilt from a clean build folder on 31db30b's files, PASS with the same figures (on 7cf47bd) |
 | partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; hold +0.6 ps at FF | top-route-7's partition, post-checks of top-route-8 |
 | partition cells, synthesized | 14,000 setting, 21,000 ceiling | 9,958 | top-route-7, 17b7f5b |
 | partition outline | 15,650 um2 | 15,614 um2 | top-route-7, 17b7f5b |
