@@ -318,8 +318,9 @@ CTRL.enable written to 1 while already 1            OKAY, no change
 configuration register write while enabled          SLVERR, register unchanged
 CTRL.enable set while draining                      SLVERR, the drain goes on
 CTRL.enable cleared as a first beat is taken        a first beat taken up to the second ``clk`` edge after the
-                                                    write's handshake starts a round, which completes, and
-                                                    its window is delivered and released before STATUS.idle
+                                                    write's handshake starts a round, which completes before
+                                                    the drain goes on, and a window that it ends is delivered
+                                                    and released before STATUS.idle
 ``syn_first`` high in mid-round                     the partial round is dropped, its slot and round number
                                                     are reused for the new round, STATUS.framing_error is set
 release and slot allocation                         both count, and ``syn_ready`` falls only when no slot is

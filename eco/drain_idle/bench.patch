@@ -1,6 +1,6 @@
-Drain idle ECO, testbench: first beats may be taken up to the second edge
-after the write that clears CTRL.enable, and the framing run ends with the
-drain race sweep.
+Drain idle ECO, testbench: where the block was enabled, first beats may be
+taken up to the second edge after the write that clears CTRL.enable, and
+the framing run ends with the drain race sweep.
 
 --- a/tb/wsl_tb.sv
 +++ b/tb/wsl_tb.sv
@@ -48,15 +48,17 @@ drain race sweep.
    // ==========================================================================
    // Decoder tile models
    // ==========================================================================
-@@ -1431,13 +1445,22 @@
+@@ -1431,13 +1445,24 @@
      end
    endtask
  
++  // A first beat may still be taken while the write is in flight, and up to
++  // the deadline after its handshake, only where the block was enabled
 +  task automatic clear_enable();
 +    draining            = 1'b1;
 +    drain_round_starts  = 0;
 +    drain_first_edge    = -1;
-+    first_beat_deadline = NO_DEADLINE;
++    first_beat_deadline = accept_allowed ? NO_DEADLINE : -1;
 +    accept_allowed      = 1'b0;
 +    write_expect(CTRL, 32'h0, OKAY);
 +  endtask
@@ -76,7 +78,7 @@ drain race sweep.
      wait_idle(400);
      clocks(20);
      if (drain_round_starts > 1) begin
-@@ -1996,10 +2019,7 @@
+@@ -1996,10 +2021,7 @@
  
      // Enable cleared in mid-round, with port 5 holding its credits
      wait (source_beat == 7);
@@ -88,7 +90,7 @@ drain race sweep.
      clocks(60);
      read_status(status);
      if (status[0]) begin
-@@ -2305,6 +2325,9 @@
+@@ -2305,6 +2327,9 @@
      if (status[3]) begin
        fail("framing_error not cleared by writing one");
      end
@@ -98,7 +100,7 @@ drain race sweep.
    endtask
  
    task automatic run_barrier();
-@@ -2323,6 +2346,83 @@
+@@ -2323,6 +2348,83 @@
      wait_delivered(40, 6000);
    endtask
  
@@ -174,7 +176,7 @@ drain race sweep.
 +        end
 +      end
 +    end
-+    if (!edges_seen.exists(2) || !(edges_seen.exists(1) || edges_seen.exists(3))) begin
++    if (!edges_seen.exists(2) || !edges_seen.exists(1)) begin
 +      fail("drain race: no first beat taken in both phases up to the second edge after the write");
 +    end
 +  endtask
@@ -182,7 +184,7 @@ drain race sweep.
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -2386,6 +2486,8 @@
+@@ -2386,6 +2488,8 @@
      rounds_accepted = 0;
      accept_allowed  = 1'b0;
      draining        = 1'b0;
