@@ -96,6 +96,13 @@ where the frozen netlist has ``AND3x1_ASAP7_75t_L _1057_`` on ``_0003_``,
 ``syn_ready`` register, ``_0003_`` and ``_0000_`` those of ``captured``
 and ``in_round``).
 
+A review by an engineer who did not write the change found two faults,
+since mended: the testbench allowed a first beat during any write of 0 to
+CTRL (a probe that forced ``syn_ready`` high with the block idle passed),
+and the Interface Specification's section 6 row promised a window for
+every round taken as a drain begins. ``make eco-bench`` on 24dda2c, after
+both, again passes lock, design, bench (20 items) and faults (1 item).
+
 4. Not run
 ==========
 
@@ -106,5 +113,8 @@ scratch copy of an early placed database of that rebuild (the AND3 found,
 replaced by the AND4 with syn_ready's QN on its fourth input); that
 database's placement check failed on cells that the tree stage legalizes,
 so the script stopped there, as it must. No routing, extraction, sign-off
-or post-check of the ECO has run. Gate simulation, equivalence and the
+or post-check of the ECO has run. The net on syn_ready's QN is also the
+scan input of the next flop on its chain and feeds the ``syn_ready``
+output, so the ECO's rerouting of it needs the ECO's shift hold and port
+timing from sign-off. Gate simulation, equivalence and the
 ECO's whole sign-off wait for it.
