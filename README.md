@@ -239,7 +239,15 @@ checkout and release 1.0 were not run; one pass (both levels, five full
 detailed routings of the top and sign-off at both levels) takes about
 nine hours by the stage times of top-route-9, top-eco-3 and top-eco-4.
 
-Known weaknesses: every flow session before top-eco-4's third round read
+Known weaknesses: the rebuild of the frozen top from an empty build folder,
+on which the drain idle ECO will run, is not top-eco-4's database, which
+was built on stages made by older flows (make's -o): the rebuild read +19.9
+ps of setup after placement (top-route-9: +16.0 ps) and -108.2 ps of hold
+at FF after the tree (top-route-9: -42.8 ps), so its routed figures and
+the ECO's sign-off will differ from top-eco-4's. The ECO script routes
+only the five nets whose pins change; an earlier ECO round that did the
+same stopped in detailed routing on a pin of an untouched register
+(DRT-1231, top-route-4), and every later round rerouted every net. Every flow session before top-eco-4's third round read
 the port budgets from one reference register for both corners, 31.7 ps
 early at SS against sign-off's, so the repairs of top-route-9 and top-eco-3
 worked against input budgets easier than sign-off's; top-eco-4's final
