@@ -112,8 +112,21 @@ clean checkout and did not exist yet. The script's netlist change ran on a
 scratch copy of an early placed database of that rebuild (the AND3 found,
 replaced by the AND4 with syn_ready's QN on its fourth input); that
 database's placement check failed on cells that the tree stage legalizes,
-so the script stopped there, as it must. No routing, extraction, sign-off
-or post-check of the ECO has run. The net on syn_ready's QN is also the
+so the script stopped there, as it must. A trial of the script on top-route-10's routed
+database (before fill; ``make`` of the ECO's routed stage into a scratch
+folder with ``ECO_START=build/wsl_top/8_route.odb``, 6 threads, beside that
+run's first repair round) printed::
+
+    eco: u_ingress/_1057_ (AND3x1_ASAP7_75t_L) inputs A u_ingress/_0003_, B distributor_idle, C u_ingress/_0000_, D u_ingress/_0002_
+    eco: 0 fill cells taken out within 3 um and one row of the old gate
+    eco: u_ingress/_1057_ replaced by u_ingress/idle_ready_gate (AND4x1_ASAP7_75t_L)
+    eco: u_ingress/idle_ready_gate at (154.278, 632.070) um, 0.000 um from the old gate
+    eco: 5 nets rerouted: ingress_idle u_ingress/_0003_ distributor_idle u_ingress/_0000_ u_ingress/_0002_
+
+and went through incremental global routing and detailed routing's pin
+access (about 30 minutes) into its first iteration, where it was stopped
+with 6 GB of memory left beside the repair round. No complete routing,
+extraction, sign-off or post-check of the ECO has run. The net on syn_ready's QN is also the
 scan input of the next flop on its chain and feeds the ``syn_ready``
 output, so the ECO's rerouting of it needs the ECO's shift hold and port
 timing from sign-off. Gate simulation, equivalence and the

@@ -206,9 +206,11 @@ Open: the drain idle ECO's layout and its sign-off, and the hand-off
 views of the top written from it (per-corner SDC among them), since the
 frozen final database that the ECO script starts from has to be rebuilt
 first; until then every layout figure is of the frozen design, which has
-the drain fault of design review D13. The ECO script has been run only as
-far as its gate change and legalization, on a scratch copy of an early
-placed database of the rebuild. The top's sign-off (top-eco-4: slack,
+the drain fault of design review D13. The ECO script has been run on the
+rebuild's routed database (top-route-10, before its repair rounds) through
+its gate change, incremental global routing, legalization and detailed
+routing's pin access, and was stopped in the router's first iteration for
+memory beside the running repair round (drain-idle-1). The top's sign-off (top-eco-4: slack,
 clocks and electrical open).
 Every setup and hold miss left is on the credit and acknowledge inputs:
 setup -13.6 ps at SS on dec_credit[6] and [7], hold -20.6 ps at FF in func
