@@ -60,7 +60,10 @@ nearest that mean, so it reads without the project's helpers but only with
 the netlist and SPEF of the same database. That register differs between
 corners, so each corner has its own file, written in a session that loads
 only that corner's libraries and the partition's model of the same corner.
-Timing at a corner reads that corner's file, as sign-off does.
+Timing at a corner reads that corner's file, as sign-off does. The
+partition's six files have been written and read back at their corners.
+The top's have not been written yet: they come from the drain idle ECO's
+final database, which is not yet made.
 
 The banks have a typical-only model, so the partition's timing models
 derate the bank arcs by 10% at every corner, and their bank paths at SS and
