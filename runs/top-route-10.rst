@@ -46,7 +46,13 @@ stage                setup WNS SS (ps)  setup TNS SS (ns)  hold WNS SS (ps)  hol
 placement (5_place)  +19.9              0                  -7.5              -35.0             10,978.2
 tree (7_cts)         +8.8               0                  -95.4             -108.2            12,049.5
 route (8_route)      -87.5              -6.2               -101.3            -99.1             12,049.5
+ECO (8_eco)          -84.2              -5.4               -78.9             -69.7             12,110.1
+trim (8_trim)        +4.4               0                  -78.9             -69.7             12,110.1
 ===================  =================  =================  ================  ================  ===============
+
+The trim stage made 2,112 threshold swaps (SLVT share 0.3% to 2.7%).
+top-route-9's first round read -89.9 ps after the ECO and -19.2
+ps after the trim, with -69.2 ps of hold at FF.
 
 Detailed routing ended with 0 violations, from 58,401 after its first
 iteration, 16,657 after the third, 574 after the fourth and 25 after the
@@ -55,7 +61,8 @@ fifth; the route stage took 86 minutes with its reports.
 4. Not run
 ==========
 
-The four repair rounds, the final stage, sign-off of the top and the
-post-checks had not finished when the work stopped; the stage reached is
-in the README. The partition's sign-off is the only check run on the
+The first repair round and its trim ran to their databases. The second
+round had started when the work stopped; it and the third and fourth
+rounds, the final stage, sign-off of the top and the post-checks did not
+run. The partition's sign-off is the only check run on the
 rebuilt files.

@@ -34,8 +34,11 @@ a drain race sweep that fails on the frozen RTL (sign-off's bench and
 faults checks of `signoff/wsl_top_drain_idle.toml`, run on fc69ac1 and in
 CI). The ECO is not laid out and has no sign-off run: the frozen final
 database it starts from must first be rebuilt from a clean checkout
-(about seven hours for the top), and that rebuild, started on 31db30b's
-files, had not reached the top's routing when this was written.
+(about seven hours for the top), and that rebuild (top-route-10, on
+31db30b's files) had finished the first repair round's trim stage when
+this was written: routed with 0 violations, setup +4.4 ps and hold -69.7
+ps at FF on the flow's own figures after that trim, with three repair
+rounds, the final stage and sign-off still to run.
 
 Every layout figure below is therefore of the frozen design without the
 ECO: the top of run top-eco-4 (RTL 0f7fb33, flow of d208f04, built on
