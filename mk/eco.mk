@@ -15,6 +15,9 @@ ECO_THREADS      := 8
 ECO_GATE_CELL    := AND4x1_ASAP7_75t_L
 ECO_GATE_NAME    := u_ingress/idle_ready_gate
 ECO_FILL_REACH_UM := 3
+# Nets whose wires are destroyed beside the changed ones, for a router that
+# stopped on them in an earlier attempt
+ECO_EXTRA_NETS   ?=
 ECO_BENCH_FILES  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ECO_RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -71,6 +74,7 @@ $(ECO_DIR)/8_eco.odb: $(ECO_START) eco/$(ECO_NAME)/eco.py $(top_route_config)
 	@mkdir -p $(eco_log)
 	@echo "$@"; $(eco_run) STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp SPEF_OUTPUT=$(ECO_DIR)/8_eco.spef \
 	  ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_GATE_NAME=$(ECO_GATE_NAME) ECO_FILL_REACH_UM=$(ECO_FILL_REACH_UM) \
+	  ECO_EXTRA_NETS='$(ECO_EXTRA_NETS)' \
 	  openroad -python -exit -threads $(ECO_THREADS) eco/$(ECO_NAME)/eco.py \
 	  > $(eco_log)/8_eco.log 2>&1 || { grep -m 40 -E "ERROR|Error|^eco" $(eco_log)/8_eco.log; exit 1; }
 	@grep -E "^eco" $(eco_log)/8_eco.log

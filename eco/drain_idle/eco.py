@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import os
+import re
 import sys
 
 import odb
@@ -134,9 +135,15 @@ print(f"eco: {gate.getName()} at ({new_x / units:.3f}, {new_y / units:.3f}) um, 
 
 tcl("global_route -end_incremental")
 
-# Wires of the nets whose pins changed; the detailed router routes them
-# from the new global routes
+# Wires of the nets whose pins changed, and of any net named in
+# ECO_EXTRA_NETS; the detailed router routes them from the new global routes
 changed = [idle_net] + list(inputs.values())
+for name in env.get("ECO_EXTRA_NETS", "").split():
+    net = block.findNet(name)
+    if net is None:
+        stop(f"ECO_EXTRA_NETS: net {name} not found")
+    if net not in changed:
+        changed.append(net)
 for net in changed:
     wire = net.getWire()
     if wire is not None:
@@ -145,7 +152,34 @@ print(f"eco: {len(changed)} nets rerouted: " + " ".join(net.getName() for net in
 
 report_dir = os.path.join(env["BUILD_DIR"], "reports")
 os.makedirs(report_dir, exist_ok=True)
-tcl(f"detailed_route -output_drc {report_dir}/8_eco_drc.rpt -droute_end_iter {env['ROUTE_ITERATIONS']} -verbose 1")
+
+# On a routed database the router can stop with DRT-1231 on a pin of a net
+# that was not touched. That net's wire is destroyed too and the router run
+# again; any other error, or the same pin twice, stops the script.
+route = (f"detailed_route -output_drc {report_dir}/8_eco_drc.rpt "
+         f"-droute_end_iter {env['ROUTE_ITERATIONS']} -verbose 1")
+attempts = int(env.get("ECO_ROUTE_ATTEMPTS", "4"))
+stuck_pins = []
+for attempt in range(1, attempts + 1):
+    if design.evalTclString(f"catch {{{route}}} eco_message") == "0":
+        break
+    message = design.evalTclString("set eco_message")
+    match = re.search(r"Pin (\S+) does not have access point", message)
+    if match is None:
+        stop(f"detailed_route: {message}")
+    if attempt == attempts or match.group(1) in stuck_pins:
+        stop(f"detailed_route, attempt {attempt}: {message}")
+    stuck_pins.append(match.group(1))
+    iterm = block.findITerm(match.group(1))
+    net = iterm.getNet() if iterm is not None else None
+    if net is None:
+        stop(f"detailed_route: pin {match.group(1)} of DRT-1231 has no net")
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire.destroy(wire)
+    print(f"eco: detailed_route attempt {attempt} stopped with DRT-1231 on {match.group(1)}; "
+          f"net {net.getName()} rerouted too")
+print(f"eco: detailed_route ended in attempt {attempt}")
 tcl(f"check_antennas -report_file {report_dir}/8_eco_antennas.txt")
 design.writeDb(env["STAGE_OUTPUT"])
 
