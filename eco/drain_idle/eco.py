@@ -13,6 +13,8 @@ env = os.environ
 tech = openroad.Tech()
 design = openroad.Design(tech)
 design.readDb(env["STAGE_INPUT"])
+# The command line's -threads does not reach this design's router
+design.evalTclString(f"set_thread_count {env['FLOW_THREADS']}")
 block = design.getBlock()
 database = block.getDataBase()
 
