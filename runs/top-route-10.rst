@@ -15,6 +15,14 @@ views, so the top's floorplan, placement and tree were built on the placed
 partition's views; it was stopped after the tree, and only the partition's
 stages, which do not read those views, were kept.
 
+The build folder was kept into the next working session, where the same
+``make top-final`` command on 14c3d86 went on from the first round's trim
+database. The commits after 31db30b change the Makefile only by including
+the ECO's make file (which sets no TOP_ variable) and in its sign-off and
+test targets, and otherwise the ECO's and the hand-off's own make files
+and scripts, which no stage of the top reads; make rebuilt nothing before
+the second round.
+
 2. Partition
 ============
 
@@ -48,21 +56,44 @@ tree (7_cts)         +8.8               0                  -95.4             -10
 route (8_route)      -87.5              -6.2               -101.3            -99.1             12,049.5
 ECO (8_eco)          -84.2              -5.4               -78.9             -69.7             12,110.1
 trim (8_trim)        +4.4               0                  -78.9             -69.7             12,110.1
+ECO (8_eco2)         -190.8             -10.5              -9.1              -62.3             12,279.4
+trim (8_trim2)       -101.0             -1.38              -9.1              -62.3             12,279.4
+ECO (8_eco3)         -44.5              -0.22              +7.9              -53.2             12,322.4
+trim (8_trim3)       -5.7               -0.009             +7.9              -57.9             12,322.4
 ===================  =================  =================  ================  ================  ===============
 
-The trim stage made 2,112 threshold swaps (SLVT share 0.3% to 2.7%).
-top-route-9's first round read -89.9 ps after the ECO and -19.2
-ps after the trim, with -69.2 ps of hold at FF.
+The first trim stage made 2,112 threshold swaps (SLVT share 0.3% to
+2.7%), the second 919 (12 taken back; 2.6% to 3.6%), the third 119 (60
+taken back; 3.6% to 3.7%). top-route-9's first round read -89.9 ps after
+the ECO and -19.2 ps after the trim, with -69.2 ps of hold at FF;
+top-eco-3's second round -46.5 ps and -4.3 ps, with -23.0 ps at FF.
 
-Detailed routing ended with 0 violations, from 58,401 after its first
-iteration, 16,657 after the third, 574 after the fourth and 25 after the
-fifth; the route stage took 86 minutes with its reports.
+The second round made setup worse than the first round's trim left it.
+Its worst path (``reports/8_eco2_setup_paths.txt``, -190.8 ps) runs from
+port 7's ``granted_select[4]`` through ``load_slew52452``, a BUFx2 that the
+round's slew repair added: it stands at (127.7, 184.1) um, drives 73.1 fF
+with a 355 ps slew, and its loads span y = 73.4 to 184.1 um (read from
+``8_eco2.odb``; the buffer is not in ``8_trim.odb``). The next buffer,
+``place34039`` at (125.7, 73.4) um, takes 318 ps on that slew. Why the
+repair put a two-drive buffer at the far end of a 110 um net was not
+read. The third round brought setup back to -5.7 ps after its trim.
+
+Detailed routing ended with 0 violations in the route stage and in each
+round. Violations after each iteration: route stage 58,401, 17,445,
+16,657, 574, 25, 2, 2, 0; first round 59,641, 17,928, 16,959, 550, 12, 2,
+2, 0; second 62,056, 18,981, 18,402, 800, 16, 0; third 63,602, 19,085,
+17,517, 647, 14, 1, 1, 0. The route stage took 86 minutes with its reports, and each
+round's routing about 80 minutes.
+
+The fourth round's second session was stopped (SIGSTOP) for 27 minutes
+while a trial of the drain idle ECO's script finished its first routing
+iterations (drain-idle-2); a stopped process computes nothing in that
+time, so the round's result does not change.
 
 4. Not run
 ==========
 
-The first repair round and its trim ran to their databases. The second
-round had started when the work stopped; it and the third and fourth
-rounds, the final stage, sign-off of the top and the post-checks did not
-run. The partition's sign-off is the only check run on the
-rebuilt files.
+The first three repair rounds and their trims ran to their databases; the
+fourth round was running when this was written. It, the final stage,
+sign-off of the top and the post-checks did not run. The partition's
+sign-off is the only check run on the rebuilt files.

@@ -34,11 +34,19 @@ a drain race sweep that fails on the frozen RTL (sign-off's bench and
 faults checks of `signoff/wsl_top_drain_idle.toml`, run on fc69ac1 and in
 CI). The ECO is not laid out and has no sign-off run: the frozen final
 database it starts from must first be rebuilt from a clean checkout
-(about seven hours for the top), and that rebuild (top-route-10, on
-31db30b's files) had finished the first repair round's trim stage when
-this was written: routed with 0 violations, setup +4.4 ps and hold -69.7
-ps at FF on the flow's own figures after that trim, with three repair
-rounds, the final stage and sign-off still to run.
+(about eleven hours of runs for the top, four repair rounds each with a full
+detailed routing of about 80 minutes), and that rebuild (top-route-10, on
+31db30b's flow files) had finished its third repair round's trim when
+this was written: routed with 0 violations, setup -5.7 ps (TNS -0.009 ns)
+and hold -57.9 ps at FF on the flow's own figures, with the fourth round,
+the final stage and sign-off still to run. Its second round made setup
+worse (-101.0 ps after its trim, through a slew repair buffer standing
+at the far end of a 110 um net); the third brought it back. The ECO's
+script ran its gate change, legalization and pin access on two of the
+rebuild's routed databases, and its routing, which works over the whole
+die, was stopped in its second iteration with 0 violations so far
+(drain-idle-2); on the final database that stage is expected to take
+about an hour.
 
 Every layout figure below is therefore of the frozen design without the
 ECO: the top of run top-eco-4 (RTL 0f7fb33, flow of d208f04, built on
@@ -53,7 +61,11 @@ The hand-off constraints are written one mode and one corner a file, in a
 session of that corner, so that each reference register is the one that
 sign-off takes at that corner (`make handoff`). The partition's six files
 were written and read back on its rebuilt final database (7aa8257); the
-top's were not written, since its final database is not rebuilt yet.
+top's were not written from a final database, since it is not rebuilt
+yet. The top's rule wrote all six from the rebuild's first trimmed
+database in a scratch folder (on 9017937's files), and each corner named
+its own reference register (for `dec_credit[7]` a landing 7 register at
+SS, a landing 1 register at TT, a port 1 register at FF).
 
 The following table gives the targets against the figures of top-eco-4
 (the fourth round, flow of d208f04 on top-eco-3's databases, RTL of
@@ -335,7 +347,7 @@ every result and is never committed.
 | `make flat-timing-band flat-timing` | flat timing in sta, func and shift at SS and FF; at the top on one SPEF in which `flow/scripts/flat_spef.py` joins the top's and each partition copy's halves of every net at the partition pin |
 | `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level, one SDC for each mode and corner |
 | `make eco-bench` | the drain idle ECO's patched copy (`make eco-src`) and sign-off's lock, design, bench and faults on it |
-| `make eco-final` | the drain idle ECO on the frozen final database: gate change, legalization and routing of the changed nets, then fill and GDS (`eco-signoff` and `eco-post-checks` follow) |
+| `make eco-final` | the drain idle ECO on the frozen final database: gate change, legalization, the changed nets' wires destroyed and a detailed routing of the die from the other wires (about an hour), then fill and GDS (`eco-signoff` and `eco-post-checks` follow) |
 | `make band-density` | the partition's placed density map (2 um bins, the channel between the bank columns on its own), drawn as `doc/images/wsl_band_density.png` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks, then the drain idle ECO with its sign-off, own checks and hand-off views |
 
