@@ -12,12 +12,13 @@ synth = "build/eco/drain_idle/1_synth.v"
 odb   = "build/eco/drain_idle/6_final.odb"
 gds   = "build/eco/drain_idle/6_final.gds"
 
-# The ECO replaces one gate of the ingress, takes out the fill around it
-# and routes the gate's nets again
+# The ECO replaces one gate of the ingress and routes its nets again. The
+# check leaves fill and decap out, so the fill taken out around the gate
+# needs no entry.
 [frozen]
 start  = "build/wsl_top/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_ingress/_1057_", "FILLER_*"]
+except = ["u_ingress/_1057_"]
 reason = "a functional ECO on the routed top: the ingress idle AND3 becomes an AND4 with syn_ready's QN, placed in the fill beside it"
 
 # The bench of the ECO with the ingress mend taken out: the drain race in
