@@ -106,18 +106,38 @@ $(TOP_HANDOFF)/wsl_top_%.lib: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/
 # ones sign-off checked there. The stem is MODE_CORNER.
 handoff_mode      = $(word 1,$(subst _, ,$(1)))
 handoff_corner    = $(word 2,$(subst _, ,$(1)))
-handoff_kit_ss   := $(TOP_KIT_SLOW_LIBS)
-handoff_kit_tt   := $(TOP_KIT_TYPICAL_LIBS)
-handoff_kit_ff   := $(TOP_KIT_FAST_LIBS)
 
-# Second expansion takes the mode's SDC and the corner's partition model
-# from the stem. It holds for every rule read after this line, and none of
-# those has a $ left in its prerequisites.
+# The kit's clock gates put a condition, (ENA) + (!ENA * SE), on their
+# CLK to GCLK fall arc. With scan_en set by case analysis in shift, the
+# timer then finds no phase clock at the registers behind a clock gate
+# (the landing buffers' entries and the slab FIFO among them), so the mean
+# arrival and the register nearest it differ from sign-off's, which times
+# that arc without the condition. The SDC sessions read the sequential
+# libraries with that one condition taken out; those on power and pulse
+# width stay.
+HANDOFF_LIB_DIR  := $(HANDOFF_DIR)/libs
+handoff_libs      = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIB_DIR)/$(notdir $(lib)),$(lib)))
+handoff_kit_ss   := $(call handoff_libs,$(TOP_KIT_SLOW_LIBS))
+handoff_kit_tt   := $(call handoff_libs,$(TOP_KIT_TYPICAL_LIBS))
+handoff_kit_ff   := $(call handoff_libs,$(TOP_KIT_FAST_LIBS))
+handoff_made_ss  := $(filter $(HANDOFF_LIB_DIR)/%,$(handoff_kit_ss))
+handoff_made_tt  := $(filter $(HANDOFF_LIB_DIR)/%,$(handoff_kit_tt))
+handoff_made_ff  := $(filter $(HANDOFF_LIB_DIR)/%,$(handoff_kit_ff))
+
+$(HANDOFF_LIB_DIR)/%.lib: $(TOP_LIB_DIR)/%.lib flow/scripts/gate_arcs.awk
+	@mkdir -p $(@D)
+	@echo "$@"; awk -f flow/scripts/gate_arcs.awk $< > $@.tmp
+	@mv $@.tmp $@
+
+# Second expansion takes the mode's SDC, the corner's partition model and
+# its libraries from the stem. It holds for every rule read after this
+# line, and none of those has a $ left in its prerequisites.
 .SECONDEXPANSION:
 
 $(BAND_HANDOFF)/wsl_band_%.sdc: $(HANDOFF_BAND_DIR)/6_final.odb $(HANDOFF_BAND_DIR)/8_route.spef \
                                 constraints/wsl_band_$$(call handoff_mode,$$*).sdc \
-                                constraints/wsl_band_common.sdc flow/scripts/handoff_sdc.tcl
+                                constraints/wsl_band_common.sdc flow/scripts/handoff_sdc.tcl \
+                                $$(handoff_made_$$(call handoff_corner,$$*))
 	@mkdir -p $(@D) $(handoff_log)
 	@echo "$@"; env HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
 	  HANDOFF_LIBS='$(handoff_kit_$(call handoff_corner,$*)) $(TOP_SRAM_LIB)' \
@@ -129,7 +149,8 @@ $(TOP_HANDOFF)/wsl_top_%.sdc: $(HANDOFF_TOP_DIR)/6_final.odb $(HANDOFF_TOP_DIR)/
                               constraints/wsl_top_$$(call handoff_mode,$$*).sdc \
                               constraints/wsl_top_common.sdc \
                               $(BAND_HANDOFF)/wsl_band_$$(call handoff_corner,$$*).lib \
-                              flow/scripts/handoff_sdc.tcl
+                              flow/scripts/handoff_sdc.tcl \
+                              $$(handoff_made_$$(call handoff_corner,$$*))
 	@mkdir -p $(@D) $(handoff_log)
 	@echo "$@"; env HANDOFF_ODB=$< HANDOFF_SPEF=$(word 2,$^) \
 	  HANDOFF_LIBS='$(handoff_kit_$(call handoff_corner,$*)) $(TOP_SRAM_LIB) $(word 5,$^)' \
