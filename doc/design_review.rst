@@ -394,4 +394,4 @@ copies of the frozen ones.
      - serious
      - With W = 2 and C = 1, CTRL.enable is cleared as the source presents a round's first beat. ``syn_ready`` was registered in run, so the beat is taken on the first edge of drain input, on which the ingress, with no round in progress and an empty capture register, counts as idle and the drain moves on. STATUS.idle then rises with that round's window never delivered or released, or while its beats are still taken, and the next run can deliver wrong rows or hang.
      - The ingress counts as busy while ``syn_ready`` is high, so the round completes and its window is delivered and released before the drain settles (Specification, section 8). The sequencer's other conditions were read in the RTL for the same hazard and not tested apart: windows settled, credits full and crossbar empty follow registered counts, and a window starts about 8 cycles after its round's last beat, inside the 16 cycles of drain settle.
-     - +test=framing of the ECO's testbench ends with a drain race sweep in both phases of ``syn_ready`` against ``s_axi_aclk``, which fails on the frozen RTL (STATUS.idle set while every port has acknowledged 2 of 3 windows) and passes on the patched copy. Sign-off's faults check of the ECO's configuration takes the mend out and requires that failure. A reviewer who did not write the change ran 1,100 directed and 13,000 random drains in an Icarus harness of the ingress, distributor, sequencer and window sequencer, outside the testbench (no error on the patched RTL, 7,781 on the frozen), and found the ECO script's gate change equal to the patch. The two faults found are mended: the testbench allowed first beats during any write of 0 to CTRL, not only where the block was enabled, and the Interface Specification's section 6 row gave every such round a window. Not yet laid out.
+     - +test=framing of the ECO's testbench ends with a drain race sweep in both phases of ``syn_ready`` against ``s_axi_aclk``, which fails on the frozen RTL (STATUS.idle set while every port has acknowledged 2 of 3 windows) and passes on the patched copy. Sign-off's faults check of the ECO's configuration takes the mend out and requires that failure. A reviewer who did not write the change ran 1,100 directed and 13,000 random drains in an Icarus harness of the ingress, distributor, sequencer and window sequencer, outside the testbench (no error on the patched RTL, 7,781 on the frozen), and found the ECO script's gate change equal to the patch. The two faults found are mended: the testbench allowed first beats during any write of 0 to CTRL, not only where the block was enabled, and the Interface Specification's section 6 row gave every such round a window. Laid out on the rebuilt top's final database (run drain-idle-3): sign-off's bench, faults, equiv, rtl and frozen checks pass on it, and its verdict is SIGNOFF OPEN with the top's open slack, clocks and electrical items.

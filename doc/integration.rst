@@ -60,10 +60,19 @@ nearest that mean, so it reads without the project's helpers but only with
 the netlist and SPEF of the same database. That register differs between
 corners, so each corner has its own file, written in a session that loads
 only that corner's libraries and the partition's model of the same corner.
-Timing at a corner reads that corner's file, as sign-off does. The
-partition's six files have been written and read back at their corners.
-The top's have not been written yet: they come from the drain idle ECO's
-final database, which is not yet made.
+Timing at a corner reads that corner's file, as sign-off does. Each of
+the twelve files names the reference register that sign-off names at its
+mode and corner, and the top's six, read back with the hand-off's netlist
+and SPEF and 5% derates, give sign-off's setup and hold figures in both
+modes at every corner (run drain-idle-3).
+
+The kit's clock gates carry a condition, ``(ENA) + (!ENA * SE)``, on
+their CLK to GCLK fall arc. With scan_en set by case analysis in shift,
+a timer that keeps that condition finds no phase clock at the registers
+behind a clock gate, so shift timing must read the sequential libraries
+with that condition taken out. ``make handoff`` writes such copies into
+``build/handoff/libs`` and reads them for every SDC file; the conditions
+on power and pulse width are kept.
 
 The banks have a typical-only model, so the partition's timing models
 derate the bank arcs by 10% at every corner, and their bank paths at SS and

@@ -36,8 +36,9 @@ top-route-9          wsl_top   sign-off        -19.2       -0.31       -59.4    
 top-eco-3            wsl_top   sign-off        -36.0       -1.28       -28.1      0         0       12,499 um2    2e039e9
 top-eco-4            wsl_top   sign-off        -13.6       -0.021      -24.4      0         0       12,546 um2    d208f04
 drain-idle-1         wsl_top   bench           n/a         n/a         n/a        n/a       n/a     n/a           fc69ac1
-top-route-10         wsl_top   third trim      -5.7        -0.009      -57.9      0         0       12,322 um2    31db30b
+top-route-10         wsl_top   final, GDS      -19.0       -0.063      -36.5      0         0       12,331 um2    31db30b
 drain-idle-2         wsl_top   ECO route       n/a         n/a         n/a        n/a       n/a     n/a           14c3d86
+drain-idle-3         wsl_top   sign-off        -19.0       -0.063      -36.5      0         0       12,331 um2    de0b91b
 ===================  ========  ==============  ==========  ==========  =========  ========  ======  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -132,12 +133,20 @@ copy. Its layout was not run.
 top-route-10, recorded in ``top-route-10.rst``, rebuilt the frozen design
 from an empty build folder with the release recipe's steps; the partition
 signed off again with its old figures, and the top's figures are those of
-its third repair round's trim stage, on its own extraction (its stages
-differ from top-route-9's). The fourth round, the final stage and the
-top's sign-off did not run.
+its fourth repair round's trim stage, on its own extraction (its stages
+differ from top-route-9's). Its final stage wrote the final database that
+the drain idle ECO starts from; the frozen top's own sign-off was not run.
 
 drain-idle-2, recorded in ``drain-idle-2.rst``, tried the drain idle ECO's
 script on two of top-route-10's routed databases: the gate change and
 legalization ran, pin access now runs on the set thread count, and
 routing was stopped in its second iteration with 0 violations so far. No
 ECO layout was completed.
+
+drain-idle-3, recorded in ``drain-idle-3.rst``, laid out the drain idle
+ECO on top-route-10's final database (the gate change and 5 nets routed
+again, 0 violations) and ran its whole sign-off: SIGNOFF OPEN, with the
+credit and acknowledge inputs' slack, port register skew, clock pin slew
+and 12 slew pins open. Its figures are sign-off's, hold being the worst at
+FF in func. The hand-off views of both levels were written from its final
+database.

@@ -35,3 +35,23 @@ wsl_top,setup_slack_ns,-0.013595
 wsl_top,synth_cells,60903
 wsl_top,timed_endpoints,49456
 wsl_top,wire_length_um,2.09163e+06
+wsl_top-drain_idle,bench_credit_row_cycles,3
+wsl_top-drain_idle,bench_cycles,2770
+wsl_top-drain_idle,bench_first_row_cycles,8
+wsl_top-drain_idle,bench_ingress_to_row_cycles,16
+wsl_top-drain_idle,bench_stream_end_ns,2968
+wsl_top-drain_idle,bench_stream_start_ns,1369
+wsl_top-drain_idle,bench_window_cycles,128
+wsl_top-drain_idle,bench_workload_window_cycles,160
+wsl_top-drain_idle,cell_area_um2,12331.4
+wsl_top-drain_idle,core_area_um2,222059
+wsl_top-drain_idle,die_area_um2,224031
+wsl_top-drain_idle,excepted_endpoints,10650
+wsl_top-drain_idle,exceptions,5
+wsl_top-drain_idle,hold_slack_ns,-0.036453
+wsl_top-drain_idle,period_ns,1
+wsl_top-drain_idle,power_mw,105.061
+wsl_top-drain_idle,setup_slack_ns,-0.018966
+wsl_top-drain_idle,synth_cells,60906
+wsl_top-drain_idle,timed_endpoints,49456
+wsl_top-drain_idle,wire_length_um,2.09871e+06

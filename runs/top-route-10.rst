@@ -18,7 +18,7 @@ stages, which do not read those views, were kept.
 The build folder was kept into the next working session, where the same
 ``make top-final`` command on 14c3d86 went on from the first round's trim
 database. The commits after 31db30b change the Makefile only by including
-the ECO's make file (which sets no TOP_ variable) and in its sign-off and
+the ECO's make file (which sets no ``TOP_*`` variable) and in its sign-off and
 test targets, and otherwise the ECO's and the hand-off's own make files
 and scripts, which no stage of the top reads; make rebuilt nothing before
 the second round.
@@ -60,11 +60,14 @@ ECO (8_eco2)         -190.8             -10.5              -9.1              -62
 trim (8_trim2)       -101.0             -1.38              -9.1              -62.3             12,279.4
 ECO (8_eco3)         -44.5              -0.22              +7.9              -53.2             12,322.4
 trim (8_trim3)       -5.7               -0.009             +7.9              -57.9             12,322.4
+ECO (8_eco4)         -19.0              -0.097             +16.6             -36.5             12,331.4
+trim (8_trim4)       -19.0              -0.063             +16.6             -36.5             12,331.4
 ===================  =================  =================  ================  ================  ===============
 
 The first trim stage made 2,112 threshold swaps (SLVT share 0.3% to
 2.7%), the second 919 (12 taken back; 2.6% to 3.6%), the third 119 (60
-taken back; 3.6% to 3.7%). top-route-9's first round read -89.9 ps after
+taken back; 3.6% to 3.7%), the fourth 81 (22 taken back; 3.8% to
+3.9%). top-route-9's first round read -89.9 ps after
 the ECO and -19.2 ps after the trim, with -69.2 ps of hold at FF;
 top-eco-3's second round -46.5 ps and -4.3 ps, with -23.0 ps at FF.
 
@@ -82,7 +85,8 @@ Detailed routing ended with 0 violations in the route stage and in each
 round. Violations after each iteration: route stage 58,401, 17,445,
 16,657, 574, 25, 2, 2, 0; first round 59,641, 17,928, 16,959, 550, 12, 2,
 2, 0; second 62,056, 18,981, 18,402, 800, 16, 0; third 63,602, 19,085,
-17,517, 647, 14, 1, 1, 0. The route stage took 86 minutes with its reports, and each
+17,517, 647, 14, 1, 1, 0; fourth 64,092, 19,660, 18,055, 726, 35, 3,
+3, 0. The route stage took 86 minutes with its reports, and each
 round's routing about 80 minutes.
 
 The fourth round's second session was stopped (SIGSTOP) for 27 minutes
@@ -90,10 +94,25 @@ while a trial of the drain idle ECO's script finished its first routing
 iterations (drain-idle-2); a stopped process computes nothing in that
 time, so the round's result does not change.
 
+The fourth round's ECO session found 9 paths under the setup margin and
+put 24 input hold buffers and 76 hold buffers in, with 5 slew buffers on 8
+nets. Its worst setup endpoints are the credit inputs, which it holds to
+setup before hold (``reports/8_eco4_port_setup.txt``)::
+
+    dec_credit[5] -18.90
+    dec_credit[1] -15.49
+    dec_credit[4] -12.92
+
+The trim could not lift them, since their paths are the input hold
+buffers that the round put in. The final stage then placed 349,461 fill
+and decap cells, extracted 88,514 nets and wrote ``6_final.odb``,
+``6_final.spef``, ``6_final.gds`` and the views of each corner.
+
 4. Not run
 ==========
 
-The first three repair rounds and their trims ran to their databases; the
-fourth round was running when this was written. It, the final stage,
-sign-off of the top and the post-checks did not run. The partition's
-sign-off is the only check run on the rebuilt files.
+The four repair rounds, their trims and the final stage ran to their
+databases. The frozen top's own sign-off and its post-checks did not run:
+the drain idle ECO starts from this final database, and its sign-off
+(drain-idle-3) is the top's sign-off of record. The partition's sign-off
+is the only check run on the rebuilt files of the frozen design alone.

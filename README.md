@@ -13,7 +13,8 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
 generator red; ports on the spine edge to the west. The top after routing
-(run top-eco-4, drawn from its final database by `flow/scripts/picture.py`):
+(run drain-idle-3, drawn from the drain idle ECO's final database by
+`flow/scripts/picture.py`):
 partitions grey, the crossbar's ports and landing buffers the dense column
 in the lower spine, the AXI registers under their pins in the north-west
 corner, ingress and distributor in the north-east.
@@ -27,67 +28,92 @@ The design is the RTL frozen at 0f7fb33 with one ECO, drain idle
 (design review D13): with the frozen RTL a first beat taken on the first
 edge of a drain was lost to the drain, and the next run could deliver
 wrong rows. The ECO's RTL and testbench are patches in `eco/drain_idle`,
-which make applies to a copy (`make eco-src`), and its layout is the frozen
-final database with the ingress idle gate replaced and its nets routed
-again (`eco/drain_idle/eco.py`, `make eco-final`). Its bench passes with
-a drain race sweep that fails on the frozen RTL (sign-off's bench and
-faults checks of `signoff/wsl_top_drain_idle.toml`, run on fc69ac1 and in
-CI). The ECO is not laid out and has no sign-off run: the frozen final
-database it starts from must first be rebuilt from a clean checkout
-(about eleven hours of runs for the top, four repair rounds each with a full
-detailed routing of about 80 minutes), and that rebuild (top-route-10, on
-31db30b's flow files) had finished its third repair round's trim when
-this was written: routed with 0 violations, setup -5.7 ps (TNS -0.009 ns)
-and hold -57.9 ps at FF on the flow's own figures, with the fourth round,
-the final stage and sign-off still to run. Its second round made setup
-worse (-101.0 ps after its trim, through a slew repair buffer standing
-at the far end of a 110 um net); the third brought it back. The ECO's
-script ran its gate change, legalization and pin access on two of the
-rebuild's routed databases, and its routing, which works over the whole
-die, was stopped in its second iteration with 0 violations so far
-(drain-idle-2); on the final database that stage is expected to take
-about an hour.
+which make applies to a copy (`make eco-src`); its testbench's drain race
+fails on the frozen RTL and passes on the copy. Its layout is the frozen
+final database with the ingress idle gate replaced and that gate's five
+nets routed again (`eco/drain_idle/eco.py`, `make eco-final`).
 
-Every layout figure below is therefore of the frozen design without the
-ECO: the top of run top-eco-4 (RTL 0f7fb33, flow of d208f04, built on
-top-eco-3's databases with make's -o), whose sign-off gives SIGNOFF OPEN
-with 26 checks passed and slack, clocks and electrical open. Its last
-misses are on the credit and acknowledge inputs, whose window is narrower
-than their checks together need, and on port 6's credit return register
-and four clock pins. How each repair round got there is in the run
-records of `runs/` (top-route-9, top-eco-3 and top-eco-4).
+The frozen final database was rebuilt from an empty build folder with the
+committed files of 31db30b (run top-route-10: about eleven hours of runs
+for the top, four repair rounds each with a full detailed routing), and
+the ECO ran on it (run drain-idle-3, router 0 violations). The ECO's whole
+sign-off (`signoff/wsl_top_drain_idle.toml`, on de0b91b) gives SIGNOFF
+OPEN: 27 checks pass, bench, faults, equivalence, the frozen check,
+routing, drc, lvs and ir among them, and slack, clocks and electrical are
+open (signoff/pending). The frozen top's own configuration (`signoff/wsl_top.toml`) was not
+run on the rebuilt database.
 
-The hand-off constraints are written one mode and one corner a file, in a
-session of that corner, so that each reference register is the one that
-sign-off takes at that corner (`make handoff`). The partition's six files
-were written and read back on its rebuilt final database (7aa8257); the
-top's were not written from a final database, since it is not rebuilt
-yet. The top's rule wrote all six from the rebuild's first trimmed
-database in a scratch folder (on 9017937's files), and each corner named
-its own reference register (for `dec_credit[7]` a landing 7 register at
-SS, a landing 1 register at TT, a port 1 register at FF).
+Every setup and hold miss is on the credit and acknowledge inputs, whose
+window is narrower than their checks together need. The port registers'
+skew misses 50 ps by 1.5 to 13 ps at each corner, five register clock
+pins exceed 60 ps of slew at TT, and twelve pins exceed the 0.32 ns slew
+at SS, the worst two on two scan-in chains routed on M3 along the east
+core edge.
 
-The following table gives the targets against the figures of top-eco-4
-(the fourth round, flow of d208f04 on top-eco-3's databases, RTL of
-0f7fb33) unless a row names another run. Rows that name top-eco-3 (flow
-of 2e039e9) or top-route-9 (flow of 918da01) describe the stages that
-top-eco-4 took over unchanged, or checks not run again.
-Figures after placement rest on estimated parasitics, ideal clocks and
-the partition's abstract, so they are estimates.
+The hand-off views of both levels are written from the ECO's final
+database and the partition's (`make eco-post-checks` on 1d38f88, which
+runs `make handoff` on the ECO's folder, and the twelve SDC files again
+with `make handoff-band handoff-top` on 28f6c70). The constraints are written one mode
+and one corner a file, in a session of that corner, and every one of the
+twelve files names the reference register that sign-off names at its
+mode and corner. The top's six, read back with the hand-off netlist and
+SPEF, give sign-off's setup and hold figures to 0.01 ps in both modes at
+every corner (drain-idle-3, on 28f6c70). The shift files needed the kit's
+clock gate arcs read as sign-off reads them (integration notes, section 1).
+
+The following table gives the targets against the figures of
+drain-idle-3 (its sign-off on de0b91b and its post-checks on 1d38f88)
+and of top-route-10 (the frozen design's stages, flow of 31db30b) unless a
+row names another run. Figures after placement rest on estimated
+parasitics, ideal clocks and the partition's abstract, so they are
+estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| every round taken as a drain begins is delivered and released before STATUS.idle (design review D13) | every case | drain idle ECO: PASS, 12 bench runs, the drain race of +test=framing over 16 cases in both phases of `syn_ready`; the frozen RTL fails it, as the fault check of the ECO's configuration requires | ECO bench and faults (sign-off), fc69ac1 |
-| drain idle ECO laid out and signed off | SIGNOFF PASS | not run: the frozen final database it starts from is not rebuilt yet | none |
-| hand-off SDC, one per mode and corner | each corner's own reference | partition: all six written and read back in their corners' sessions; top: not written | partition rebuilt from 31db30b's files, 7aa8257 |
-| window throughput | 128 cycles | 128 | bench unicast, 30ad29d |
-| first row after window start | 12 cycles | 8 | bench unicast, 30ad29d |
-| credit to next row | 4 cycles | 3 | bench unicast, 30ad29d |
-| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-7's partition, on 17b7f5b, 506f15f, 002bdc3 and again on 918da01 (after the crossbar's RTL change); rebuilt from a clean build folder on 31db30b's files, PASS with the same figures (on 7cf47bd) |
-| partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; hold +0.6 ps at FF | top-route-7's partition, post-checks of top-route-8 |
+| every round taken as a drain begins is delivered and released before STATUS.idle (design review D13) | every case | PASS, 12 bench runs, the drain race of +test=framing over 16 cases in both phases of `syn_ready`; the frozen RTL fails it, as the fault check of the ECO's configuration requires | drain-idle-3 sign-off (bench and faults), de0b91b; first run drain-idle-1, fc69ac1 |
+| drain idle ECO laid out and signed off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, clocks, electrical. 1 cell added, 1 removed, 5 nets rerouted, 0 router violations; frozen check passes (ports, pins, pin order, outline, clock tree, placement unchanged) | drain-idle-3, de0b91b |
+| hand-off SDC, one per mode and corner | each corner's own reference, as sign-off's | all twelve name sign-off's reference registers; the top's six read back to sign-off's setup and hold within 0.01 ps | drain-idle-3, 28f6c70 |
+| window throughput | 128 cycles | 128 | drain-idle-3 sign-off (bench), de0b91b |
+| first row after window start | 12 cycles | 8 | drain-idle-3 sign-off (bench), de0b91b |
+| credit to next row | 4 cycles | 3 | drain-idle-3 sign-off (bench), de0b91b |
+| partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-10's partition, on 7cf47bd (files of 31db30b) |
+| partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; setup +193.6 ps at SS, hold +0.6 ps at FF | drain-idle-3 post-checks, 1d38f88 |
 | partition cells, synthesized | 14,000 setting, 21,000 ceiling | 9,958 | top-route-7, 17b7f5b |
 | partition outline | 15,650 um2 | 15,614 um2 | top-route-7, 17b7f5b |
 | partition power, workload at TT | none (estimate) | 9.18 mW | top-route-7, 17b7f5b |
+| top outline | 227,800 um2 | 224,031 um2 (284.256 x 788.130 um) | drain-idle-3, de0b91b |
+| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,906 (59,636 by sign-off's count) | drain-idle-3, de0b91b |
+| top rails: longest M2 rail stretch without a via stack (own check after the grid) | 10.8 um | 5.40 um on both rails (top-route-7's grid: 93.2 um on 4 rails, fails as it must) | top-route-10, 31db30b |
+| core clock at SS, top placed (estimate) | WNS >= -0.050 ns | +19.9 ps, TNS 0 | top-route-10, 31db30b |
+| top shift groups, flops | within 5% | 2,617 to 2,828 (within 4.5% of the mean 2,740; the one-hot select adds 296 flops) | top-route-10, 31db30b |
+| top after the tree: setup WNS at SS, hold WNS at SS and FF in func (estimate) | >= 0 | +8.8 ps, -95.4 ps, -108.2 ps | top-route-10, 31db30b |
+| top clock tree balance at SS (tree report); mean clk arrival at SS (sign-off) | none set | branch means 991.2 to 1,060.1 ps against a target of 1,031.4 ps; 909 ps | top-route-10, 31db30b; drain-idle-3 |
+| top routed: router DRC, overflow; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0, 0; -87.5 ps (TNS -6.2 ns), -99.1 ps | top-route-10, 31db30b |
+| top after each repair round's trim (its own extraction): setup WNS at SS, hold WNS at FF in func | >= 0 | +4.4 ps and -69.7 ps, -101.0 and -62.3, -5.7 and -57.9, -19.0 (TNS -0.063 ns) and -36.5; every round routed to 0 violations | top-route-10, 31db30b |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, clocks, electrical (signoff/pending) | drain-idle-3, de0b91b |
+| top setup and hold slack (sign-off) | >= 0 | setup -19.0 ps SS (7 endpoints, TNS -0.063 ns) in func; hold -10.3 ps TT (6), -36.5 ps FF (15) in func, -13.8 ps TT (11), -31.8 ps FF (16) in shift, SS passes in both; every miss on the credit and acknowledge inputs | drain-idle-3, de0b91b |
+| top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 135.3 ps on 5 of 10,962 pins (port 0's granted_band[2]); 51.5 ps at SS on 4 of 1,604 port registers (ingress beat registers early), 53.6 ps at TT and 63.0 ps at FF on 2 (port 4's credit return late) | drain-idle-3, de0b91b |
+| top slew (sign-off) | 0.32 ns | 12 pins over at SS, 7 at TT, 6 at FF (worst 0.478 ns, a scan-in chain's buffer after 179 um of M3); capacitance passes | drain-idle-3, de0b91b |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.186%, VSS 1.293% at 105.1 mW | drain-idle-3, de0b91b |
+| top routing, lvs, parasitics (sign-off) | 0 open nets, 0 violations | PASS: 0 of 88,514 nets open, 0 violations, 0 shorts; lvs and parasitics PASS | drain-idle-3, de0b91b |
+| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (337,195 markers in 17 rules that stock blocks break) | drain-idle-3, de0b91b |
+| top scan shift and capture simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | drain-idle-3 post-checks, 1d38f88 |
+| top flat timing (own script), func and shift | >= 0 | FAIL. func: setup +0.9 ps, hold -15.0 ps SS (13 endpoints), -57.2 ps FF (16); shift: hold -10.7 ps SS (3), -55.7 ps FF (16) (its setup figure is the script's, see the weaknesses) | drain-idle-3 post-checks, 1d38f88 |
+| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | drain-idle-3, de0b91b |
+| coverage, lines and branches | 90% | 99.6%, 98.2% | drain-idle-3, de0b91b |
+| static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.44% func; 1.06%, 1.26% shift with the stagger; not run on the rebuilt top | top-eco-4 (make ir-maps on d208f04) |
+| static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | FAIL on VSS: VDD 2.15%, VSS 2.41%; not run on the rebuilt top | top-eco-4 (make ir-maps on d208f04) |
+| static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | VSS 1.10% with, 1.81% without (VDD 0.96%, 1.77%); not run on the rebuilt top | top-eco-4 (make ir-maps on d208f04) |
+
+The figures of the frozen design's earlier build, top-eco-4 (built on
+older flows' databases with make's -o, and signed off OPEN with 26
+checks), and of its rounds are kept in `runs/` (top-route-9, top-eco-3,
+top-eco-4) and below.
+
+<details><summary>Figures of top-route-9 to top-eco-4 (RTL 0f7fb33, earlier build)</summary>
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
 | top outline | 227,800 um2 | 224,031 um2 (284.256 x 788.130 um) | top-route-9, 918da01 |
 | top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,903 (59,633 by sign-off's count) | top-route-9, 918da01 |
 | top rails: longest M2 rail stretch without a via stack (own check after the grid) | 10.8 um | 5.40 um on both rails (top-route-7's grid: 93.2 um on 4 rails, fails as it must) | top-route-9, 918da01 |
@@ -117,6 +143,8 @@ the partition's abstract, so they are estimates.
 | static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.44% func; 1.06%, 1.26% shift with the stagger (top-eco-3 the same) | top-eco-4 (make ir-maps on d208f04) |
 | static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | FAIL on VSS: VDD 2.15%, VSS 2.41% (top-eco-3: 2.15%, 2.40%; top-route-9: 1.97%, 2.37%; top-route-8: 3.20%, 3.83%) | top-eco-4 (make ir-maps on d208f04) |
 | static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | VSS 1.10% with, 1.81% without (VDD 0.96%, 1.77%) | top-eco-4 (make ir-maps on d208f04) |
+
+</details>
 
 The figures of the RTL before the change (89af108: top-eco-1's sign-off,
 SIGNOFF OPEN with 26 checks passing, drc, lvs, routing and ir among them)
@@ -175,147 +203,124 @@ present design.
 
 </details>
 
-Closed: the drain idle ECO's RTL and testbench (design review D13; the
-testbench's drain race fails on the frozen RTL and passes on the ECO's
-copy); specification, interface and review table (with the sign-off
-findings and their review); Murphi models of the release protocol and the
-crossbar pipeline on the new loop; reference model, golden vectors; the
-RTL of both levels, frozen again at 30ad29d; the testbench's twelve runs,
-with the age-order mutants caught and link credits judged at the ports
-(review finding R2: a landing buffer that keeps its owed credits fails
+Closed: the drain idle ECO (design review D13), with its RTL and
+testbench patches, its layout on the rebuilt frozen top, its whole
+sign-off run, in which bench, faults, equivalence, the frozen check and
+every layout check but electrical pass, and the hand-off views written
+from it; the hand-off constraints one mode and one corner a file, each
+naming sign-off's reference register and reading back to sign-off's
+figures; the frozen design rebuilt from an empty build folder with the
+committed files (top-route-10: the partition signed off again with its
+old figures, the top routed to 0 violations in every round);
+specification, interface and review table (with the sign-off findings and
+their review); Murphi models of the release protocol and the crossbar
+pipeline on the new loop; reference model, golden vectors; the RTL of both
+levels, frozen again at 30ad29d; the testbench's twelve runs, with the
+age-order mutants caught and link credits judged at the ports (review
+finding R2: a landing buffer that keeps its owed credits fails
 +test=extremes and +test=starve); coverage; constraints of both modes for
 the new shift groups; the partition through GDS and sign-off (SIGNOFF
-PASS, top-route-7); the top through placement, tree and routing on the new
-RTL; shift groups within 1.9%; the partition abstract blocking its whole
-outline; detailed routing's memory (34.4 GB after the rail via pitch,
-against 46.2 GB, with no swap file); the chain order file traced from the
-final netlists with the scan shift and capture simulations reading it;
-`make handoff` for both levels; the integration notes; CI. On
-top-route-8: every net routed after the ECO (sign-off's routing, lvs and
-parasitics pass), the rails above the partitions with their own check,
-sign-off's static drop (VDD 1.311%, VSS 1.481%), the shift constraints
-(constrained, exceptions and sdc pass), the drop maps of both workloads at
-both levels (every sum within 3%), the placed density map of the
-partition. On top-eco-2: the ECO's func session no longer clones
-or buffers on nets it cannot time; the trim stage's timing, with the tree
-builder's clones renamed, equals sign-off's; sign-off's lvs after the
-stream keeps the database's cover at zero-extension wire ends. On
-top-route-9: the tree builder's latency target (the beat gate, sized up),
-the setup miss behind the row multiplexer (the one-hot select), the trim
-stage keeping the router's patches and renaming the clone nets (sign-off's
-routing and drc pass), and the ECO's nets timed without wire. The drop
-maps of both workloads passed at both levels and in the top's own share on
-top-route-9 (functional peak at 1.25 times: top VDD 1.97%, VSS 2.37%
-against 2.375%; sums 1.19% and 1.43%); on top-eco-3 the top's own VSS
-share misses (see Open). On top-eco-3: the hold of the release
-scoreboard's and the AXI read data's paths, the setup of the release
-scoreboard, and shift hold at SS (its port register skew at TT and FF,
-46.5 and 44.7 ps, misses again on top-eco-4). On top-eco-4: the flow's port budgets
-at each corner's own reference, so that the stages read the inputs as
-sign-off does; setup everywhere but two credit inputs (the ingress beat
-registers' -21.4 ps of top-eco-3 among them), hold at SS in both modes,
-the landing entries' hold, and the clock pin slew of the south strip's
-port registers that top-eco-3 reported.
+PASS); shift groups within 4.5%; the partition abstract blocking its whole
+outline; detailed routing's memory (34.0 GB at 8 threads, with no swap
+file); the chain order file traced from the final netlists with the scan
+shift and capture simulations reading it; `make handoff` for both levels;
+the integration notes; CI. On earlier builds of the same RTL (top-route-8
+to top-eco-4): every net routed after the ECO, the rails above the
+partitions with their own check, the shift constraints (constrained,
+exceptions and sdc pass), the drop maps of both workloads at both levels
+(every sum within 3%), the placed density map of the partition, the trim
+stage's timing equal to sign-off's, the tree builder's latency target,
+the one-hot row select, and the flow's port budgets at each corner's own
+reference.
 
-Open: the drain idle ECO's layout and its sign-off, and the hand-off
-views of the top written from it (per-corner SDC among them), since the
-frozen final database that the ECO script starts from has to be rebuilt
-first; until then every layout figure is of the frozen design, which has
-the drain fault of design review D13. The ECO script has been run on the
-rebuild's routed database (top-route-10, before its repair rounds) through
-its gate change, incremental global routing, legalization and detailed
-routing's pin access, and was stopped in the router's first iteration for
-memory beside the running repair round (drain-idle-1). The top's sign-off (top-eco-4: slack,
-clocks and electrical open).
-Every setup and hold miss left is on the credit and acknowledge inputs:
-setup -13.6 ps at SS on dec_credit[6] and [7], hold -20.6 ps at FF in func
-(9 endpoints) and -24.4 ps at FF in shift (12), a few ps at TT. Their
-window is narrower than their checks together need: sign-off's 5% derates
-on about 900 ps of clock latency, at the budget's reference register and
-at the capture flop with no common-path credit between them, leave about
-210 ps of data delay at SS for the 650 ps budget against about 100 ps
-that hold needs at FF, and shift hold reads up to 22 ps worse than func;
-the repair rounds only trade the misses between the checks (the fourth
-round's balance rule stopped one buffer short on several, such as
-dec_credit[5] at +11.8 ps of setup and -20.6 ps of hold). A wider window
-needs less clock latency at the top (the tree reaches the partition clock
-pins at 620 to 673 ps at SS) or a hold delay that costs less at SS than
-cells do. Port 6's credit return register lies 53 to 57 ps after the
-port registers' mean at every corner (50 ps allowed; 6 registers over at
-SS), 4 register clock pins exceed 60 ps of slew at TT (93.6 ps, port 6's
-decoder valid) and 3 pins the 0.32 ns slew at SS (0.341 ns), the outputs
-of placement buffers already over the limit on the third round's
-extraction, which the fourth round's slew repair (6 nets found, 3 buffers
-inserted) left over; why was not read. The project's flat timing
-fails with setup -34.8 ps into a partition's history write data and hold
--50.4 ps at FF on the same inputs. The top's own grid drops VSS 2.41% in
-the functional peak at 1.25 times on top-eco-4 (make ir-maps; 2.40% on
-top-eco-3, 2.37% on top-route-9), 0.03 points over its 2.375% share,
-while every sum of the levels stays within 3%. `make signoff` end to end from a clean
-checkout and release 1.0 were not run; one pass (both levels, five full
-detailed routings of the top and sign-off at both levels) takes about
-nine hours by the stage times of top-route-9, top-eco-3 and top-eco-4.
+Open: the top's sign-off (drain-idle-3: slack, clocks and electrical;
+signoff/pending). Every setup and hold miss is on the credit and
+acknowledge inputs: setup -19.0 ps at SS on 7 endpoints, hold -36.5 ps at
+FF in func (15 endpoints) and -31.8 ps at FF in shift (16), and -10 to -14
+ps at TT. Their window is narrower than their checks together need:
+sign-off's 5% derates on about 910 ps of clock latency at SS, at the
+budget's reference register and at the capture flop with no common-path
+credit between them, leave about 210 ps of data delay at SS for the 650
+ps budget against about 100 ps that hold needs at FF, and shift hold
+reads up to 20 ps worse than func; the repair rounds only trade the misses
+between the checks. A wider window needs less clock latency at the top
+or a hold delay that costs less at SS than cells do. The ingress beat
+registers lie 51.5 ps before the port registers' mean at SS and port 4's
+credit return register 54 to 63 ps after it at TT and FF (50 ps
+allowed), and 5 register clock pins exceed 60 ps of slew at TT (135.3 ps,
+port 0's granted_band[2]); why the fourth round left these was not read.
+Twelve pins exceed the 0.32 ns slew at SS: the scan-in chains 42 and 46
+run through BUFx12f buffers whose segment past partition u_band4 is
+routed on M3 for 179 um in the strip between that partition and the east
+core edge (0.478 and 0.387 ns), and ten placement buffers of crossbar
+ports 1 and 6 and the spine reach 0.32 to 0.36 ns. All of them stand in
+the rebuild's fourth trim report, and the ECO touched none of their nets.
+The project's flat timing fails with hold -15.0 ps at SS and -57.2 ps at
+FF in func. The top's own grid dropped VSS 2.41% in the functional peak at
+1.25 times on top-eco-4 (make ir-maps), 0.03 points over its 2.375%
+share, while every sum of the levels stayed within 3%; the maps were not
+run on the rebuilt top. The frozen top's own sign-off was not run on the
+rebuilt database. `make signoff` end to end from a clean
+checkout and release 1.0 were not run; one pass takes about fourteen hours
+by the stage times of top-route-10 and drain-idle-3 (the partition and
+the top's stages about eleven hours, the ECO an hour, and an hour of
+sign-off for each configuration).
 
-Known weaknesses: the rebuild of the frozen top from an empty build folder,
-on which the drain idle ECO will run, is not top-eco-4's database, which
-was built on stages made by older flows (make's -o): the rebuild read +19.9
-ps of setup after placement (top-route-9: +16.0 ps) and -108.2 ps of hold
-at FF after the tree (top-route-9: -42.8 ps), so its routed figures and
-the ECO's sign-off will differ from top-eco-4's. The ECO script routes
-only the five nets whose pins change; an earlier ECO round that did the
-same stopped in detailed routing on a pin of an untouched register
-(DRT-1231, top-route-4), and every later round rerouted every net. Every flow session before top-eco-4's third round read
-the port budgets from one reference register for both corners, 31.7 ps
-early at SS against sign-off's, so the repairs of top-route-9 and top-eco-3
-worked against input budgets easier than sign-off's; top-eco-4's final
-database was built from top-eco-3's databases (make's -o), and a rebuild
-from committed files would run every round with the corrected budgets and
-may differ. A session on the extraction times every net it changes
-without wire: clock edits in the func session (top-eco-4's third round)
-and the input and hold buffers of every round are judged that way, and
-the fourth round makes no clock edit for that reason. The first ECO round's func session times every net on
-global routes, which read setup 90 ps better than the extraction on
-top-route-9 (60 ps on top-route-8), so its repair falls short of what the
-routed top needs; the second round times on the extraction but its own
-new nets without wire, which cost 36 ps of setup on the inputs (top-eco-3);
-the trim stages make up setup on the extraction but nothing else. The
-final database of top-eco-3 was built from top-route-9's tree, route, ECO
-and trim databases (make's -o), since the tree stage's later change
-(aca12c9, the clone nets renamed in the tree stage instead of the trim
-stage) would have rebuilt them; a rebuild from committed files would
-time the first ECO round's shift session with those nets' wire and may
-differ. The drop maps of top-eco-3 and top-eco-4 reused the activity harness built for
-top-route-9 (make's timestamps; the testbench and RTL are unchanged since). A
-stage must not be edited while make runs it; the
-placer's result differs between machines on the same files (+8.2 ps in top-route-7,
--27.7 ps in top-route-6); mutants 30 (a landing buffer's occupied bits kept
-through reset) and 90 (a partition cutter's tile counter stepping while
-the cutter is idle) survive, and no test for either was found. A scratch
-lockstep run of the real and the mutated RTL (not committed), every output
-compared twice a nanosecond over the twelve bench runs and a scratch case
-that resets with every landing buffer held full (resets of 16, 3 and 2
-cycles), showed no output difference for either: mutant 30's occupied bits
-clear one cycle later than the real ones, within the reset, and mutant
-90 changes the partition's row tag only while its row valid is low, which
-nothing reads (Specification, section 2.4). Only a reset of one cycle,
-outside the specified 16, shows mutant 30 at the ports. Sign-off's
-equivalence proof did not decide either within its time limit, and a
-check inside the design is not open to the bench, so both stay listed as
-survivors; +test=barrier does
-not see a landing buffer that keeps its owed credits (the losses fall after
+Known weaknesses: the flow's shift sessions at the top (tree, repair
+rounds, trims) read the kit's clock gate arcs with their condition, so
+they time no register behind a clock gate in shift; sign-off's shift
+misses are all on the credit and acknowledge inputs, so no miss was
+traced to it. The rebuild reads worse than top-eco-4, which was built on
+older flows' databases (setup -19.0 against -13.6 ps, hold at FF -36.5
+against -20.6 ps). The ECO script's retry on DRT-1231, a pin without
+access point that stopped an earlier ECO round (top-route-4), has not
+been exercised, since no stop occurred. Sign-off's frozen check does not
+count fill and decap, so the fill that the ECO takes out and its final
+stage puts back is not compared. A session on the extraction times every
+net it changes without wire: clock edits in the func session (top-eco-4's
+third round) and the input and hold buffers of every round are judged
+that way, and the fourth round makes no clock edit for that reason. The
+first ECO round's func session times every net on global routes, which
+read setup 90 ps better than the extraction on top-route-9 (60 ps on
+top-route-8), so its repair falls short of what the routed top needs; the
+second round times on the extraction but its own new nets without wire,
+which cost 36 ps of setup on the inputs (top-eco-3); the trim stages make
+up setup on the extraction but nothing else. The second round of
+top-route-10 made setup worse (-101.0 ps after its trim) through a slew
+repair buffer at the far end of a 110 um net; why the repair put it there
+was not read. The drop maps of top-eco-3 and top-eco-4 reused the
+activity harness built for top-route-9 (make's timestamps; the testbench
+and RTL are unchanged since). A stage must not be edited while make runs
+it; the placer's result differs between machines on the same files (+8.2
+ps in top-route-7, -27.7 ps in top-route-6); mutants 30 (a landing
+buffer's occupied bits kept through reset) and 90 (a partition cutter's
+tile counter stepping while the cutter is idle) survive, and no test for
+either was found. A scratch lockstep run of the real and the mutated RTL
+(not committed), every output compared twice a nanosecond over the twelve
+bench runs and a scratch case that resets with every landing buffer held
+full (resets of 16, 3 and 2 cycles), showed no output difference for
+either: mutant 30's occupied bits clear one cycle later than the real
+ones, within the reset, and mutant 90 changes the partition's row tag
+only while its row valid is low, which nothing reads (Specification,
+section 2.4). Only a reset of one cycle, outside the specified 16, shows
+mutant 30 at the ports. Sign-off's equivalence proof did not decide
+either within its time limit, and a check inside the design is not open
+to the bench, so both stay listed as survivors; +test=barrier does not
+see a landing buffer that keeps its owed credits (the losses fall after
 its only held moments); +test=workload makes no link credit check, since
 its masks give no band a port of its own; the functional-peak activity
 comes from a run that writes a round every 32 cycles, not one a
-microsecond; the ECO's shift session frees scan_en for hold repair, so its
-shift setup figure is not sign-off's, which holds scan_en at 1; the
+microsecond; the ECO's shift session frees scan_en for hold repair, so
+its shift setup figure is not sign-off's, which holds scan_en at 1; the
 project's flat timing does the same in shift, and its shift setup figure
-(-3,954.9 ps at SS in top-route-9, scan_en at its 5 ns budget into the partitions' clock
-gate enables on another phase) is the script's, not the design's; the
+(-3,793.9 ps at SS in drain-idle-3, scan_en at its 5 ns budget into the
+partitions' clock gate enables on another phase) is the script's, not the
+design's; the flat script does not list its worst hold endpoints; the
 tree stage's shift step runs on one thread, since on fourteen the timer
-crashed there once. The tree stage's hold repair added 7,450 buffers in top-route-8
-against 524 in top-route-7 on nearly the same files (only the rows above
-the partitions differ), with setup 40.6 ps worse after the tree; the cause
-was not found.
+crashed there once. The tree stage's hold repair added 7,450 buffers in
+top-route-8 against 524 in top-route-7 on nearly the same files (only the
+rows above the partitions differ), with setup 40.6 ps worse after the
+tree; the cause was not found.
 
 ## Build and test
 
@@ -345,7 +350,7 @@ every result and is never committed.
 | `make scan-shift-band scan-shift-top scan-capture-top` | scan shift simulation of every chain, and one capture under func, on the routed netlists (Icarus), reading the chain order file |
 | `make ir-maps` | static drop maps of the functional peak and of full shift, with and without the stagger, at both levels (about an hour, outside CI) |
 | `make flat-timing-band flat-timing` | flat timing in sta, func and shift at SS and FF; at the top on one SPEF in which `flow/scripts/flat_spef.py` joins the top's and each partition copy's halves of every net at the partition pin |
-| `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level, one SDC for each mode and corner |
+| `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level, one SDC for each mode and corner, timed on copies of the kit's sequential libraries with the clock gates' enabled fall arc unconditioned (`build/handoff/libs`); the top from `build/wsl_top` unless `HANDOFF_TOP_DIR` names another folder, as `make eco-post-checks` does with the ECO's |
 | `make eco-bench` | the drain idle ECO's patched copy (`make eco-src`) and sign-off's lock, design, bench and faults on it |
 | `make eco-final` | the drain idle ECO on the frozen final database: gate change, legalization, the changed nets' wires destroyed and a detailed routing of the die from the other wires (about an hour), then fill and GDS (`eco-signoff` and `eco-post-checks` follow) |
 | `make band-density` | the partition's placed density map (2 um bins, the channel between the bank columns on its own), drawn as `doc/images/wsl_band_density.png` |
