@@ -100,7 +100,9 @@ bench, equiv, rtl, faults          pass (no faults check)      pass
 
 top-eco-4 is an older build of the frozen design (flow of d208f04 on
 top-eco-3's databases), so the difference between the columns is that of
-the rebuild (top-route-10), not of the ECO. Every setup and hold miss is
+the rebuild (top-route-10), not of the ECO: the frozen top's own
+sign-off on the rebuilt final database gives every figure of the right
+column (top-route-10, section 4). Every setup and hold miss is
 on the credit and acknowledge inputs (sign-off's endpoint slacks, ps):
 
 ==================  ==========  =========  =========  ==========  ==========

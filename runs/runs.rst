@@ -36,7 +36,7 @@ top-route-9          wsl_top   sign-off        -19.2       -0.31       -59.4    
 top-eco-3            wsl_top   sign-off        -36.0       -1.28       -28.1      0         0       12,499 um2    2e039e9
 top-eco-4            wsl_top   sign-off        -13.6       -0.021      -24.4      0         0       12,546 um2    d208f04
 drain-idle-1         wsl_top   bench           n/a         n/a         n/a        n/a       n/a     n/a           fc69ac1
-top-route-10         wsl_top   final, GDS      -19.0       -0.063      -36.5      0         0       12,331 um2    31db30b
+top-route-10         wsl_top   sign-off        -19.0       -0.063      -36.5      0         0       12,331 um2    31db30b
 drain-idle-2         wsl_top   ECO route       n/a         n/a         n/a        n/a       n/a     n/a           14c3d86
 drain-idle-3         wsl_top   sign-off        -19.0       -0.063      -36.5      0         0       12,331 um2    de0b91b
 ===================  ========  ==============  ==========  ==========  =========  ========  ======  ============  ========
@@ -135,7 +135,8 @@ from an empty build folder with the release recipe's steps; the partition
 signed off again with its old figures, and the top's figures are those of
 its fourth repair round's trim stage, on its own extraction (its stages
 differ from top-route-9's). Its final stage wrote the final database that
-the drain idle ECO starts from; the frozen top's own sign-off was not run.
+the drain idle ECO starts from, and the frozen top's own sign-off on it
+gives SIGNOFF OPEN with the same figures as the ECO's.
 
 drain-idle-2, recorded in ``drain-idle-2.rst``, tried the drain idle ECO's
 script on two of top-route-10's routed databases: the gate change and

@@ -23,18 +23,18 @@ wsl_top,bench_stream_end_ns,2968
 wsl_top,bench_stream_start_ns,1369
 wsl_top,bench_window_cycles,128
 wsl_top,bench_workload_window_cycles,160
-wsl_top,cell_area_um2,12545.6
+wsl_top,cell_area_um2,12331.4
 wsl_top,core_area_um2,222059
 wsl_top,die_area_um2,224031
 wsl_top,excepted_endpoints,10650
 wsl_top,exceptions,5
-wsl_top,hold_slack_ns,-0.024351
+wsl_top,hold_slack_ns,-0.036453
 wsl_top,period_ns,1
-wsl_top,power_mw,106.468
-wsl_top,setup_slack_ns,-0.013595
-wsl_top,synth_cells,60903
+wsl_top,power_mw,105.058
+wsl_top,setup_slack_ns,-0.018966
+wsl_top,synth_cells,60661
 wsl_top,timed_endpoints,49456
-wsl_top,wire_length_um,2.09163e+06
+wsl_top,wire_length_um,2.09871e+06
 wsl_top-drain_idle,bench_credit_row_cycles,3
 wsl_top-drain_idle,bench_cycles,2770
 wsl_top-drain_idle,bench_first_row_cycles,8

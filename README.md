@@ -40,8 +40,10 @@ the ECO ran on it (run drain-idle-3, router 0 violations). The ECO's whole
 sign-off (`signoff/wsl_top_drain_idle.toml`, on de0b91b) gives SIGNOFF
 OPEN: 27 checks pass, bench, faults, equivalence, the frozen check,
 routing, drc, lvs and ir among them, and slack, clocks and electrical are
-open (signoff/pending). The frozen top's own configuration (`signoff/wsl_top.toml`) was not
-run on the rebuilt database.
+open (signoff/pending). The frozen top's own configuration
+(`signoff/wsl_top.toml`, on de0b91b) gives SIGNOFF OPEN on the rebuilt
+final database with the same figures: 25 checks pass and the same three
+are open.
 
 Every setup and hold miss is on the credit and acknowledge inputs, whose
 window is narrower than their checks together need. The port registers'
@@ -82,7 +84,7 @@ estimates.
 | partition outline | 15,650 um2 | 15,614 um2 | top-route-7, 17b7f5b |
 | partition power, workload at TT | none (estimate) | 9.18 mW | top-route-7, 17b7f5b |
 | top outline | 227,800 um2 | 224,031 um2 (284.256 x 788.130 um) | drain-idle-3, de0b91b |
-| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,906 (59,636 by sign-off's count) | drain-idle-3, de0b91b |
+| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,661 (59,391 logic cells by sign-off's count); the ECO's synthesis of its patched copy 60,906 (59,636) | top-route-10's sign-off and drain-idle-3, de0b91b |
 | top rails: longest M2 rail stretch without a via stack (own check after the grid) | 10.8 um | 5.40 um on both rails (top-route-7's grid: 93.2 um on 4 rails, fails as it must) | top-route-10, 31db30b |
 | core clock at SS, top placed (estimate) | WNS >= -0.050 ns | +19.9 ps, TNS 0 | top-route-10, 31db30b |
 | top shift groups, flops | within 5% | 2,617 to 2,828 (within 4.5% of the mean 2,740; the one-hot select adds 296 flops) | top-route-10, 31db30b |
@@ -90,7 +92,7 @@ estimates.
 | top clock tree balance at SS (tree report); mean clk arrival at SS (sign-off) | none set | branch means 991.2 to 1,060.1 ps against a target of 1,031.4 ps; 909 ps | top-route-10, 31db30b; drain-idle-3 |
 | top routed: router DRC, overflow; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0, 0; -87.5 ps (TNS -6.2 ns), -99.1 ps | top-route-10, 31db30b |
 | top after each repair round's trim (its own extraction): setup WNS at SS, hold WNS at FF in func | >= 0 | +4.4 ps and -69.7 ps, -101.0 and -62.3, -5.7 and -57.9, -19.0 (TNS -0.063 ns) and -36.5; every round routed to 0 violations | top-route-10, 31db30b |
-| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, clocks, electrical (signoff/pending) | drain-idle-3, de0b91b |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, clocks, electrical (signoff/pending). The frozen configuration on the rebuilt database: SIGNOFF OPEN, 25 passed, the same figures | drain-idle-3 and top-route-10, de0b91b |
 | top setup and hold slack (sign-off) | >= 0 | setup -19.0 ps SS (7 endpoints, TNS -0.063 ns) in func; hold -10.3 ps TT (6), -36.5 ps FF (15) in func, -13.8 ps TT (11), -31.8 ps FF (16) in shift, SS passes in both; every miss on the credit and acknowledge inputs | drain-idle-3, de0b91b |
 | top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 135.3 ps on 5 of 10,962 pins (port 0's granted_band[2]); 51.5 ps at SS on 4 of 1,604 port registers (ingress beat registers early), 53.6 ps at TT and 63.0 ps at FF on 2 (port 4's credit return late) | drain-idle-3, de0b91b |
 | top slew (sign-off) | 0.32 ns | 12 pins over at SS, 7 at TT, 6 at FF (worst 0.478 ns, a scan-in chain's buffer after 179 um of M3); capacitance passes | drain-idle-3, de0b91b |
@@ -259,8 +261,7 @@ The project's flat timing fails with hold -15.0 ps at SS and -57.2 ps at
 FF in func. The top's own grid dropped VSS 2.41% in the functional peak at
 1.25 times on top-eco-4 (make ir-maps), 0.03 points over its 2.375%
 share, while every sum of the levels stayed within 3%; the maps were not
-run on the rebuilt top. The frozen top's own sign-off was not run on the
-rebuilt database. `make signoff` end to end from a clean
+run on the rebuilt top. `make signoff` end to end from a clean
 checkout and release 1.0 were not run; one pass takes about fourteen hours
 by the stage times of top-route-10 and drain-idle-3 (the partition and
 the top's stages about eleven hours, the ECO an hour, and an hour of
