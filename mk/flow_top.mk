@@ -50,8 +50,8 @@ $(TOP_BAND_VIEWS)/wsl_band_%.lib: $(TOP_BAND_ODB) $(TOP_BAND_SPEF) flow/scripts/
 # Synthesis
 # ============================================================================
 
-# The partition is a black box: its Liberty view where it exists, else its
-# ports from the RTL, so the netlist can be built before the partition
+# The partition is a black box with the ports of its RTL, so the netlist
+# can be built before the partition and does not depend on its views
 $(top_dir)/1_synth.v: $(TOP_RTL_FILES) $(TOP_BAND_RTL_FILES) flow/scripts/top_synth.tcl \
                       flow/scripts/synth.tcl $(top_config)
 	@mkdir -p $(top_log) $(top_dir)/reports

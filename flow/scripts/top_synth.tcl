@@ -6,24 +6,22 @@
 # Partition cell
 # ============================================================================
 
-# The Liberty view gives the cell once the partition is placed. Before that,
-# its ports come from its RTL, elaborated aside and emptied.
+# The partition's ports come from its RTL, elaborated aside and emptied,
+# whether or not its Liberty view exists: make does not list the view as an
+# input of this stage, and with the view the same RTL gives another netlist
+# (60,903 cells against 60,661)
 set band $::env(BAND_NAME)
 
-if {[file exists $::env(BAND_LIB_SLOW)]} {
-  yosys read_liberty -lib $::env(BAND_LIB_SLOW)
-} else {
-  yosys design -push
-  foreach lib [concat $::env(SLOW_LIBS) $::env(SRAM_LIB)] {
-    yosys read_liberty -lib -overwrite $lib
-  }
-  yosys read_slang --top $band {*}$::env(BAND_RTL_FILES)
-  yosys blackbox =$band
-  yosys design -stash band_ports
-  yosys design -pop
-  yosys design -copy-from band_ports =$band
-  yosys design -delete band_ports
+yosys design -push
+foreach lib [concat $::env(SLOW_LIBS) $::env(SRAM_LIB)] {
+  yosys read_liberty -lib -overwrite $lib
 }
+yosys read_slang --top $band {*}$::env(BAND_RTL_FILES)
+yosys blackbox =$band
+yosys design -stash band_ports
+yosys design -pop
+yosys design -copy-from band_ports =$band
+yosys design -delete band_ports
 
 # ============================================================================
 # Top level
