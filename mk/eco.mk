@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.mk: drain idle ECO on the routed top
+# eco.mk: drain idle ECO, with its timing edits, on the routed top
 # ----------------------------------------------------------------------------
 
 # The frozen RTL and bench stay as they are. The ECO's RTL and bench are
@@ -15,6 +15,11 @@ ECO_THREADS      := 8
 ECO_GATE_CELL    := AND4x1_ASAP7_75t_L
 ECO_GATE_NAME    := u_ingress/idle_ready_gate
 ECO_FILL_REACH_UM := 3
+# Delay buffer that the timing edits (eco/$(ECO_NAME)/timing.txt) add at an
+# input pin: at SS about 17.7 ps of setup for 8.8 ps of hold at FF, the
+# least setup for its hold of the kit's buffers in the frozen top's
+# sign-off paths
+ECO_INPUT_BUFFER := BUFx2_ASAP7_75t_SL
 # Nets whose wires are destroyed beside the changed ones, for a router that
 # stopped on them in an earlier attempt
 ECO_EXTRA_NETS   ?=
@@ -70,11 +75,11 @@ $(ECO_DIR)/1_synth.v: $(ECO_SRC)/design.json flow/scripts/top_synth.tcl flow/scr
 # Gate change and routing
 # ============================================================================
 
-$(ECO_DIR)/8_eco.odb: $(ECO_START) eco/$(ECO_NAME)/eco.py $(top_route_config)
+$(ECO_DIR)/8_eco.odb: $(ECO_START) eco/$(ECO_NAME)/eco.py eco/$(ECO_NAME)/timing.txt $(top_route_config)
 	@mkdir -p $(eco_log)
 	@echo "$@"; $(eco_run) STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp SPEF_OUTPUT=$(ECO_DIR)/8_eco.spef \
 	  ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_GATE_NAME=$(ECO_GATE_NAME) ECO_FILL_REACH_UM=$(ECO_FILL_REACH_UM) \
-	  ECO_EXTRA_NETS='$(ECO_EXTRA_NETS)' \
+	  ECO_INPUT_BUFFER=$(ECO_INPUT_BUFFER) ECO_EXTRA_NETS='$(ECO_EXTRA_NETS)' \
 	  openroad -python -exit -threads $(ECO_THREADS) eco/$(ECO_NAME)/eco.py \
 	  > $(eco_log)/8_eco.log 2>&1 || { grep -m 40 -E "ERROR|Error|^eco" $(eco_log)/8_eco.log; exit 1; }
 	@grep -E "^eco" $(eco_log)/8_eco.log
