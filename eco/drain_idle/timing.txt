@@ -35,15 +35,26 @@
 # a tree net of the same group clock (so the same shift phase), with
 # 40 to 60 um between buffers, and its input the hold buffers that the new
 # clock leaves room for. RVT buffers where setup needs the later SS edge.
+# Where a whole buffer is too much, an SLVT hold buffer becomes the slower
+# LVT one (3.5 ps more setup at SS for 2.1 ps of hold at TT, 1.2 ps at FF).
+# Port 5's credit_return, clocked earlier, shifts into its dec_valid
+# register, which stays on its leaf: a hold buffer on that scan net.
 chain clknet_3_0_1_group_clock\[2\]_regs BUFx12f_ASAP7_75t_R 140 85 BUFx12f_ASAP7_75t_R 155 50 BUFx12f_ASAP7_75t_R 175 18 BUFx12f_ASAP7_75t_R 200 4 -- u_crossbar/g_port\[5\].u_port/credit_return$_SDFF_PN0_ u_crossbar/g_port\[4\].u_port/credit_return$_SDFF_PN0_
-input dec_credit[4] -1
-chain clknet_3_0_1_group_clock\[2\]_regs BUFx12f_ASAP7_75t_L 115 80 BUFx12f_ASAP7_75t_L 95 42 BUFx12f_ASAP7_75t_L 75 6 -- u_crossbar/g_port\[1\].u_port/credit_return$_SDFF_PN0_
+input dec_credit[5] +1
+chain clknet_3_0_1_group_clock\[2\]_regs BUFx12f_ASAP7_75t_L 115 80 BUFx12f_ASAP7_75t_L 95 42 -- u_crossbar/g_port\[1\].u_port/credit_return$_SDFF_PN0_
 input dec_credit[1] -3
+resize input_hold_754069 BUFx2_ASAP7_75t_L
 chain clknet_0_clonenet_1_group_clock\[3\]_regs BUFx12f_ASAP7_75t_L 100 5 BUFx12f_ASAP7_75t_L 50 5 -- u_crossbar/g_port\[0\].u_port/credit_return$_SDFF_PN0_
+input dec_credit[0] -1
 chain clknet_0_clonenet_1_group_clock\[3\]_regs BUFx12f_ASAP7_75t_R 190 5 BUFx12f_ASAP7_75t_R 240 5 -- u_crossbar/g_port\[6\].u_port/credit_return$_SDFF_PN0_ u_crossbar/g_port\[7\].u_port/credit_return$_SDFF_PN0_
-# Port 7's shift hold at TT wants a few ps more than the chain gives: its
-# first hold buffer becomes the slower LVT one
-resize input_hold_2054561 BUFx2_ASAP7_75t_L
+input dec_credit[6] -1
+resize input_hold_1254553 BUFx2_ASAP7_75t_L
+input dec_credit[7] -1
+resize input_hold_1354554 BUFx2_ASAP7_75t_L
+resize input_hold_2354085 BUFx2_ASAP7_75t_L
+resize input_hold_1254074 BUFx2_ASAP7_75t_L
+resize input_hold_1252480 BUFx2_ASAP7_75t_L
+split net45292 180.0 2.5 BUFx2_ASAP7_75t_L u_crossbar/g_port\[5\].u_port/dec_valid$_SDFF_PN0_/SI
 #
 # ============================================================================
 # Other credit and acknowledge inputs
