@@ -72,7 +72,7 @@ The findings of the first review are listed in the following table.
      - serious
      - The SRAM Liberty charges 1.345 pJ on each clock edge, so 32 free-running macro clocks gave 86 mW and a top drop of about 3.0% against its 1.9% share.
      - Each macro clock is gated by its chip enable, bumps enter the drop analysis as pad footprints on M9, and the power estimate is in the Specification.
-     - signoff ir at both levels (top-route-9: top VDD 1.066%, VSS 1.430% at 105.5 mW), and the project's combined drop maps of both workloads (make ir-maps, top-route-9): every sum of the levels within 3% at 1.25 times, and the top's own share within 2.375% in both workloads (functional peak VDD 1.97%, VSS 2.37%; top-route-8 missed it at 3.20% and 3.83%). On top-eco-3 (the second repair round): sign-off ir VDD 1.087%, VSS 1.467% at 106.3 mW; every sum within 3%, but the top's own functional VSS share 2.40%, over its 2.375%. On top-eco-4 (the fourth repair round): sign-off ir VDD 1.091%, VSS 1.467% at 106.5 mW; every sum within 3%, the top's own functional VSS share 2.41%.
+     - signoff ir at both levels (top-route-9: top VDD 1.066%, VSS 1.430% at 105.5 mW), and the project's combined drop maps of both workloads (make ir-maps, top-route-9): every sum of the levels within 3% at 1.25 times, and the top's own share within 2.375% in both workloads (functional peak VDD 1.97%, VSS 2.37%; top-route-8 missed it at 3.20% and 3.83%). On top-eco-3 (the second repair round): sign-off ir VDD 1.087%, VSS 1.467% at 106.3 mW; every sum within 3%, but the top's own functional VSS share 2.40%, over its 2.375%. On top-eco-4 (the fourth repair round): sign-off ir VDD 1.091%, VSS 1.467% at 106.5 mW; every sum within 3%, the top's own functional VSS share 2.41%. On the drain idle ECO's layout (drain-idle-4): sign-off ir VDD 1.192%, VSS 1.299% at 105.2 mW; every sum within 3%, the top's own functional share VDD 2.00%, VSS 2.29%, within its 2.375%.
    * - R10
      - serious
      - With a multicast mask a port takes more than four rows a round, so 128 cycles a window could not hold, and with every row to every port the ports fall behind the round rate at C = 1.
@@ -394,4 +394,4 @@ copies of the frozen ones.
      - serious
      - With W = 2 and C = 1, CTRL.enable is cleared as the source presents a round's first beat. ``syn_ready`` was registered in run, so the beat is taken on the first edge of drain input, on which the ingress, with no round in progress and an empty capture register, counts as idle and the drain moves on. STATUS.idle then rises with that round's window never delivered or released, or while its beats are still taken, and the next run can deliver wrong rows or hang.
      - The ingress counts as busy while ``syn_ready`` is high, so the round completes and its window is delivered and released before the drain settles (Specification, section 8). The sequencer's other conditions were read in the RTL for the same hazard and not tested apart: windows settled, credits full and crossbar empty follow registered counts, and a window starts about 8 cycles after its round's last beat, inside the 16 cycles of drain settle.
-     - +test=framing of the ECO's testbench ends with a drain race sweep in both phases of ``syn_ready`` against ``s_axi_aclk``, which fails on the frozen RTL (STATUS.idle set while every port has acknowledged 2 of 3 windows) and passes on the patched copy. Sign-off's faults check of the ECO's configuration takes the mend out and requires that failure. A reviewer who did not write the change ran 1,100 directed and 13,000 random drains in an Icarus harness of the ingress, distributor, sequencer and window sequencer, outside the testbench (no error on the patched RTL, 7,781 on the frozen), and found the ECO script's gate change equal to the patch. The two faults found are mended: the testbench allowed first beats during any write of 0 to CTRL, not only where the block was enabled, and the Interface Specification's section 6 row gave every such round a window. Laid out on the rebuilt top's final database (run drain-idle-3): sign-off's bench, faults, equiv, rtl and frozen checks pass on it, and its verdict is SIGNOFF OPEN with the top's open slack, clocks and electrical items.
+     - +test=framing of the ECO's testbench ends with a drain race sweep in both phases of ``syn_ready`` against ``s_axi_aclk``, which fails on the frozen RTL (STATUS.idle set while every port has acknowledged 2 of 3 windows) and passes on the patched copy. Sign-off's faults check of the ECO's configuration takes the mend out and requires that failure. A reviewer who did not write the change ran 1,100 directed and 13,000 random drains in an Icarus harness of the ingress, distributor, sequencer and window sequencer, outside the testbench (no error on the patched RTL, 7,781 on the frozen), and found the ECO script's gate change equal to the patch. The two faults found are mended: the testbench allowed first beats during any write of 0 to CTRL, not only where the block was enabled, and the Interface Specification's section 6 row gave every such round a window. Laid out on the rebuilt top's final database with the ECO's timing edits (run drain-idle-4): sign-off's bench, faults, equiv, rtl and frozen checks pass on it, and its verdict is SIGNOFF OPEN with the top's open slack and clocks items.

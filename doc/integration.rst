@@ -64,7 +64,7 @@ Timing at a corner reads that corner's file, as sign-off does. Each of
 the twelve files names the reference register that sign-off names at its
 mode and corner, and the top's six, read back with the hand-off's netlist
 and SPEF and 5% derates, give sign-off's setup and hold figures in both
-modes at every corner (run drain-idle-3).
+modes at every corner (run drain-idle-4).
 
 The kit's clock gates carry a condition, ``(ENA) + (!ENA * SE)``, on
 their CLK to GCLK fall arc. With scan_en set by case analysis in shift,
@@ -192,14 +192,14 @@ The following table gives the power and static drop of the two workloads.
 ==========================================  ===========================  =================================  ==================
 workload                                    power                        static drop                        source
 ==========================================  ===========================  =================================  ==================
-functional peak (every partition reading    106.5 mW at TT, of which     sign-off: VDD 1.09%, VSS 1.47%     sign-off's power
-windows, every port streaming with          73.5 mW in the macros and    at that power (top share 1.9%);    and drop checks;
-multicast, a round being written)           9.6 mW in the clocks         own maps at 1.25 times, sum of     make ir-maps;
-                                                                         levels: VDD 1.19%, VSS 1.44%       top-eco-4
-full shift of every chain at 50% toggle,    67.0 to 72.3 mW at 1.25      own maps at 1.25 times, sum of     make ir-maps;
-with the stagger applied                    times in each phase's        levels: VDD 1.06%, VSS 1.26%;      top-eco-4
-                                            2.5 ns window (154.1 mW      top's own VSS 1.10% with the
-                                            without the stagger)         stagger, 1.81% without
+functional peak (every partition reading    105.2 mW at TT (top-eco-4:   sign-off: VDD 1.19%, VSS 1.30%     sign-off's power
+windows, every port streaming with          106.5 mW, of which 73.5 mW   at that power (top share 1.9%);    and drop checks;
+multicast, a round being written)           in the macros and 9.6 mW     own maps at 1.25 times, sum of     make ir-maps;
+                                            in the clocks)               levels: VDD 1.19%, VSS 1.43%       drain-idle-4
+full shift of every chain at 50% toggle,    66.9 to 72.4 mW at 1.25      own maps at 1.25 times, sum of     make ir-maps;
+with the stagger applied                    times in each phase's        levels: VDD 1.06%, VSS 1.26%;      drain-idle-4
+                                            2.5 ns window (153.9 mW      top's own VSS 1.15% with the
+                                            without the stagger)         stagger, 1.90% without
 ==========================================  ===========================  =================================  ==================
 
 The functional peak is 0.47 W/mm2 over the die. The limit is 3% of each rail
@@ -207,11 +207,12 @@ at 1.25 times the worse workload, shared as 2.4% in the top and 0.6% in a
 partition at that scale (Fergusonite-WSL Specification, section 9.2).
 
 The functional peak is the worse workload, as the specification expects:
-at 1.25 times its power the top's own grid drops VDD 2.15% and VSS 2.41%
-(make ir-maps, top-eco-4; top-eco-3: 2.15% and 2.40%): VSS exceeds the
-top's 2.375% share by 0.03 points (top-route-9, before the second repair
-round's clock buffer copies and hold buffers: VDD 1.97%, VSS 2.37%), while
-every sum of the two levels stays within 3%.
+at 1.25 times its power the top's own grid drops VDD 2.00% and VSS 2.29%
+(make ir-maps, drain-idle-4), within the top's 2.375% share, and every sum
+of the two levels stays within 3%. Earlier builds of the frozen design
+read VDD 2.15% and VSS 2.41% (top-eco-4) and VDD 1.97% and VSS 2.37%
+(top-route-9); the rebuilt frozen top (top-route-10) was not mapped on its
+own.
 The shift workload's power is given per 2.5 ns window of a phase, in which
 that phase's cells draw their whole shift-cycle energy and the others
 their average (make ir-maps).

@@ -39,6 +39,9 @@ drain-idle-1         wsl_top   bench           n/a         n/a         n/a      
 top-route-10         wsl_top   sign-off        -19.0       -0.063      -36.5      0         0       12,331 um2    31db30b
 drain-idle-2         wsl_top   ECO route       n/a         n/a         n/a        n/a       n/a     n/a           14c3d86
 drain-idle-3         wsl_top   sign-off        -19.0       -0.063      -36.5      0         0       12,331 um2    de0b91b
+drain-idle-4 trial1  wsl_top   ECO route       -23.8       n/a         -44.1      0         0       n/a           none
+drain-idle-4 trial2  wsl_top   ECO route       -25.9       n/a         -31.5      0         0       n/a           none
+drain-idle-4         wsl_top   sign-off        -15.2       -0.129      -23.5      0         0       12,335 um2    e4ad0f2
 ===================  ========  ==============  ==========  ==========  =========  ========  ======  ============  ========
 
 band-place-1 used SLAB_FIFO_DEPTH 8 (8,525 placed cells) and band-place-2
@@ -151,3 +154,12 @@ credit and acknowledge inputs' slack, port register skew, clock pin slew
 and 12 slew pins open. Its figures are sign-off's, hold being the worst at
 FF in func. The hand-off views of both levels were written from its final
 database.
+
+drain-idle-4, recorded in ``drain-idle-4.rst``, found why the rebuilt
+frozen top missed more than top-eco-4 (top synthesis read the partition's
+view where it existed, so the rebuild's netlist differed; the rebuild's
+credit capture registers hang at the end of 70 to 110 um clock wires) and
+laid out the drain idle ECO again with timing edits of its own: two
+trials, routed and read back with the hand-off SDC files (their figures in
+the table are those read-backs, not sign-off's), and the third set, whose
+figures are sign-off's, hold being the worst at FF in shift.

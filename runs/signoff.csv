@@ -43,15 +43,15 @@ wsl_top-drain_idle,bench_stream_end_ns,2968
 wsl_top-drain_idle,bench_stream_start_ns,1369
 wsl_top-drain_idle,bench_window_cycles,128
 wsl_top-drain_idle,bench_workload_window_cycles,160
-wsl_top-drain_idle,cell_area_um2,12331.4
+wsl_top-drain_idle,cell_area_um2,12335.2
 wsl_top-drain_idle,core_area_um2,222059
 wsl_top-drain_idle,die_area_um2,224031
 wsl_top-drain_idle,excepted_endpoints,10650
 wsl_top-drain_idle,exceptions,5
-wsl_top-drain_idle,hold_slack_ns,-0.036453
+wsl_top-drain_idle,hold_slack_ns,-0.023492
 wsl_top-drain_idle,period_ns,1
-wsl_top-drain_idle,power_mw,105.061
-wsl_top-drain_idle,setup_slack_ns,-0.018966
-wsl_top-drain_idle,synth_cells,60906
+wsl_top-drain_idle,power_mw,105.15
+wsl_top-drain_idle,setup_slack_ns,-0.015156
+wsl_top-drain_idle,synth_cells,60664
 wsl_top-drain_idle,timed_endpoints,49456
-wsl_top-drain_idle,wire_length_um,2.09871e+06
+wsl_top-drain_idle,wire_length_um,2.09927e+06

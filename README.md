@@ -13,7 +13,7 @@ under credit flow control. It is built in ASAP7 at 1.0 GHz as one top level,
 The partition after placement (run band-place-2): history banks grey on the
 outer edge, slab FIFO orange, cutter green, history registers purple, address
 generator red; ports on the spine edge to the west. The top after routing
-(run drain-idle-3, drawn from the drain idle ECO's final database by
+(run drain-idle-4, drawn from the drain idle ECO's final database by
 `flow/scripts/picture.py`):
 partitions grey, the crossbar's ports and landing buffers the dense column
 in the lower spine, the AXI registers under their pins in the north-west
@@ -30,82 +30,109 @@ edge of a drain was lost to the drain, and the next run could deliver
 wrong rows. The ECO's RTL and testbench are patches in `eco/drain_idle`,
 which make applies to a copy (`make eco-src`); its testbench's drain race
 fails on the frozen RTL and passes on the copy. Its layout is the frozen
-final database with the ingress idle gate replaced and that gate's five
-nets routed again (`eco/drain_idle/eco.py`, `make eco-final`).
+final database with the ingress idle gate replaced and with the timing
+edits of `eco/drain_idle/timing.txt`: the credit inputs' capture
+registers of ports 0, 1, 4, 5, 6 and 7, which the frozen top clocks at the
+end of 70 to 110 um wires along the south edge, get buffer chains of their
+own; each credit and acknowledge input gets the hold buffers that its
+window then allows; buffers half way on the nets over the slew limit and
+a leaf buffer for port 0's granted_band registers; 67 nets routed again
+(`eco/drain_idle/eco.py`, `make eco-final`).
 
 The frozen final database was rebuilt from an empty build folder with the
 committed files of 31db30b (run top-route-10: about eleven hours of runs
-for the top, four repair rounds each with a full detailed routing), and
-the ECO ran on it (run drain-idle-3, router 0 violations). The ECO's whole
-sign-off (`signoff/wsl_top_drain_idle.toml`, on de0b91b) gives SIGNOFF
-OPEN: 27 checks pass, bench, faults, equivalence, the frozen check,
-routing, drc, lvs and ir among them, and slack, clocks and electrical are
-open (signoff/pending). The frozen top's own configuration
-(`signoff/wsl_top.toml`, on de0b91b) gives SIGNOFF OPEN on the rebuilt
-final database with the same figures: 25 checks pass and the same three
-are open.
+for the top, four repair rounds each with a full detailed routing). It
+reads worse than top-eco-4, the earlier build whose figures the project
+had stated, and run drain-idle-4 found two causes: top synthesis read the
+partition's Liberty view where it existed, and make did not list the view
+as an input, so the rebuild's stages started from another netlist (60,661
+cells, made before the views, against top-eco-4's 60,903); and the
+rebuild's third round left those credit registers on relays and long
+leaves whose wire makes them 40 to 60 ps late at FF against sign-off's
+budget reference while on time at SS, a window that no data path delay
+meets, where every one of its setup and hold misses lies. Top synthesis
+now always takes the partition's ports from its RTL, which gives the
+frozen netlist byte for byte (c52f0a0), and the ECO mends the clocks.
 
-Every setup and hold miss is on the credit and acknowledge inputs, whose
-window is narrower than their checks together need. The port registers'
-skew misses 50 ps by 1.5 to 13 ps at each corner, five register clock
-pins exceed 60 ps of slew at TT, and twelve pins exceed the 0.32 ns slew
-at SS, the worst two on two scan-in chains routed on M3 along the east
-core edge.
+The ECO's whole sign-off (`signoff/wsl_top_drain_idle.toml`, on d178c6b,
+whose ECO files are e4ad0f2's) gives SIGNOFF OPEN: 28 checks pass, bench, faults, equivalence, the
+frozen check, routing, drc, lvs, ir and electrical among them; slack and
+clocks are open (signoff/pending). Against the figures stated before the
+ECO (top-eco-4), every hold figure, the slew and the register clock pin
+slew now meet them; setup at SS misses by 1.6 ps (port 7's credit input)
+and the port register skew at FF by 22 ps (port 5's dec_valid register,
+left on the relay leaf that the ECO took port 4's credit register off;
+moving it onto the chain is the next edit, not laid out).
+The frozen top's own configuration (`signoff/wsl_top.toml`, on de0b91b,
+top-route-10) gives SIGNOFF OPEN with 25 checks passing and slack, clocks
+and electrical open.
+
+| item (sign-off unless named) | limit | stated before the ECO (top-eco-4) | frozen top (top-route-10) | drain idle ECO (drain-idle-4) |
+|---|---|---|---|---|
+| setup, func, SS | >= 0 | -13.6 ps, 2 endpoints | -19.0 ps, 7 | -15.2 ps, 16 (misses the stated figure) |
+| hold, func, TT | >= 0 | -4.6 ps, 6 | -10.3 ps, 6 | -1.8 ps, 2 |
+| hold, func, FF | >= 0 | -20.6 ps, 9 | -36.5 ps, 15 | -18.7 ps, 15 |
+| hold, shift, TT | >= 0 | -3.5 ps, 8 | -13.8 ps, 11 | -1.5 ps, 4 |
+| hold, shift, FF | >= 0 | -24.4 ps, 12 | -31.8 ps, 16 | -23.5 ps, 13 |
+| port register skew, FF | 50 ps | 53.1 ps, 2 registers | 63.0 ps, 2 | 75.1 ps, 1 (misses the stated figure) |
+| register clock pin slew, TT | 60 ps | 93.6 ps, 4 pins | 135.3 ps, 5 | 66.0 ps, 2 |
+| slew | 0.32 ns | 3 pins at SS (0.341 ns); TT, FF pass | 12 at SS, 7 TT, 6 FF (0.478 ns) | passes |
+| project's flat timing, hold, func, FF | >= 0 | -50.4 ps | -57.2 ps (drain-idle-3) | -39.2 ps |
+| project's drop maps, top's own grid, func at 1.25 times | 2.375% | VDD 2.15%, VSS 2.41% | not run | VDD 2.00%, VSS 2.29% |
 
 The hand-off views of both levels are written from the ECO's final
-database and the partition's (`make eco-post-checks` on 1d38f88, which
-runs `make handoff` on the ECO's folder, and the twelve SDC files again
-with `make handoff-band handoff-top` on 28f6c70). The constraints are written one mode
-and one corner a file, in a session of that corner, and every one of the
+database and the partition's (`make eco-post-checks` on e4ad0f2, which
+runs `make handoff` on the ECO's folder). The constraints are written one
+mode and one corner a file, in a session of that corner, and each of the
 twelve files names the reference register that sign-off names at its
-mode and corner. The top's six, read back with the hand-off netlist and
+mode and corner; the top's six, read back with the hand-off netlist and
 SPEF, give sign-off's setup and hold figures to 0.01 ps in both modes at
-every corner (drain-idle-3, on 28f6c70). The shift files needed the kit's
-clock gate arcs read as sign-off reads them (integration notes, section 1).
+every corner (drain-idle-4). The shift files need the kit's clock gate
+arcs read as sign-off reads them (integration notes, section 1).
 
 The following table gives the targets against the figures of
-drain-idle-3 (its sign-off on de0b91b and its post-checks on 1d38f88)
-and of top-route-10 (the frozen design's stages, flow of 31db30b) unless a
-row names another run. Figures after placement rest on estimated
+drain-idle-4 (its sign-off, post-checks and drop maps on e4ad0f2 and
+d178c6b) and of top-route-10 (the frozen design's stages, flow of
+31db30b) unless a row names another run. Figures after placement rest on estimated
 parasitics, ideal clocks and the partition's abstract, so they are
 estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| every round taken as a drain begins is delivered and released before STATUS.idle (design review D13) | every case | PASS, 12 bench runs, the drain race of +test=framing over 16 cases in both phases of `syn_ready`; the frozen RTL fails it, as the fault check of the ECO's configuration requires | drain-idle-3 sign-off (bench and faults), de0b91b; first run drain-idle-1, fc69ac1 |
-| drain idle ECO laid out and signed off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, clocks, electrical. 1 cell added, 1 removed, 5 nets rerouted, 0 router violations; frozen check passes (ports, pins, pin order, outline, clock tree, placement unchanged) | drain-idle-3, de0b91b |
-| hand-off SDC, one per mode and corner | each corner's own reference, as sign-off's | all twelve name sign-off's reference registers; the top's six read back to sign-off's setup and hold within 0.01 ps | drain-idle-3, 28f6c70 |
-| window throughput | 128 cycles | 128 | drain-idle-3 sign-off (bench), de0b91b |
-| first row after window start | 12 cycles | 8 | drain-idle-3 sign-off (bench), de0b91b |
-| credit to next row | 4 cycles | 3 | drain-idle-3 sign-off (bench), de0b91b |
+| every round taken as a drain begins is delivered and released before STATUS.idle (design review D13) | every case | PASS, 12 bench runs, the drain race of +test=framing over 16 cases in both phases of `syn_ready`; the frozen RTL fails it, as the fault check of the ECO's configuration requires | drain-idle-4 sign-off (bench and faults), d178c6b; first run drain-idle-1, fc69ac1 |
+| drain idle ECO laid out and signed off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack, clocks. The gate change and the timing edits: 34 cells added or resized, 7 removed, 67 nets rerouted, 0 router violations; frozen check passes with its listed exceptions (20 clock tree and 8 placement changes) | drain-idle-4, d178c6b |
+| hand-off SDC, one per mode and corner | each corner's own reference, as sign-off's | the top's six, written from this run's final database, name sign-off's reference registers at every mode and corner and read back to sign-off's setup and hold within 0.01 ps | drain-idle-4, e4ad0f2 |
+| window throughput | 128 cycles | 128 | drain-idle-4 sign-off (bench), d178c6b |
+| first row after window start | 12 cycles | 8 | drain-idle-4 sign-off (bench), d178c6b |
+| credit to next row | 4 cycles | 3 | drain-idle-4 sign-off (bench), d178c6b |
 | partition sign-off, whole | SIGNOFF PASS | PASS (29 checks, the rest not applicable); setup +193.6 ps, hold +0.6 ps | top-route-10's partition, on 7cf47bd (files of 31db30b) |
-| partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; setup +193.6 ps at SS, hold +0.6 ps at FF | drain-idle-3 post-checks, 1d38f88 |
+| partition flat timing (own script), func and shift at SS and FF | >= 0 | PASS; setup +193.6 ps at SS, hold +0.6 ps at FF | drain-idle-4 post-checks, e4ad0f2 |
 | partition cells, synthesized | 14,000 setting, 21,000 ceiling | 9,958 | top-route-7, 17b7f5b |
 | partition outline | 15,650 um2 | 15,614 um2 | top-route-7, 17b7f5b |
 | partition power, workload at TT | none (estimate) | 9.18 mW | top-route-7, 17b7f5b |
-| top outline | 227,800 um2 | 224,031 um2 (284.256 x 788.130 um) | drain-idle-3, de0b91b |
-| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,661 (59,391 logic cells by sign-off's count); the ECO's synthesis of its patched copy 60,906 (59,636) | top-route-10's sign-off and drain-idle-3, de0b91b |
+| top outline | 227,800 um2 | 224,031 um2 (284.256 x 788.130 um) | drain-idle-4, d178c6b |
+| top cells, synthesized | 70,000 setting, 105,000 ceiling | 60,661 (59,391 logic cells by sign-off's count), the same with the partition's view present; the ECO's synthesis of its patched copy 60,664 (59,394) | top-route-10's sign-off, de0b91b; drain-idle-4, d178c6b |
 | top rails: longest M2 rail stretch without a via stack (own check after the grid) | 10.8 um | 5.40 um on both rails (top-route-7's grid: 93.2 um on 4 rails, fails as it must) | top-route-10, 31db30b |
 | core clock at SS, top placed (estimate) | WNS >= -0.050 ns | +19.9 ps, TNS 0 | top-route-10, 31db30b |
 | top shift groups, flops | within 5% | 2,617 to 2,828 (within 4.5% of the mean 2,740; the one-hot select adds 296 flops) | top-route-10, 31db30b |
 | top after the tree: setup WNS at SS, hold WNS at SS and FF in func (estimate) | >= 0 | +8.8 ps, -95.4 ps, -108.2 ps | top-route-10, 31db30b |
-| top clock tree balance at SS (tree report); mean clk arrival at SS (sign-off) | none set | branch means 991.2 to 1,060.1 ps against a target of 1,031.4 ps; 909 ps | top-route-10, 31db30b; drain-idle-3 |
+| top clock tree balance at SS (tree report); mean clk arrival at SS (sign-off) | none set | branch means 991.2 to 1,060.1 ps against a target of 1,031.4 ps; 909 ps | top-route-10, 31db30b; drain-idle-4 |
 | top routed: router DRC, overflow; setup WNS at SS, hold WNS at FF (route stage's extraction) | 0; >= 0 | 0, 0; -87.5 ps (TNS -6.2 ns), -99.1 ps | top-route-10, 31db30b |
 | top after each repair round's trim (its own extraction): setup WNS at SS, hold WNS at FF in func | >= 0 | +4.4 ps and -69.7 ps, -101.0 and -62.3, -5.7 and -57.9, -19.0 (TNS -0.063 ns) and -36.5; every round routed to 0 violations | top-route-10, 31db30b |
-| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open slack, clocks, electrical (signoff/pending). The frozen configuration on the rebuilt database: SIGNOFF OPEN, 25 passed, the same figures | drain-idle-3 and top-route-10, de0b91b |
-| top setup and hold slack (sign-off) | >= 0 | setup -19.0 ps SS (7 endpoints, TNS -0.063 ns) in func; hold -10.3 ps TT (6), -36.5 ps FF (15) in func, -13.8 ps TT (11), -31.8 ps FF (16) in shift, SS passes in both; every miss on the credit and acknowledge inputs | drain-idle-3, de0b91b |
-| top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 135.3 ps on 5 of 10,962 pins (port 0's granted_band[2]); 51.5 ps at SS on 4 of 1,604 port registers (ingress beat registers early), 53.6 ps at TT and 63.0 ps at FF on 2 (port 4's credit return late) | drain-idle-3, de0b91b |
-| top slew (sign-off) | 0.32 ns | 12 pins over at SS, 7 at TT, 6 at FF (worst 0.478 ns, a scan-in chain's buffer after 179 um of M3); capacitance passes | drain-idle-3, de0b91b |
-| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.186%, VSS 1.293% at 105.1 mW | drain-idle-3, de0b91b |
-| top routing, lvs, parasitics (sign-off) | 0 open nets, 0 violations | PASS: 0 of 88,514 nets open, 0 violations, 0 shorts; lvs and parasitics PASS | drain-idle-3, de0b91b |
-| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (337,195 markers in 17 rules that stock blocks break) | drain-idle-3, de0b91b |
-| top scan shift and capture simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | drain-idle-3 post-checks, 1d38f88 |
-| top flat timing (own script), func and shift | >= 0 | FAIL. func: setup +0.9 ps, hold -15.0 ps SS (13 endpoints), -57.2 ps FF (16); shift: hold -10.7 ps SS (3), -55.7 ps FF (16) (its setup figure is the script's, see the weaknesses) | drain-idle-3 post-checks, 1d38f88 |
-| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | drain-idle-3, de0b91b |
-| coverage, lines and branches | 90% | 99.6%, 98.2% | drain-idle-3, de0b91b |
-| static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | VDD 1.19%, VSS 1.44% func; 1.06%, 1.26% shift with the stagger; not run on the rebuilt top | top-eco-4 (make ir-maps on d208f04) |
-| static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | FAIL on VSS: VDD 2.15%, VSS 2.41%; not run on the rebuilt top | top-eco-4 (make ir-maps on d208f04) |
-| static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | VSS 1.10% with, 1.81% without (VDD 0.96%, 1.77%); not run on the rebuilt top | top-eco-4 (make ir-maps on d208f04) |
+| top sign-off, whole, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open slack, clocks (signoff/pending). The frozen configuration on its own database: SIGNOFF OPEN, 25 passed; open slack, clocks, electrical | drain-idle-4, d178c6b; top-route-10, de0b91b |
+| top setup and hold slack (sign-off) | >= 0; stated before the ECO: setup -13.6 ps, hold -4.6 and -20.6 ps in func, -3.5 and -24.4 ps in shift | setup -15.2 ps SS (16 endpoints, TNS -0.129 ns) in func; hold -1.8 ps TT (2), -18.7 ps FF (15) in func, -1.5 ps TT (4), -23.5 ps FF (13) in shift, SS passes in both; every miss on the credit and acknowledge inputs (drain-idle-3: -19.0, -10.3, -36.5, -13.8, -31.8 ps) | drain-idle-4, d178c6b |
+| top clock pin slew at TT; port register skew (sign-off) | 60 ps; 50 ps | 66.0 ps on 2 of 10,962 pins (port 6's landing entries); 51.4 ps at SS on 4 of 1,604 port registers (ingress beat registers early), 64.4 ps at TT and 75.1 ps at FF on 1 (port 5's dec_valid late) (drain-idle-3: 135.3 ps on 5 pins; 51.5, 53.6, 63.0 ps) | drain-idle-4, d178c6b |
+| top slew (sign-off) | 0.32 ns | PASS at every corner in both modes; capacitance passes (drain-idle-3: 12 pins over at SS, worst 0.478 ns) | drain-idle-4, d178c6b |
+| top static drop (sign-off ir, bumps as pad footprints on M9) | 1.9% | PASS: VDD 1.192%, VSS 1.299% at 105.2 mW | drain-idle-4, d178c6b |
+| top routing, lvs, parasitics (sign-off) | 0 open nets, 0 violations | PASS: 0 of 88,534 nets open, 0 violations, 0 shorts; lvs and parasitics PASS | drain-idle-4, d178c6b |
+| top drc (the flow's deck, 459 of 2,291 windows) | no marker outside the stock rules | PASS (337,305 markers in 17 rules that stock blocks break) | drain-idle-4, d178c6b |
+| top scan shift and capture simulation on the routed netlist | every chain | 48 of 48 chains; the capture step passes (39,986 flops matched, 2,048 bank data bits unknown) | drain-idle-4 post-checks, e4ad0f2 |
+| top flat timing (own script), func and shift | >= 0; stated before the ECO: hold -50.4 ps at FF in func | FAIL. func: setup +3.1 ps, hold -7.5 ps SS (2 endpoints), -39.2 ps FF (16); shift: hold -10.6 ps SS (3), -37.6 ps FF (16) (its setup figure is the script's, see the weaknesses) | drain-idle-4 post-checks, e4ad0f2 |
+| mutants caught | 85% and 70% | 29 of 30, 19 of 20 (survivors 30 and 90, see the weaknesses) | drain-idle-4, d178c6b |
+| coverage, lines and branches | 90% | 99.6%, 98.2% | drain-idle-4, d178c6b |
+| static drop, sum of levels at 1.25 times, func and shift (own maps) | 3% | PASS: VDD 1.19%, VSS 1.43% func; 1.06%, 1.26% shift with the stagger | drain-idle-4 (make ir-maps on e4ad0f2) |
+| static drop, top's own grid, func at 1.25 times (own maps) | 2.375% (top's share) | PASS: VDD 2.00%, VSS 2.29% (top-eco-4: 2.15%, 2.41%) | drain-idle-4 (make ir-maps on e4ad0f2) |
+| static drop, top's own grid, shift at 1.25 times, with and without the stagger (own maps) | 2.375% | PASS: VSS 1.15% with, 1.90% without (VDD 0.94%, 1.69%) | drain-idle-4 (make ir-maps on e4ad0f2) |
 
 The figures of the frozen design's earlier build, top-eco-4 (built on
 older flows' databases with make's -o, and signed off OPEN with 26
@@ -206,14 +233,17 @@ present design.
 </details>
 
 Closed: the drain idle ECO (design review D13), with its RTL and
-testbench patches, its layout on the rebuilt frozen top, its whole
-sign-off run, in which bench, faults, equivalence, the frozen check and
-every layout check but electrical pass, and the hand-off views written
-from it; the hand-off constraints one mode and one corner a file, each
-naming sign-off's reference register and reading back to sign-off's
-figures; the frozen design rebuilt from an empty build folder with the
-committed files (top-route-10: the partition signed off again with its
-old figures, the top routed to 0 violations in every round);
+testbench patches, its layout on the rebuilt frozen top with the timing
+edits that mend the credit inputs' clocks, its whole sign-off run, in
+which bench, faults, equivalence, the frozen check and every layout,
+electrical and deck check pass, and the hand-off views written from it;
+the top synthesis no longer depending on the order of the build; the
+slew limit and, against the figures stated before the ECO, every hold
+figure and the register clock pin slew of the top; the hand-off
+constraints one mode and one corner a file, each naming sign-off's
+reference register; the frozen design rebuilt from an empty build folder
+with the committed files (top-route-10: the partition signed off again
+with its old figures, the top routed to 0 violations in every round);
 specification, interface and review table (with the sign-off findings and
 their review); Murphi models of the release protocol and the crossbar
 pipeline on the new loop; reference model, golden vectors; the RTL of both
@@ -229,51 +259,50 @@ shift and capture simulations reading it; `make handoff` for both levels;
 the integration notes; CI. On earlier builds of the same RTL (top-route-8
 to top-eco-4): every net routed after the ECO, the rails above the
 partitions with their own check, the shift constraints (constrained,
-exceptions and sdc pass), the drop maps of both workloads at both levels
-(every sum within 3%), the placed density map of the partition, the trim
-stage's timing equal to sign-off's, the tree builder's latency target,
-the one-hot row select, and the flow's port budgets at each corner's own
-reference.
+exceptions and sdc pass), the placed density map of the partition, the
+trim stage's timing equal to sign-off's, the tree builder's latency
+target, the one-hot row select, and the flow's port budgets at each
+corner's own reference.
 
-Open: the top's sign-off (drain-idle-3: slack, clocks and electrical;
+Open: the top's sign-off (drain-idle-4: slack and clocks;
 signoff/pending). Every setup and hold miss is on the credit and
-acknowledge inputs: setup -19.0 ps at SS on 7 endpoints, hold -36.5 ps at
-FF in func (15 endpoints) and -31.8 ps at FF in shift (16), and -10 to -14
-ps at TT. Their window is narrower than their checks together need:
-sign-off's 5% derates on about 910 ps of clock latency at SS, at the
-budget's reference register and at the capture flop with no common-path
-credit between them, leave about 210 ps of data delay at SS for the 650
-ps budget against about 100 ps that hold needs at FF, and shift hold
-reads up to 20 ps worse than func; the repair rounds only trade the misses
-between the checks. A wider window needs less clock latency at the top
-or a hold delay that costs less at SS than cells do. The ingress beat
-registers lie 51.5 ps before the port registers' mean at SS and port 4's
-credit return register 54 to 63 ps after it at TT and FF (50 ps
-allowed), and 5 register clock pins exceed 60 ps of slew at TT (135.3 ps,
-port 0's granted_band[2]); why the fourth round left these was not read.
-Twelve pins exceed the 0.32 ns slew at SS: the scan-in chains 42 and 46
-run through BUFx12f buffers whose segment past partition u_band4 is
-routed on M3 for 179 um in the strip between that partition and the east
-core edge (0.478 and 0.387 ns), and ten placement buffers of crossbar
-ports 1 and 6 and the spine reach 0.32 to 0.36 ns. All of them stand in
-the rebuild's fourth trim report, and the ECO touched none of their nets.
-The project's flat timing fails with hold -15.0 ps at SS and -57.2 ps at
-FF in func. The top's own grid dropped VSS 2.41% in the functional peak at
-1.25 times on top-eco-4 (make ir-maps), 0.03 points over its 2.375%
-share, while every sum of the levels stayed within 3%; the maps were not
-run on the rebuilt top. `make signoff` end to end from a clean
-checkout and release 1.0 were not run; one pass takes about fourteen hours
-by the stage times of top-route-10 and drain-idle-3 (the partition and
-the top's stages about eleven hours, the ECO an hour, and an hour of
+acknowledge inputs: setup -15.2 ps at SS on 16 endpoints, hold -1.8 ps at
+TT and -18.7 ps at FF in func, -1.5 ps at TT and -23.5 ps at FF in shift.
+Sign-off's 5% derates on about 900 ps of clock latency, at the budget's
+reference register and at the capture flop with no common-path credit
+between them, leave each of these inputs a window of a few ps for setup
+at SS and hold at FF and TT in both modes together; the ECO's buffers put
+every input within the figures stated before it but port 7's credit,
+whose setup misses that figure (-13.6 ps) by 1.6 ps, since each buffer
+step left costs its shift hold at TT more than the 1.9 ps it has. A wider
+window needs less clock latency at the top, or a hold delay that costs
+less at SS than the kit's cells do. Port 5's dec_valid register lies 64.4
+ps after the port registers' mean at TT and 75.1 ps at FF (50 ps allowed;
+63.0 ps at FF in drain-idle-3, 53.1 ps stated before the ECO): it shares
+the relay leaf that made port 4's credit register late in the frozen top,
+was left there when the ECO gave both credit registers a clock chain, and
+that branch now arrives 14 ps later, since the chains load the tree net
+ahead of it; moving it onto the chain is the next edit, not laid out. The
+ingress beat registers lie 51.4 ps before the mean at SS, and two landing
+entry registers of port 6 have 66.0 ps of clock pin slew at TT (60 ps
+allowed). The project's flat timing fails with hold -7.5 ps at SS and
+-39.2 ps at FF in func. The drop maps of both workloads pass at both levels (drain-idle-4). `make signoff` end to end from a clean
+checkout and release 1.0 were not run; one pass takes about fourteen
+hours by the stage times of top-route-10 and drain-idle-4 (the partition
+and the top's stages about eleven hours, the ECO an hour, and an hour of
 sign-off for each configuration).
 
 Known weaknesses: the flow's shift sessions at the top (tree, repair
 rounds, trims) read the kit's clock gate arcs with their condition, so
 they time no register behind a clock gate in shift; sign-off's shift
 misses are all on the credit and acknowledge inputs, so no miss was
-traced to it. The rebuild reads worse than top-eco-4, which was built on
-older flows' databases (setup -19.0 against -13.6 ps, hold at FF -36.5
-against -20.6 ps). The ECO script's retry on DRT-1231, a pin without
+traced to it. The frozen flow's rounds still place relays at the centroid of their
+loads and leave the credit capture registers on wire-heavy clock endings
+(the frozen top's own sign-off: setup -19.0 ps, hold -36.5 ps at FF); the
+mend acts in the ECO, which keeps the frozen design's scripts so that make
+rebuilds its start, and a new build of the frozen design would need it
+again. The ECO's clock chains were chosen on placement estimates whose
+error on chains was 9 to 15 ps, and set by two routed trials. The ECO script's retry on DRT-1231, a pin without
 access point that stopped an earlier ECO round (top-route-4), has not
 been exercised, since no stop occurred. Sign-off's frozen check does not
 count fill and decap, so the fill that the ECO takes out and its final
@@ -314,7 +343,7 @@ comes from a run that writes a round every 32 cycles, not one a
 microsecond; the ECO's shift session frees scan_en for hold repair, so
 its shift setup figure is not sign-off's, which holds scan_en at 1; the
 project's flat timing does the same in shift, and its shift setup figure
-(-3,793.9 ps at SS in drain-idle-3, scan_en at its 5 ns budget into the
+(-3,793.9 ps at SS in drain-idle-4, scan_en at its 5 ns budget into the
 partitions' clock gate enables on another phase) is the script's, not the
 design's; the flat script does not list its worst hold endpoints; the
 tree stage's shift step runs on one thread, since on fourteen the timer
@@ -353,7 +382,7 @@ every result and is never committed.
 | `make flat-timing-band flat-timing` | flat timing in sta, func and shift at SS and FF; at the top on one SPEF in which `flow/scripts/flat_spef.py` joins the top's and each partition copy's halves of every net at the partition pin |
 | `make handoff` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and plain SDC of each level, one SDC for each mode and corner, timed on copies of the kit's sequential libraries with the clock gates' enabled fall arc unconditioned (`build/handoff/libs`); the top from `build/wsl_top` unless `HANDOFF_TOP_DIR` names another folder, as `make eco-post-checks` does with the ECO's |
 | `make eco-bench` | the drain idle ECO's patched copy (`make eco-src`) and sign-off's lock, design, bench and faults on it |
-| `make eco-final` | the drain idle ECO on the frozen final database: gate change, legalization, the changed nets' wires destroyed and a detailed routing of the die from the other wires (about an hour), then fill and GDS (`eco-signoff` and `eco-post-checks` follow) |
+| `make eco-final` | the drain idle ECO on the frozen final database: gate change, the timing edits of `eco/drain_idle/timing.txt` (clock chains, input hold buffers, slew buffers), legalization of the new cells, the changed nets' wires destroyed and a detailed routing of the die from the other wires (about 45 minutes), then fill and GDS (`eco-signoff` and `eco-post-checks` follow) |
 | `make band-density` | the partition's placed density map (2 um bins, the channel between the bank columns on its own), drawn as `doc/images/wsl_band_density.png` |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each level, the own checks, then the drain idle ECO with its sign-off, own checks and hand-off views |
 
